@@ -1,0 +1,638 @@
+Pomelo-WFST specification
+=========================
+
+Pomelo is one flat block on ASAP7 that decodes speech frames against a WFST
+and writes a pruned lattice to host memory. It runs at 952 ps at the SS corner
+(0.63 V, 100 C), holds about 80,000 cells and 44 SRAM macros, and is instanced
+sixteen times on the chip. There is one sign-off level, the top module
+``pomelo``, and no hardened partition. The ports, word formats and registers
+are given in the interface document (Pomelo-WFST interface); this document
+gives the design behind them. The floorplan is derived in Pomelo-WFST
+floorplan, and the review findings are kept in Pomelo-WFST design review.
+
+Data flow
+---------
+
+Graph fetch reads the tokens of the current frame from the token output, looks
+up their arcs and returns them on the arc lanes with the acoustic score
+attached. Each lane adds the costs, drops arcs outside the lane beam, and
+inserts the rest into the next frame's half of the token table. Every insert
+also writes one link into the link store of the destination token's cluster.
+As the current frame is read out, each token's list of links is threaded into
+its cluster's chain for that frame. Every 16 frames the backward unit walks
+the chains of the window, newest frame first, computes backward scores, frees
+the links outside the lattice beam and hands the others to the spill unit,
+which writes them to the ring in host memory and frees them once the write is
+acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Unit
+     - Count
+     - Job
+   * - lane
+     - 8
+     - arc register, cost add, lane-beam drop, hash, request and compare
+       registers, probe re-issue
+   * - lane hub
+     - 1
+     - one-cycle bank arbitration for every requester, holds, and the
+       insert-versus-prune hazard check
+   * - token crossbar
+     - 1
+     - out station and return station of every token bank, and the muxes
+       between them and the requesters
+   * - cluster
+     - 8
+     - two token banks with their stations, a link bank of three RAMs with a
+       free list each, threading, the compaction queue
+   * - streamer
+     - 1
+     - readout of the current half, token output (two ports), end-of-frame
+       markers
+   * - frame control
+     - 1
+     - frame counter, half swap, best cost and cap, initialisation, start and
+       finish
+   * - backward pipe
+     - 4
+     - one per cluster pair; walks the pair's chains, judges links, compacts
+       lists
+   * - pass control
+     - 1
+     - window sequencing, frame directory, frame barrier, marker requests
+   * - beta store
+     - 1
+     - four beta RAMs with a min-update stage each
+   * - spill
+     - 1
+     - packs links into beats, AXI4 write master, ring, link release
+   * - registers
+     - 1
+     - core-side register file and counters; configuration side on
+       ``cfg_clk`` with the request/acknowledge crossing
+
+``LANES`` sets the lane count, the arc port width and the hub's lane inputs.
+The memories do not change with it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Count
+     - Organisation
+   * - token table
+     - fakeregfile_128x64 (1R1W)
+     - 16
+     - two per cluster; rows 0 to 63 hold even frames, 64 to 127 odd frames
+   * - link store
+     - fakeram_256x64 (1RW)
+     - 24
+     - three per cluster, 768 links per cluster, 6,144 in all
+   * - beta store
+     - fakeram7_256x32 (1RW)
+     - 4
+     - G values of two frames, 1,024 slots each
+
+Both clocks of a token bank are tied to ``clk``, so the macros have 60 clock
+pins. Each macro sits behind a wrapper. The kit's models of the register file
+have other ports than its LEF, and the kit's RAM models merge a write with the
+old word, so we use our own models (``models/``) in simulation. The macros
+have only a typical timing view; they are timed with a 10% derate, and every
+figure that rests on them is an estimate.
+
+Read data of every macro is valid after the rising edge at which the address
+was taken (218 ps after it in the typical view). A token bank read and a write
+of the same row at one edge return the old row.
+
+Token entry
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - tag, frame number mod 4
+   * - 61:42
+     - state
+   * - 41:26
+     - cost, relative to the best of the frame before
+   * - 25:13
+     - head of the token's link list
+   * - 12:0
+     - tail of the token's link list
+
+A half holds frames of one parity only, so a tag of the other parity never
+matches. An entry is live for frame ``f`` if its tag equals ``f mod 4``.
+Readout writes every row of the current half back with the tag
+``(f mod 4) XOR 1``, and initialisation writes the even rows with tag 1 and the
+odd rows with tag 0. A frame's half is therefore empty when the frame begins,
+without a clear at the swap.
+
+Link word and pointers
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:54
+     - source slot
+   * - 53:44
+     - destination slot
+   * - 43:31
+     - next pointer
+   * - 30:16
+     - cost of the path through the link, relative to the best of the source
+       frame
+   * - 15:0
+     - output label
+
+A link pointer is ``{cluster[2:0], ram[1:0], address[7:0]}``. Ram 3 does not
+exist, and the pointer 0x1FFF is the null pointer. A cost fits in 15 bits
+because it lies within the lane beam, which is at most 32,767.
+
+Free lists
+^^^^^^^^^^
+
+Each link RAM has its own free list, kept in its free links as a stack of
+words. A free-list word holds seven free addresses of its RAM in bits 55:0
+(the first in bits 7:0) and the address of the next word in bits 63:56. The
+word's own address is free too, so one read gives eight addresses. A word whose
+next address equals its own is the last. Initialisation writes 32 words in each
+RAM, so every address is free.
+
+Each RAM has a read-ahead queue of 16 free addresses and a push buffer of 8.
+When the queue holds 8 or fewer and the list is not empty, the RAM reads the
+head word in its next free cycle, and 8 addresses join the queue. A freed link
+joins the push buffer; when the buffer holds 8, the eighth address becomes a
+new head word that holds the other seven, written in the RAM's next free cycle.
+A link freed in one cycle can be given out again only in a later cycle. The
+addresses in the queue and in the push buffer are free links too.
+
+Beta store
+^^^^^^^^^^
+
+A G value is 16 bits: the frame number mod 16 in bits 15:12 and the value in
+bits 11:0, where 0xFFF is infinity. Slot ``s`` of a frame of parity ``p`` lies
+in beta RAM ``s[1:0]``, at address ``{p, s[9:3]}``, in bits 31:16 if ``s[2]`` is
+1 and bits 15:0 otherwise. A value whose tag is not the frame's own reads as
+infinity. The store is cleared to infinity after initialisation and after
+every pass (256 cycles), so the tags of one pass never meet those of another.
+
+Lanes and the insert access
+---------------------------
+
+Lane pipeline
+^^^^^^^^^^^^^
+
+A lane has a two-entry skid buffer behind its registered ``arc_ready``, then
+three stages:
+
+1. The arc register takes the next arc.
+2. The cost stage adds source cost, graph cost and acoustic score with
+   saturation, drops the arc if the sum exceeds ``LANE_BEAM``, and hashes the
+   destination state to a bank and row (Pomelo-WFST interface, "Token slots and
+   the hash").
+3. The request register holds the insert request until the hub grants it.
+
+The threshold is relative to the best of the current frame, fixed for the
+frame, so the drop does not depend on arrival order. The lane beam must cover
+one frame's cost increment as well as the frame beam. A lane that loses
+arbitration holds its request and stalls the stages behind it; ``arc_ready``
+falls when the skid buffer is full.
+
+An insert request is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:44
+     - destination state
+   * - 43:28
+     - cost
+   * - 27:18
+     - source slot
+   * - 17:2
+     - output label
+   * - 1:0
+     - probe number, bits 1:0
+
+The lane keeps the full probe number (0 to 7) of every request in flight in a
+five-deep shift register beside the access pipeline, since the access has a
+fixed length.
+
+The five-stage access
+^^^^^^^^^^^^^^^^^^^^^
+
+Every access to a token bank has five register stages from the lane request
+register to the lane compare register, for every bank and every requester:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - request register (grant in this cycle)
+     - lane
+   * - 1
+     - out station
+     - crossbar, in the bank's channel
+   * - 2
+     - the token bank's input latch (read) and the station's stage 2
+       register
+     - token bank and station
+   * - 3
+     - result register, with the token bank write and the link write
+     - station and link bank
+   * - 4
+     - return station
+     - crossbar, in the bank's channel
+   * - 5
+     - compare register
+     - lane
+
+In cycle 3 the station compares tag and state and acts by the request's kind.
+An insert creates the token if the row is not live, updates it if the row
+holds the same state (the lower cost is kept), and otherwise reports a
+collision. A created or updated token takes one link from its cluster's link
+bank, written with the source and destination slots, the cost, the label and
+``next`` set to the old head, and the new link becomes the head. A created
+token's tail is the new link; an updated token whose list was empty takes it as
+its tail too. A back-to-back access to the same row takes the row from the
+result register (a one-deep bypass), since the bank returns the old row.
+
+The response gives a status: created, updated, collision, or no free link.
+An insert that finds no free link still creates or updates its token, counts
+the lost link and sets ``STATUS.OVERFLOW``, so a full link store never stalls
+or empties decoding. On a collision the lane re-issues the request at probe
+plus one from a five-entry re-issue queue, which has priority over new arcs;
+after the eighth probe the arc is dropped and counted.
+
+Request kinds
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Kind
+     - Requester
+     - Action in cycle 3
+   * - insert
+     - lane
+     - create or update the token of the next frame, write a link
+   * - retire
+     - streamer
+     - read a row of the current half, write it back with the dead tag,
+       push a thread request if live, return the emission decision
+   * - hold read
+     - pipe
+     - read a held token of the next frame and return it
+   * - list write
+     - pipe
+     - replace head and tail of a held token, keep the rest
+
+Initialisation writes the rows through each station's write port directly,
+while no requester is active.
+
+Arbitration and the hazard check
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The hub grants at most one requester per token bank per cycle. The requesters
+of bank ``b`` are the eight lanes, the streamer and the pipe of the bank's
+pair (pipe ``b / 4``). Lanes come first, in an order that rotates by one lane
+every cycle. The streamer and the pipe take cycles that no lane asks for; a
+request of either that has waited 8 cycles wins over the lanes in the next
+cycle.
+
+The hub also keeps one held slot for each pipe. Each cycle it compares the
+slot in every lane's request register with every held slot, and a lane that
+matches is not granted that cycle. A hold is granted to a pipe only if no
+other pipe holds that slot, and it takes effect for the lanes in the cycle
+after its grant. An insert granted in the cycle of the hold grant or before
+completes before any access of the pipe, because the pipe's own accesses are
+granted later and every access to a bank passes the station in grant order.
+The check and the grant depend on each other within one cycle, so the check
+cannot be pipelined. It resolves in the cycle of the request.
+
+Link allocation
+^^^^^^^^^^^^^^^
+
+The two stations of a cluster can both insert in one cycle, because the link
+bank gives them two different RAMs of its three. In cycle 2 the bank sees
+which stations have an insert in stage 2 and reserves a RAM and its queue head
+for each, taking the two RAMs whose queues hold the most addresses (ties by a
+rotating order), but not the RAM that the oldest waiting operation needs if the
+other two have free addresses. An insert whose reserved RAM has an empty queue
+gets no free link. A reserved RAM whose insert turns out to be a collision is
+idle in that cycle.
+
+The third RAM serves one other operation, by this priority:
+
+1. a read-ahead read when its queue holds fewer than 4 addresses;
+2. a pipe operation (walk read, link rewrite);
+3. a thread operation (tail read, tail rewrite);
+4. a read-ahead read when its queue holds 8 or fewer;
+5. a push-buffer word write.
+
+An operation that loses waits; inserts never wait.
+
+Frames, readout and threading
+-----------------------------
+
+A frame has a current half, read out by the streamer, and a next half, written
+by the lanes. Frame control holds the frame number ``f`` of the current frame
+and broadcasts the tags, the current frame's best cost, the frame beam and the
+cap bin to the stations.
+
+Readout
+^^^^^^^
+
+The streamer reads every row of the current half with retire requests, four
+scan engines side by side, engine ``e`` covering banks ``4e`` to ``4e + 3``,
+one request per cycle each. In cycle 3 the station decides, for a live row,
+whether the token is emitted: its cost less the frame's best is at most
+``FRAME_BEAM``, and its bin is below the cap bin. The station returns the
+decision, the slot, the state and the cost relative to the frame's best, and
+pushes a thread request into its cluster's thread queue. The streamer queues
+the emitted tokens for its two output ports and issues no request while its
+queue could overflow. A scan engine issues to a cluster only while the
+cluster's thread queue has room for 8.
+
+Threading
+^^^^^^^^^
+
+The cluster threads a live token's list into a chain by rewriting the tail
+link's ``next`` pointer with the chain's head and making the token's head the
+chain's head (a read and a write of the tail's RAM). An emitted token's list
+goes into the cluster's chain for the frame; a token that was not emitted has
+no arcs leaving it, so its list goes into the cluster's dead chain of the
+window, which the next pass frees. A token whose list is empty is not
+threaded. Each token's links stay together in a chain, newest first, with the
+tail last. The thread queue holds 16 requests.
+
+Cost histograms and the cap
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each station keeps a histogram of 16 bins of 7 bits of the next half's token
+costs (Pomelo-WFST interface, "Token cap"), updating it in cycle 3: a created
+token adds one to its bin, and an update that lowers the cost moves the token
+from its old bin to its new one. It also keeps the lowest cost that it has
+written. At the half swap frame control sums the histograms, one bin a cycle,
+and finds the cap bin and the frame's best cost.
+
+The half swap
+^^^^^^^^^^^^^
+
+Frame control moves to frame ``f + 1`` when:
+
+- every lane has passed its end-of-frame marker and has no request in flight
+  or waiting for re-issue;
+- the streamer has read out every row of the current half, every thread
+  request has been carried out, and the marker words are queued;
+- no pipe holds a token;
+- the frame directory has room for frame ``f``.
+
+It then writes frame ``f``'s chain heads and offset into the frame directory,
+clears the stations' histograms and the compaction queues, computes the cap
+and best cost of frame ``f + 1``, and starts its readout. The offset of
+``f + 1`` is its best cost relative to the best of ``f``. The swap takes at
+most 24 cycles.
+
+Start and finish
+^^^^^^^^^^^^^^^^
+
+A start command initialises the table, the link store and the beta store,
+writes the start token into frame 0's half through its station's write port,
+and makes frame 0 current. A finish command marks the frame that becomes
+current at the next swap as the last. Once it has been read out and threaded,
+pass control runs the final pass over the frames after the last full window
+and the block goes idle; lanes take no arcs until the next start.
+
+Backward unit
+-------------
+
+Passes
+^^^^^^
+
+When frame ``c`` with ``c mod 16 = 15`` has been threaded (at the swap that
+retires it), the window ``c - 15`` to ``c`` is complete and its pass starts as
+soon as the previous pass has ended. Windows are passed in order. Frame 0 has
+no links, so the first window is frames 1 to 15.
+
+A pass first frees every window's dead chain, then takes the frames from
+``c`` down to ``c - 15``. For each frame, pass control gives each pipe the
+chain heads of its two clusters; the pipes walk both chains at once, one link
+per cycle per chain where the RAM is free, and move to the next older frame
+together once every pipe has finished, every G update has been written and the
+spill has taken every link. Pass control then asks the spill for the frame's
+marker beat. After the oldest frame it asks the spill to pad and close its
+last burst, waits until every burst is acknowledged and every link released,
+frees the window's directory entries, and clears the beta store.
+
+Groups and the judgement
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A chain holds each token's group of links together, newest first, so a pipe
+buffers a group of up to 8 links and judges it after its last link. The group
+ends at a link whose destination differs or at the end of the chain. For a
+destination token ``T``, ``alpha(T)`` is the lowest link cost in its group. A
+group longer than 8 is judged in two walks: the first buffers 8 links and goes
+on to find ``alpha(T)``, and after the first 8 are judged a second walk from
+the ninth link judges the rest.
+
+``G(T)`` comes from the beta store, except at the pass's newest frame, where
+it is 0 for a full window (every token in the chain was emitted) and
+``alpha(T)`` less the frame's offset for the final pass. A link ``L`` from
+``S`` to ``T`` has ``tot(L) = cost(L) - alpha(T) + G(T)``. The pipe frees ``L``
+if ``tot(L)`` exceeds ``LATTICE_BEAM`` or ``G(T)`` is infinite; otherwise it
+sends ``L`` to the spill and sets ``G(S)`` to the lower of ``G(S)`` and
+``tot(L)``. No update is made at the window's oldest frame.
+
+All G values are relative to the best cost of frame ``c``. Because both
+``cost(L)`` and ``alpha(T)`` are relative to the best of ``T``'s frame before,
+their difference needs no offset, and the offsets are only carried into the
+marker beats.
+
+A pipe sends G updates to the beta RAM of the source slot. Each beta RAM has a
+min-update stage: an update reads the word, merges the lower value into its
+half (a value with another frame's tag counts as infinity), and writes the
+word in the next cycle. An update to a word that is queued or still in the
+stage is merged into it by minimum, so two pipes lowering one ``G(S)`` never
+lose an update. A RAM takes one update every two cycles, so the beta store
+bounds a pass at about two surviving links per cycle. A G read for judging has
+priority over an update.
+
+Live compaction
+^^^^^^^^^^^^^^^
+
+Live compaction runs only while a pass runs, when the link store is fullest.
+When an insert lowers the cost of a next-frame token whose list already held a
+link, the station queues its slot in the cluster's compaction queue (four
+entries), once, with a queued bit per slot of the next half. A full queue
+drops the request. The pair's pipe takes a queued slot and:
+
+1. asks the hub to hold the slot;
+2. reads the token with a hold read through the hub;
+3. walks its list, unlinks every link whose cost exceeds the token's cost by
+   more than ``LATTICE_BEAM``, and frees it;
+4. writes back head and tail with a list write through the hub, then releases
+   the hold.
+
+Such a link would also fail the window test, because ``G(T)`` is never below
+the best cost at the window end, so the spilled lattice does not depend on
+timing. The queued bits and the queue are cleared at the swap.
+
+Frame directory
+^^^^^^^^^^^^^^^
+
+The directory keeps, for each of 32 frames not yet passed, the chain head of
+each cluster and the frame's offset, and for each of the two windows that it
+can hold, the dead-chain head of each cluster. A frame's entry is written at
+the swap that retires it and freed when its pass ends. The swap waits while
+the directory is full, so decoding can run at most one window ahead of a
+waiting pass. The pass does not depend on the swap, so this cannot deadlock.
+
+Spill
+-----
+
+During a pass the spill unit packs the links that the pipes send, four records
+a beat, and writes them in 16-beat bursts to the ring (Pomelo-WFST interface,
+"Lattice spill"). A burst's write address is issued when its first beat is
+ready and the ring has room. The unit keeps the pointers of the links of each
+outstanding burst (up to two bursts of 64) and releases them to their free
+lists after the burst's OKAY response. A marker beat closes each frame. The
+last burst of a pass is padded with empty beats.
+
+A response other than OKAY stops the spill. The pipes then wait, and the pass
+waits with them, until the host clears the error; the failed burst's links are
+then released and counted as lost, and the pass goes on.
+
+Link budget
+-----------
+
+A window's links stay in the store from their insert until the pass judges
+them: about 16 frames, plus the pass time ``P``. The pass is bounded by the
+beta store at about two surviving links per cycle and must end within 8 frames,
+so a link lives about 24 frames, and the store of 6,144 links holds about
+6,144 / 24 = 256 links per frame. With an out-degree of 4 surviving arcs per
+emitted token, that is about 64 emitted tokens per frame, which is the default
+token cap (64 in ``TOKEN_CAP``) of the sustained workload. Live compaction
+frees the worst links early and gives margin against frames that exceed it.
+
+Probe cost against load
+-----------------------
+
+With linear probing in a bank of 64 rows, an insert at table load ``a`` (live
+rows over 64) needs about ``(1 + 1/(1-a)^2)/2`` probes for a new state and
+``(1 + 1/(1-a))/2`` to find an existing one. Every re-issue takes the lane's
+issue slot. At 256 tokens a frame over 16 banks (``a = 0.25``) a new state
+needs 1.39 requests and the lane throughput falls to about 72% of arcs for
+the inserts that create tokens. At 64 tokens (``a = 0.06``) it needs 1.07.
+For the throughput figures a re-issue counts as a bank conflict.
+
+Registers and the crossing
+--------------------------
+
+The register file sits in the core domain. The configuration side takes
+``cfg_req`` in a register, holds address, write flag and data in registers,
+and raises an internal request that crosses into ``clk`` through a
+synchroniser; the core samples address and data, which are stable by then,
+carries out the access, holds the read data and error, and raises an
+acknowledge that crosses back the same way. The configuration side then takes
+the read data and error (stable by then), raises ``cfg_ack``, and waits for
+``cfg_req`` low, then for the acknowledge low. A signal ``core_in_reset``,
+high while the core is in reset, crosses into ``cfg_clk`` through a
+synchroniser; the configuration side answers an access that is in flight, or
+that arrives while it is high, with ``cfg_err``.
+
+Clocks, resets, modes and test
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk``
+     - core clock, north edge centre
+     - 952 ps, setup uncertainty 30 ps, hold 8 ps
+   * - ``cfg_clk``
+     - configuration clock, south edge
+     - 5 ns, asynchronous to ``clk``
+   * - ``rst_n``, ``cfg_rst_n``
+     - resets, active low, asynchronous at the port
+     - synchronised in their own domain, then synchronous
+   * - ``func``
+     - mode
+     - both clocks at speed, ``scan_en`` held at 0
+   * - ``shift``
+     - mode
+     - both clocks at 10 ns, ``scan_en`` held at 1
+
+Every flop is a scan flop with a synchronous reset, because the kit's scan
+flop has no asynchronous reset. Every clock gate is enabled while its domain
+is in reset, so no register keeps its power-up value. Clock gates are on
+ICGx1_ASAP7_75t_R behind a wrapper, with the test enable on ``scan_en``, for
+every lane, every cluster, the backward unit, the spill unit and the streamer.
+Synchronisers are two flops behind their own wrapper.
+
+Sixteen scan chains are stitched by location after the first global
+placement. The ``cfg_clk`` flops form a chain of their own, and the other
+fifteen are balanced in length, so no chain mixes the two clocks, whose
+arrival at the block is not related. No chain ends on a synchroniser's first
+stage. ``scan_en`` is buffered as a tree.
+
+Clock tree
+^^^^^^^^^^
+
+One tree from the north-centre pin feeds every flop and all 60 SRAM clock
+pins. The SRAM clock pins hang on the register tree. Every arrival at SS lies
+between 320 and 380 ps and the skew is at most 60 ps at every corner, because
+the neighbours are balanced to 380 ps and port budgets count from the mean
+arrival: a tree that is much earlier would give hold misses at the token
+output and lose setup on the arc inputs in every instance. Our own script
+measures both bounds from the routed database and fails outside them or on
+fewer than 60 SRAM clock pins.
+
+Budgets and targets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Where it is judged
+   * - 952 ps setup at SS, hold at SS and FF, both modes
+     - sign-off
+   * - port budgets (arc and token 380 ps, AXI 520 ps, register port 2.5 ns)
+     - sign-off
+   * - IR drop at most 3%, routing on M1 to M7
+     - sign-off
+   * - throughput 100% of offered arcs without bank conflicts, at least 90%
+       during a pass
+     - sign-off goals on the bench figures
+   * - clock arrival 320 to 380 ps, skew at most 60 ps, at every flop and all
+       60 SRAM clock pins
+     - our own script
+   * - SLVT at most 35% of cells
+     - our own script
+   * - 5-cycle access to every bank, one-cycle hazard check
+     - bench assertions and our own script
+   * - 1.2 x 1 outline at 56% starting utilisation
+     - our own script, then a die area goal
