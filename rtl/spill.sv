@@ -1,0 +1,466 @@
+// Spill unit: packs surviving links into beats and writes them to the ring over AXI4.
+module spill
+  import pomelo_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+
+  // RECORDS FROM THE PIPES
+  input  logic [PIPES-1:0]           rec_valid,
+  input  logic [PIPES-1:0][63:0]     rec_data,
+  input  logic [PIPES-1:0][12:0]     rec_ptr,
+  output logic [PIPES-1:0]           rec_ready,
+
+  // PASS CONTROL
+  input  logic                       marker_valid,
+  input  logic [15:0]                marker_frame,
+  input  logic [15:0]                marker_offset,
+  output logic                       marker_ready,
+  input  logic                       flush,
+  output logic                       records_idle,     // every record taken into a beat
+  output logic                       idle,             // nothing buffered, every burst answered and released
+
+  // RING
+  input  logic [31:0]                ring_base,
+  input  logic [31:0]                ring_size,
+  input  logic [31:0]                ring_rptr,
+  output logic [31:0]                ring_wptr,
+  output logic                       error,
+  output logic [31:0]                error_addr,
+  input  logic                       clear_error,
+  output logic                       lost_link,        // pulse per link of a failed burst released
+
+  // LINK RELEASE
+  output logic [CLUSTERS-1:0]        free_valid,
+  output logic [CLUSTERS-1:0][9:0]   free_addr,
+  input  logic [CLUSTERS-1:0]        free_ready,
+
+  // AXI4 WRITE
+  output logic                       axi_awvalid,
+  input  logic                       axi_awready,
+  output logic [31:0]                axi_awaddr,
+  output logic                       axi_wvalid,
+  input  logic                       axi_wready,
+  output logic [255:0]               axi_wdata,
+  output logic                       axi_wlast,
+  input  logic                       axi_bvalid,
+  output logic                       axi_bready,
+  input  logic [1:0]                 axi_bresp
+);
+
+  // CLOCK GATE
+  logic gclk;
+  logic gate_enable;
+  logic flush_pending;
+
+  assign gate_enable = rst || !axi_bready || !idle || rec_valid != '0 || marker_valid;
+
+  clock_gate u_gate (
+    .clk    (clk),
+    .enable (gate_enable),
+    .scan_en(scan_en),
+    .gclk   (gclk)
+  );
+
+  // INPUT REGISTERS
+  logic [PIPES-1:0]       in_valid;
+  logic [PIPES-1:0][63:0] in_data;
+  logic [PIPES-1:0][12:0] in_ptr;
+  logic                   pack_take;
+  logic                   beat_free;
+
+  assign rec_ready = error ? '0 : ~in_valid | {PIPES{beat_free}};
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < PIPES; k++) begin
+      if (rst) begin
+        in_valid[k] <= 1'b0;
+      end else if (rec_ready[k]) begin
+        in_valid[k] <= rec_valid[k];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < PIPES; k++) begin
+      if (rec_valid[k] && rec_ready[k]) begin
+        in_data[k] <= rec_data[k];
+        in_ptr[k] <= rec_ptr[k];
+      end
+    end
+  end
+
+  assign records_idle = in_valid == '0;
+
+  // PACKING
+  // The records taken in one cycle go behind the ones already held, so a beat is full before the next one starts.
+  logic [1:0]       fill;
+  logic [2:0][63:0] held_data;
+  logic [2:0][12:0] held_ptr;
+  logic [6:0][63:0] slot_data;
+  logic [6:0][12:0] slot_ptr;
+  logic [6:0]       slot_link;
+  logic [2:0]       total;
+  logic [12:0]      link_count;
+  logic [63:0]      marker_record;
+  logic [3:0]       emit_count;
+  logic             pad;
+  logic             beat_load;
+
+  always_comb begin
+    slot_data = '0;
+    slot_ptr = '0;
+    slot_link = '0;
+    for (int j = 0; j < 3; j++) begin
+      if (j < fill) begin
+        slot_data[j] = held_data[j];
+        slot_ptr[j] = held_ptr[j];
+        slot_link[j] = 1'b1;
+      end
+    end
+    total = {1'b0, fill};
+    for (int k = 0; k < PIPES; k++) begin
+      if (pack_take && in_valid[k]) begin
+        slot_data[total] = in_data[k];
+        slot_ptr[total] = in_ptr[k];
+        slot_link[total] = 1'b1;
+        total = total + 3'd1;
+      end
+    end
+  end
+
+  assign pad = flush_pending && emit_count != 4'd0;
+  assign beat_load = beat_free && (total[2] || marker_valid || pad);
+  assign marker_ready = beat_free && marker_valid && fill == 2'd0;
+  assign marker_record = {2'b11, marker_frame, link_count, marker_offset, 17'd0};
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      fill <= '0;
+    end else if (total[2]) begin
+      fill <= total[1:0];
+    end else if (beat_load) begin
+      fill <= '0;
+    end else begin
+      fill <= total[1:0];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (pack_take) begin
+      for (int j = 0; j < 3; j++) begin
+        held_data[j] <= total[2] ? slot_data[j+4] : slot_data[j];
+        held_ptr[j] <= total[2] ? slot_ptr[j+4] : slot_ptr[j];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      link_count <= '0;
+    end else if (marker_ready) begin
+      link_count <= '0;
+    end else begin
+      link_count <= link_count + 13'(total - {1'b0, fill});
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      emit_count <= '0;
+    end else if (beat_load) begin
+      emit_count <= emit_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      flush_pending <= 1'b0;
+    end else if (flush) begin
+      flush_pending <= 1'b1;
+    end else if (emit_count == 4'd0) begin
+      flush_pending <= 1'b0;
+    end
+  end
+
+  // BEAT REGISTER
+  logic              beat_valid;
+  logic [255:0]      beat_data;
+  logic [3:0][12:0]  beat_ptr;
+  logic [3:0]        beat_link;
+  logic [3:0]        beat_index;
+  logic              beat_move;
+  logic              burst_open;
+  logic              burst_slot;
+  logic              w_in_ready;
+
+  assign beat_move = beat_valid && burst_open && w_in_ready;
+  assign beat_free = !beat_valid || beat_move;
+  assign pack_take = beat_free && !error;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else if (beat_load) begin
+      beat_valid <= 1'b1;
+    end else if (beat_move) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (beat_load) begin
+      beat_data <= {slot_data[3], slot_data[2], slot_data[1], marker_ready ? marker_record : slot_data[0]};
+      beat_ptr <= slot_ptr[3:0];
+      beat_link <= slot_link[3:0];
+      beat_index <= emit_count;
+    end
+  end
+
+  // RING ROOM
+  // Room is judged from the offset and the host's pointers of the cycle before, since the next burst
+  // is issued at least sixteen beats after the offset moves.
+  logic [22:0] issue_offset;
+  logic [22:0] next_offset;
+  logic [24:0] ring_need;
+  logic        ring_room;
+  logic        aw_push;
+  logic        aw_in_ready;
+  logic [22:0] burst_addr;
+
+  assign ring_need = {2'b00, issue_offset} - {2'b00, ring_rptr[31:9]} + 25'd2;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      ring_room <= 1'b0;
+    end else if (issue_offset >= ring_rptr[31:9]) begin
+      ring_room <= ring_need <= {2'b00, ring_size[31:9]};
+    end else begin
+      ring_room <= ring_need[24] || ring_need == '0;
+    end
+  end
+
+  assign next_offset = issue_offset + 23'd1 >= ring_size[31:9] ? '0 : issue_offset + 23'd1;
+  assign burst_addr = ring_base[31:9] + issue_offset;
+
+  // BURSTS
+  logic [1:0]        slot_held;
+  logic [1:0]        slot_answered;
+  logic [1:0]        slot_failed;
+  logic [1:0][22:0]  slot_addr;
+  logic [1:0][22:0]  slot_end;
+  logic              answer_slot;
+  logic              b_take;
+  logic              b_fail;
+  logic [22:0]       wptr_offset;
+  logic [22:0]       error_offset;
+
+  assign aw_push = beat_valid && !burst_open && !slot_held[burst_slot] && ring_room && aw_in_ready && !error;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      issue_offset <= '0;
+    end else if (aw_push) begin
+      issue_offset <= next_offset;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (aw_push) begin
+      slot_addr[burst_slot] <= burst_addr;
+      slot_end[burst_slot] <= next_offset;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      burst_open <= 1'b0;
+      burst_slot <= 1'b0;
+    end else if (aw_push) begin
+      burst_open <= 1'b1;
+    end else if (beat_move && beat_index == 4'd15) begin
+      burst_open <= 1'b0;
+      burst_slot <= !burst_slot;
+    end
+  end
+
+  out_buffer #(
+    .WIDTH(32)
+  ) u_aw_buffer (
+    .clk      (gclk),
+    .rst      (rst),
+    .in_valid (aw_push),
+    .in_ready (aw_in_ready),
+    .in_data  ({burst_addr, 9'd0}),
+    .out_valid(axi_awvalid),
+    .out_ready(axi_awready),
+    .out_data (axi_awaddr)
+  );
+
+  out_buffer #(
+    .WIDTH(257)
+  ) u_w_buffer (
+    .clk      (gclk),
+    .rst      (rst),
+    .in_valid (beat_move),
+    .in_ready (w_in_ready),
+    .in_data  ({beat_index == 4'd15, beat_data}),
+    .out_valid(axi_wvalid),
+    .out_ready(axi_wready),
+    .out_data ({axi_wlast, axi_wdata})
+  );
+
+  // POINTERS OF THE BURSTS IN FLIGHT
+  logic [1:0][15:0][3:0][12:0] store_ptr;
+  logic [1:0][15:0][3:0]       store_link;
+
+  always_ff @(posedge gclk) begin
+    if (beat_move) begin
+      store_ptr[burst_slot][beat_index] <= beat_ptr;
+      store_link[burst_slot][beat_index] <= beat_link;
+    end
+  end
+
+  // WRITE RESPONSES
+  assign b_take = axi_bvalid && axi_bready;
+  assign b_fail = b_take && axi_bresp != 2'b00;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      axi_bready <= 1'b0;
+    end else begin
+      axi_bready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      answer_slot <= 1'b0;
+      wptr_offset <= '0;
+    end else if (b_take) begin
+      answer_slot <= !answer_slot;
+      if (!b_fail) begin
+        wptr_offset <= slot_end[answer_slot];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      error <= 1'b0;
+      error_offset <= '0;
+    end else if (b_fail) begin
+      error <= 1'b1;
+      if (!error || clear_error) begin
+        error_offset <= slot_addr[answer_slot];
+      end
+    end else if (clear_error) begin
+      error <= 1'b0;
+    end
+  end
+
+  assign ring_wptr = {wptr_offset, 9'd0};
+  assign error_addr = {error_offset, 9'd0};
+
+  // RELEASE
+  // A failed burst is released one link a cycle, so that every lost link gives its own pulse.
+  logic             release_slot;
+  logic [3:0]       release_row;
+  logic [3:0]       release_mask;
+  logic [3:0][12:0] release_ptr;
+  logic             release_lost;
+  logic [3:0]       candidate;
+  logic [3:0]       first_of_cluster;
+  logic [3:0]       freed;
+  logic             row_ready;
+  logic             row_load;
+  logic             slot_done;
+
+  always_comb begin
+    candidate = release_mask;
+    if (release_lost) begin
+      candidate = release_mask & (~release_mask + 4'd1);
+    end
+    for (int i = 0; i < 4; i++) begin
+      first_of_cluster[i] = candidate[i];
+      for (int j = 0; j < i; j++) begin
+        if (candidate[j] && release_ptr[j][12:10] == release_ptr[i][12:10]) begin
+          first_of_cluster[i] = 1'b0;
+        end
+      end
+      freed[i] = first_of_cluster[i] && free_ready[release_ptr[i][12:10]];
+    end
+  end
+
+  always_comb begin
+    free_valid = '0;
+    free_addr = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (first_of_cluster[i]) begin
+        free_valid[release_ptr[i][12:10]] = 1'b1;
+        free_addr[release_ptr[i][12:10]] = release_ptr[i][9:0];
+      end
+    end
+  end
+
+  assign lost_link = release_lost && freed != '0;
+  assign row_ready = slot_answered[release_slot] && !(slot_failed[release_slot] && error);
+  assign row_load = row_ready && (release_mask & ~freed) == '0;
+  assign slot_done = row_load && release_row == 4'd15;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      release_mask <= '0;
+      release_row <= '0;
+      release_slot <= 1'b0;
+    end else if (row_load) begin
+      release_mask <= store_link[release_slot][release_row];
+      release_row <= release_row + 4'd1;
+      release_slot <= release_slot ^ slot_done;
+    end else begin
+      release_mask <= release_mask & ~freed;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (row_load) begin
+      release_ptr <= store_ptr[release_slot][release_row];
+      release_lost <= slot_failed[release_slot];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (rst) begin
+        slot_held[s] <= 1'b0;
+        slot_answered[s] <= 1'b0;
+      end else begin
+        if (aw_push && burst_slot == s[0]) begin
+          slot_held[s] <= 1'b1;
+        end else if (slot_done && release_slot == s[0]) begin
+          slot_held[s] <= 1'b0;
+        end
+        if (b_take && answer_slot == s[0]) begin
+          slot_answered[s] <= 1'b1;
+        end else if (slot_done && release_slot == s[0]) begin
+          slot_answered[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (b_take) begin
+      slot_failed[answer_slot] <= b_fail;
+    end
+  end
+
+  assign idle = in_valid == '0 && fill == 2'd0 && !beat_valid && slot_held == '0 && release_mask == '0;
+
+  // RULES
+  assert property (@(posedge gclk) disable iff (rst) marker_valid |-> in_valid == '0);
+  assert property (@(posedge gclk) disable iff (rst) flush |-> fill == 2'd0 && !marker_valid);
+  assert property (@(posedge gclk) disable iff (rst) b_take |-> slot_held[answer_slot] && !slot_answered[answer_slot]);
+
+endmodule

@@ -1,0 +1,362 @@
+// Token station: the read-modify-write of one token bank in cycle 3 of the access.
+module token_station
+  import pomelo_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic            clk,
+  input  logic            rst,
+
+  // OUT STATION
+  input  logic            os_valid,
+  input  logic [1:0]      os_kind,
+  input  logic [3:0]      os_id,
+  input  logic [5:0]      os_row,
+  input  logic [63:0]     os_word,
+
+  // RESULT REGISTER
+  output logic            res_valid,
+  output logic [3:0]      res_id,
+  output logic [1:0]      res_status,
+  output logic [5:0]      res_row,
+  output logic [63:0]     res_data,
+
+  // FRAME BROADCASTS
+  input  logic [1:0]      next_tag,        // tag of the next frame; its parity selects the half
+  input  logic [1:0]      cur_tag,         // tag of the current frame
+  input  logic [15:0]     cur_best,
+  input  logic [15:0]     frame_beam,
+  input  logic [4:0]      cap_bin,         // 16 for no cap
+  input  logic [3:0]      cap_shift,
+  input  logic            pass_running,
+  input  logic            swap_clear,      // pulse at the half swap
+
+  // TOKEN BANK
+  output logic            ram_ren,
+  output logic [6:0]      ram_raddr,
+  input  logic [63:0]     ram_rdata,
+  output logic            ram_wen,
+  output logic [6:0]      ram_waddr,
+  output logic [63:0]     ram_wdata,
+
+  // INITIALISATION WRITES
+  input  logic            init_we,
+  input  logic [6:0]      init_row,
+  input  logic [63:0]     init_data,
+
+  // LINK BANK
+  output logic            alloc_want,      // an insert is in stage 2
+  input  logic            alloc_valid,     // cycle 3: a free address is reserved
+  input  logic [9:0]      alloc_addr,
+  output logic            link_we,
+  output logic [63:0]     link_word,
+
+  // THREADING AND COMPACTION
+  output logic            thread_valid,
+  output logic [12:0]     thread_head,
+  output logic [12:0]     thread_tail,
+  output logic            thread_emit,
+  output logic            compact_valid,
+  output logic [5:0]      compact_row,
+
+  // HISTOGRAM AND BEST COST OF THE NEXT HALF
+  output logic [15:0][6:0] hist,
+  output logic [15:0]     best_cost,
+  output logic            lost_link
+);
+
+  localparam logic [3:0] BANK_NUMBER = 4'(BANK);
+  localparam logic [2:0] CLUSTER = 3'(BANK / 2);
+
+  // COST BIN
+  function automatic logic [3:0] cost_bin(input logic [15:0] cost, input logic [3:0] shift);
+    logic [15:0] scaled;
+    scaled = cost >> shift;
+    return (scaled[15:4] != 12'd0) ? 4'd15 : scaled[3:0];
+  endfunction
+
+  // STAGE 2
+  logic        stage_valid;
+  logic [1:0]  stage_kind;
+  logic [3:0]  stage_id;
+  logic [5:0]  stage_row;
+  logic [6:0]  stage_addr;
+  logic [63:0] stage_word;
+  logic [6:0]  read_addr;
+  logic        bypass;          // the access in stage 2 writes the row that this one reads
+  logic [63:0] last_entry;      // row written at the last edge
+
+  assign read_addr = {(os_kind == KIND_RETIRE) ? cur_tag[0] : next_tag[0], os_row};
+  assign ram_ren = os_valid;
+  assign ram_raddr = read_addr;
+  assign alloc_want = os_valid & (os_kind == KIND_INSERT);
+
+  // The kinds are decoded into registers that are low while the stage is empty, so no decode
+  // in cycle 3 waits for stage_valid.
+  logic is_insert;
+  logic is_retire;
+  logic is_list_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+      is_insert <= 1'b0;
+      is_retire <= 1'b0;
+      is_list_write <= 1'b0;
+    end else begin
+      stage_valid <= os_valid;
+      is_insert <= os_valid & (os_kind == KIND_INSERT);
+      is_retire <= os_valid & (os_kind == KIND_RETIRE);
+      is_list_write <= os_valid & (os_kind == KIND_LIST_WRITE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (os_valid) begin
+      stage_kind <= os_kind;
+      stage_id <= os_id;
+      stage_row <= os_row;
+      stage_addr <= read_addr;
+      stage_word <= os_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bypass <= os_valid & stage_valid & (read_addr == stage_addr);
+  end
+
+  // EMISSION LIMITS
+  // The limits and the shift are registered to keep the broadcast wires and the add off cycle 3. They lag the
+  // broadcasts by one cycle, which is safe because no retire reaches cycle 3 within three cycles
+  // of the readout start that follows a change.
+  logic [16:0] beam_limit;
+  logic [19:0] cap_limit;
+  logic [3:0]  shift;           // CAP_SHIFT, which changes only before a start
+
+  always_ff @(posedge clk) begin
+    beam_limit <= 17'(cur_best) + 17'(frame_beam);
+    cap_limit <= {cap_bin[4], 19'(cap_bin[3:0]) << cap_shift};
+    shift <= cap_shift;
+  end
+
+  // REQUEST FIELDS
+  logic [19:0] request_state_value;
+  logic [15:0] request_cost_value;
+  logic [3:0]  new_bin;
+
+  assign request_state_value = request_state(stage_word);
+  assign request_cost_value = request_cost(stage_word);
+  assign new_bin = cost_bin(request_cost_value, shift);
+
+  // ROW AS READ, WITH THE BYPASS
+  logic [63:0] row;
+  logic [1:0]  old_tag;
+  logic [19:0] old_state;
+  logic [15:0] old_cost;
+  logic [12:0] old_head;
+  logic [12:0] old_tail;
+  logic [3:0]  old_bin;
+  logic        head_empty;
+
+  assign row = bypass ? last_entry : ram_rdata;
+  assign old_tag = entry_tag(row);
+  assign old_state = entry_state(row);
+  assign old_cost = entry_cost(row);
+  assign old_head = entry_head(row);
+  assign old_tail = entry_tail(row);
+  assign old_bin = cost_bin(old_cost, shift);
+  assign head_empty = old_head == NULL_PTR;
+
+  // INSERT DECISION
+  logic        live_next;
+  logic        live_cur;
+  logic        same_state;
+  logic        create;
+  logic        match;
+  logic        collide;
+  logic        lower;
+  logic        got_link;
+  logic [12:0] link_ptr;
+
+  // The state and cost compares are made against the bank's read data and against the last row
+  // apart, and the bypass picks the result, so the bypass mux stays off the compare paths.
+  logic same_read;
+  logic same_last;
+  logic cheaper_read;
+  logic cheaper_last;
+
+  assign same_read = entry_state(ram_rdata) == request_state_value;
+  assign same_last = entry_state(last_entry) == request_state_value;
+  assign cheaper_read = request_cost_value < entry_cost(ram_rdata);
+  assign cheaper_last = request_cost_value < entry_cost(last_entry);
+  assign live_next = old_tag == next_tag;
+  assign live_cur = old_tag == cur_tag;
+  assign same_state = bypass ? same_last : same_read;
+  assign create = is_insert & ~live_next;
+  assign match = is_insert & live_next & same_state;
+  assign collide = is_insert & live_next & ~same_state;
+  assign lower = match & (bypass ? cheaper_last : cheaper_read);
+  assign got_link = alloc_valid & ~collide;
+  assign link_ptr = {CLUSTER, alloc_addr};
+
+  // NEW ROW
+  logic [63:0] new_entry;
+
+  always_comb begin
+    new_entry = row;
+    if (is_retire) begin
+      new_entry[63:62] = cur_tag ^ 2'b01;
+    end
+    if (create) begin
+      new_entry = {next_tag, request_state_value, request_cost_value, NULL_PTR, NULL_PTR};
+    end
+    if (lower) begin
+      new_entry[41:26] = request_cost_value;
+    end
+    if (got_link) begin
+      new_entry[25:13] = link_ptr;
+    end
+    if (got_link & (create | head_empty)) begin
+      new_entry[12:0] = link_ptr;
+    end
+    if (is_list_write) begin
+      new_entry[25:0] = stage_word[25:0];
+    end
+  end
+
+  // TOKEN BANK WRITE
+  // Every access writes its row back, unchanged where nothing is to change, so the write
+  // enable and address come straight from the stage 2 register and the bypass needs no
+  // write decision.
+  assign ram_wen = stage_valid | init_we;
+  assign ram_waddr = init_we ? init_row : stage_addr;
+  assign ram_wdata = init_we ? init_data : new_entry;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      last_entry <= new_entry;
+    end
+  end
+
+  // LINK WRITE
+  assign link_we = got_link;
+  assign link_word = {request_source(stage_word), BANK_NUMBER, stage_row, create ? NULL_PTR : old_head,
+                      request_cost_value[14:0], request_label(stage_word)};
+
+  // EMISSION, THREADING AND COMPACTION
+  logic emit;
+
+  assign emit = live_cur & (17'(old_cost) <= beam_limit) & (20'(old_cost) < cap_limit);
+  assign thread_valid = is_retire & live_cur & ~head_empty;
+  assign thread_head = old_head;
+  assign thread_tail = old_tail;
+  assign thread_emit = emit;
+  assign compact_valid = pass_running & lower & ~head_empty;
+  assign compact_row = stage_row;
+
+  // RESULT REGISTER
+  logic [1:0]  status;
+  logic [63:0] result_word;
+  logic [15:0] relative_cost;
+
+  assign status = collide ? STATUS_COLLISION : (~alloc_valid ? STATUS_NO_LINK : (live_next ? STATUS_UPDATED : STATUS_CREATED));
+  assign relative_cost = old_cost - cur_best;
+
+  always_comb begin
+    case (stage_kind)
+      KIND_INSERT: result_word = stage_word;
+      KIND_RETIRE: result_word = {emit, live_cur, old_state, relative_cost, 20'd0, stage_row};
+      KIND_HOLD_READ: result_word = row;
+      default: result_word = 64'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      res_id <= stage_id;
+      res_status <= status;
+      res_row <= stage_row;
+      res_data <= result_word;
+    end
+  end
+
+  // HISTOGRAM AND BEST COST
+  // The bins take an update at the edge after the row write, from registered decisions, to keep
+  // the bin decode off cycle 3. Frame control reads them only at the swap, which waits for every
+  // response, so the extra cycle is never seen.
+  logic        count_up;
+  logic        bin_create;
+  logic        bin_lower;
+  logic        bin_move;
+  logic [3:0]  bin_new;
+  logic [3:0]  bin_old;
+  logic [15:0] bin_up;
+  logic [15:0] bin_down;
+
+  assign count_up = create | lower;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bin_create <= 1'b0;
+      bin_lower <= 1'b0;
+    end else begin
+      bin_create <= create;
+      bin_lower <= lower;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bin_new <= new_bin;
+    bin_old <= old_bin;
+  end
+
+  assign bin_move = bin_lower & (bin_new != bin_old);
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      bin_up[k] = (bin_create | bin_move) & (bin_new == 4'(k));
+      bin_down[k] = bin_move & (bin_old == 4'(k));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 16; k++) begin
+      if (rst | swap_clear) begin
+        hist[k] <= 7'd0;
+      end else if (bin_up[k]) begin
+        hist[k] <= hist[k] + 7'd1;
+      end else if (bin_down[k]) begin
+        hist[k] <= hist[k] - 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | swap_clear) begin
+      best_cost <= 16'hffff;
+    end else if (count_up & (request_cost_value < best_cost)) begin
+      best_cost <= request_cost_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_link <= 1'b0;
+    end else begin
+      lost_link <= is_insert & ~collide & ~alloc_valid;
+    end
+  end
+
+  // CHECKS
+  init_write_alone: assert property (@(posedge clk) disable iff (rst) !(init_we && (os_valid || stage_valid)));
+  link_only_for_insert: assert property (@(posedge clk) disable iff (rst) !(alloc_valid && !is_insert));
+
+endmodule
