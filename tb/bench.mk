@@ -1,0 +1,52 @@
+BENCH_DIR   := build/bench
+BENCH_TOP   := pomelo_tb
+BENCH_FILES := tb/pomelo_tb_pkg.sv tb/cfg_host.sv tb/axi_memory.sv tb/pomelo_tb.sv
+BENCH_BIN   := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+# RTL FILES
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+BENCH_INC := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
+ifeq ($(strip $(BENCH_RTL)),)
+BENCH_RTL := rtl/pomelo_pkg.sv $(filter-out rtl/pomelo_pkg.sv,$(wildcard rtl/*.sv))
+endif
+BENCH_RTL += $(filter-out $(BENCH_RTL),$(wildcard models/*.v))
+
+# RUNS
+# One entry a run, as sign-off takes them; each run gets +period_ns last.
+BENCH_RUNS := \
+  "+test=workload +case=tests/cases/workload" \
+  "+test=conflicts +case=tests/cases/conflicts" \
+  "+test=overflow +case=tests/cases/overflow" \
+  "+test=spill +case=tests/cases/workload +seed=5" \
+  "+test=stalls +case=tests/cases/conflicts +seed=7" \
+  "+test=cases +cases=tests/cases/cap,tests/cases/review_r1,tests/cases/review_beams" \
+  "+test=cases +cases=tests/cases/review_pass" \
+  "+test=resets +case=tests/cases/cap" \
+  "+test=restart +case=tests/cases/cap +seed=3"
+
+BENCH_PERIOD := 0.952
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --assert -j 2 -Wno-fatal --timescale 1ns/1ps \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
+	  $(addprefix +incdir+,$(BENCH_INC)) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_BIN)
+	@status=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); log=$(BENCH_DIR)/run_$$(echo "$$name" | tr '/=,' '___').log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  last=$$(grep -v "^- " $$log | tail -1); \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  printf '%-70s %-11s %6.2f s\n' "$$name" "$$last" "$$seconds"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; \
+	printf 'all runs %.2f s\n' "$$(echo "$$(date +%s.%N) - $$total_start" | bc)"; \
+	exit $$status
