@@ -367,7 +367,7 @@ A finish command marks the frame that becomes current at the next half swap as
 the last frame. The host must give it before graph fetch sends the markers of
 the arcs that build the last frame. The last frame is read out like any other,
 its tokens are emitted, and its markers have bit 62 set; graph fetch sends no
-arcs for it. The block then runs the final pass and goes idle
+arcs and no lane markers for it. The block then runs the final pass and goes idle
 (``STATUS.DONE``).
 
 Token cap
@@ -595,12 +595,20 @@ could not carry out because it was in reset. Reads of write-only fields give 0.
      - RO
      - 0
      - passes completed, wrapping
+   * - 0x04C
+     - ``FREE_LINKS``
+     - RO
+     - 6144
+     - free links of the link store, bits 12:0; 6,144 when idle after a final
+       pass
 
 START while ``BUSY`` is set restarts the block: it drops the frames in
 progress, initialises the token table, the link store and the backward store,
 and begins frame 0. START while the ring or beams are being changed takes the
-values that have been written. RING_RPTR, RING_BASE and RING_SIZE are read
-by the spill at each burst. ``CTRL`` bits written together act in the order
+values that have been written. START does not reset the registers; a host
+that wants the reset values of the beams writes them. RING_RPTR, RING_BASE
+and RING_SIZE are read by the spill at each burst. The ring offset carries on
+across START, so the host takes the first position from ``RING_WPTR``. ``CTRL`` bits written together act in the order
 CLEAR_ERR, CLEAR_OVERFLOW, START, FINISH. CLEAR_OVERFLOW clears
 ``STATUS.OVERFLOW`` and leaves ``LOST_LINKS`` as it is. The counters are
 cleared by a core reset only.
@@ -625,8 +633,9 @@ in its own domain by two registers and then acts synchronously.
      - 4 ``cfg_clk`` cycles and 8 ``clk`` cycles
      - the configuration side of the register crossing
 
-After ``rst_n`` rises, the core initialises for 288 ``clk`` cycles
-(``STATUS.INIT``): it writes every token row with a dead tag, builds the free
+After the core's reset ends (three ``clk`` cycles after ``rst_n`` rises), and
+after the core takes a START, the core initialises for exactly 288 ``clk``
+cycles (``STATUS.INIT``): it writes every token row with a dead tag, builds the free
 lists of the link store, and clears the backward store. A START command does
 the same. While the core is in reset or initialising, ``arc_ready`` is low,
 and ``tok_valid``, ``axi_awvalid`` and ``axi_wvalid`` are low. ``axi_bready``
@@ -647,8 +656,10 @@ A reset of one domain alone:
   accepted is completed in the core, and its answer is discarded. After reset
   the configuration side waits to see ``cfg_req`` low before it accepts a
   request, so a request held high across the reset is not answered; the host
-  lowers it and asks again. A request raised in the first ``cfg_clk`` cycle
-  after the reset is served.
+  lowers it and asks again. The configuration side leaves reset three
+  ``cfg_clk`` cycles after ``cfg_rst_n`` rises, so a request that was low in
+  any of the last four cycles of that reset counts as new: a request raised
+  in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises is served.
 
 Where requests meet
 -------------------

@@ -1,0 +1,273 @@
+Pomelo-WFST floorplan
+=====================
+
+Pomelo is placed flat on ASAP7 as a rectangle 1.2 wide to 1 tall. Its 44 memories
+stand in ten columns: the four beta RAMs beside pass control, and eight bank columns
+of three link RAMs and two token banks each, in four mirrored pairs whose pins face a
+shared channel. The lanes take the west strip beside their arc pins, the spill unit
+the east strip beside the AXI pins, and the register port, resets and scan ports the
+south edge. The clock enters at the centre of the north edge. ``flow/floorplan.tcl``
+builds all of it from the synthesized netlist, finding every memory by its master
+and instance name, and ``flow/check_floorplan.tcl`` holds the placed design to it.
+
+Outline
+-------
+
+The core holds the synthesized netlist (cells and memories, by their LEF sizes) at
+56%, and the die is 1.2 wide to 1 tall. A margin of m = 2.16 um between core and
+die keeps the macros and rows on the M4 pin tracks (2.16 um is 8 rows of 0.27 um and
+45 tracks of 0.048 um). With A the netlist area, the die height H solves
+
+    (1.2 H - 2 m) (H - 2 m) = A / 0.56
+
+and the core is then rounded to whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - First RTL
+   * - netlist area
+     - 36,750 um2
+     - 52,088 um2 (29,336 of cells)
+   * - core
+     - about 276 x 230 um
+     - 334.53 x 278.10 um
+   * - die
+     - about 280 x 234 um
+     - 338.85 x 282.42 um
+   * - starting utilisation
+     - 56%
+     - 55.99%
+
+The first RTL has twice the planned cell area (206,351 cells against about 80,000),
+so the die follows it. The layout below is the same at either size. Only the pair
+channels and the strips south and north of the bank field take up the difference.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Signal pins
+   * - token bank
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 16
+     - 208 and 2 clocks
+   * - link RAM
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 24
+     - 138 and 1 clock
+   * - beta RAM
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - 4
+     - 74 and 1 clock
+
+Every memory has its pins on its left edge on M4 and blocks M1 to M4, so a pin edge
+must face logic and signals cross the memories on M5 to M7.
+
+A bank column holds, from the south, link RAM 0, token bank 0, link RAM 1, token
+bank 1 and link RAM 2, abutted, 3 x 42.0 + 2 x 33.6 = 193.2 um tall. Each token bank
+then lies between two link RAMs, so both stations of a cluster sit beside their own
+bank and reach the three link RAMs over at most one RAM's height. The token banks'
+pin edges line up with the link RAMs', which leaves a pocket of 8.36 x 33.6 um behind
+each bank. The pockets have rows and take cluster logic.
+
+Cluster 2P is the west column of pair P, mirrored (MY) so that its pins face east,
+and cluster 2P+1 is the east column, unmirrored (R0), with its pins facing west. The
+pair's channel between them holds the two clusters' stations, allocators and
+threading logic and the pair's backward pipe. The columns start 2/3 of the way up
+the height left over, which gives the south strip twice the room of the north one.
+
+The four beta RAMs stand in one mirrored column at the west side of the beta strip,
+centred on the bank columns, so that their pins face pass control and the pipes.
+
+Strips and channels
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip, west to east
+     - Width (um)
+     - Holds
+   * - lanes
+     - 45.0
+     - the eight lanes, lane hub, streamer
+   * - beta store
+     - 30.0
+     - beta RAMs, pass control
+   * - bank field
+     - 248.68
+     - four pairs of columns (4 x 2 x 16.72), four channels of 27.11, three back gaps of 2.16
+   * - spill
+     - 10.85
+     - spill unit beside the AXI pins
+   * - south (height)
+     - 56.16
+     - registers, crossing logic, reset synchronisers, frame control
+   * - north (height)
+     - 28.74
+     - clock entry and root
+
+The lane, beta and spill strips keep fixed widths, and the four pair channels share
+what is left of the width. The back gap between two pairs is two keep-outs, so no
+row stands between the backs of two columns.
+
+Cut counts
+^^^^^^^^^^
+
+We size each cut between two memory columns by counting the nets that must cross it
+and comparing them with the tracks that it offers (K-Layer Topological Routing,
+section 6.1). Tracks that a cut offers are counted with M3 30% free for through
+routes (the rest serves cell pins) and M5 to M7 60% free after the power straps.
+
+Across a pair channel (a horizontal cut between link RAM 0 and token bank 0):
+
+- The stations sit beside the token banks, so the buses of link RAM 0 of both
+  columns cross the cut: 2 x (8 address + 64 write + 64 read + 2 enables + 1 clock)
+  = 278 nets. The cut above token bank 1 carries those of link RAM 2 alike.
+- Vertical tracks a micron: M3 27.8 x 0.30 = 8.3, M5 20.8 x 0.947 x 0.60 = 11.8
+  (the straps take 5.3%), M7 15.6 x 0.893 x 0.60 = 8.4 (the straps take 10.7%), in
+  all 28.5.
+- 278 / 28.5 = 9.8 um of routing, and 12.0 um with a keep-out on each side. The
+  flow refuses a channel under 12.0 um. The first RTL's channels are 27.11 um, sized
+  by the area of the pair's logic rather than by its wires.
+
+Across a bank column (a vertical cut, crossed by east-west nets over the macros):
+
+- The lane requests and responses, 8 x 64 bits each way, are 1,024 nets. Lane valids
+  and grants add about 64, and the four pipes' buses to the beta RAMs west of the
+  field add at most 4 x 74 = 296, so the cut west of pair 0 carries about 1,384.
+- Only M6 runs east-west over a memory: 193.2 / 0.064 = 3,019 tracks, of which the
+  M6 straps take 11.8%, which leaves 2,662 and 1,597 at 60%.
+- 1,384 of 1,597 is 87%. The crossbar fits over the columns without help from the
+  south and north strips, which offer M2, M4 and M6 as well.
+
+At the pin edges:
+
+- West: 8 x 98 arc pins and 132 token pins, 916 in all, on M4 over 274 um, one pin
+  every 0.30 um or every sixth M4 track.
+- East: 357 AXI pins on M4 over the 193.2 um of the columns, one every 0.54 um.
+
+Keep-outs
+^^^^^^^^^
+
+Rows stop 1.08 um from every memory (``tapcell -halo_width_x`` and ``-halo_width_y``),
+and the memories' power grid uses the same margin. The pins stand 0.144 um apart on
+the memory edge, 6.9 pins a micron. A keep-out of 1.08 um holds 22 M5 tracks, so the
+M4 stubs of 22 neighbouring pins (3.2 um of edge) can each drop to a via in a column
+of their own before a cell can block them.
+
+Pins
+----
+
+Pins are placed by interface and edge. The bits of every bus run in index order
+along their edge, the same order as at the neighbour's side, so that a bus needs no
+crossing at either end (General River Routing Algorithm, section 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+   * - west
+     - M4
+     - from the north: lanes 0 to 3 (``arc_valid``, ``arc_ready``, ``arc_data``
+       bits 96i to 96i+95), then ``tok_valid``, ``tok_ready`` and ``tok_data`` of
+       ports 0 and 1 at mid-height, then lanes 4 to 7, at an even step
+   * - east
+     - M4
+     - from the north: ``axi_aw*``, ``axi_w*``, ``axi_b*``, over the height of the
+       bank columns
+   * - south
+     - M5
+     - at the centre ``cfg_rst_n``, ``cfg_clk``, the register port, ``rst_n`` and
+       ``scan_en``; ``scan_in[k]`` and ``scan_out[k]`` side by side at (k + 0.5)/16
+       of the width
+   * - north
+     - M5
+     - ``clk`` at the centre
+
+Chain k starts and ends at its own sixteenth of the south edge, so that stitching by
+location gives each chain a slice of the die.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, also across the memories' M4 supply bars
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8
+     - straps
+     - 1.6
+     - 21.6
+   * - M9
+     - straps, the block's supply pins
+     - 1.6
+     - 21.6
+
+The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um,
+because the default arrays break the via spacing rules of the kit. A cell is at most
+2.7 um of rail from an M5 strap. The memories draw 24 x 3.0 + 16 x 2.2 + 4 x 1.8 =
+114.4 mW at full load, and each link RAM (4.3 mA at 0.7 V) is fed by three pairs of
+M5 straps across its 56 M4 supply bars. The static drop is left to sign-off's power
+check on the routed design, which has not been run yet.
+
+Scan and routing layers
+-----------------------
+
+After the floorplan every flop (``DFFHQNx1`` to ``x3``) is swapped for the scan flop
+of its drive and threshold (``SDFHx1`` to ``x3``). SE joins ``scan_en``, which the
+placement buffers as a tree, and SI reads the flop's own QN until the chains are
+stitched by location after global placement.
+
+Signals route on M2 to M7 and the clock on M4 to M7. M1 holds only the cells' pins
+and the rails, and M8 and M9 carry power alone.
+
+Check
+-----
+
+``make check_floorplan`` reads the placed DEF and the synthesized netlist in the open
+OpenROAD and fails on any miss of:
+
+- a die of 1.2 to 1 within 1%, a starting utilisation of 56% within 0.5 points, and a
+  placed utilisation under 75%;
+- the ten columns: orientation, order, abutment and one pin edge in each, pairs
+  facing each other across at least 12.0 um, and the beta column west of the field;
+- no cell inside a keep-out and no memory overlapping another;
+- every port on its edge, clk within 2% of the north centre, and every bus in index
+  order;
+- every flop a scan flop whose SE reaches ``scan_en`` through buffers;
+- signal routing held to M1 to M7, supply straps on M1, M8 and M9, and the supply
+  pins on M9.
