@@ -269,8 +269,9 @@ In cycle 3 the station compares tag and state and acts by the request's kind.
 An insert creates the token if the row is not live, updates it if the row
 holds the same state (the lower cost is kept), and otherwise reports a
 collision. A created or updated token takes one link from its cluster's link
-bank, written with the source and destination slots, the cost, the label and
-``next`` set to the old head, and the new link becomes the head. A created
+bank, written with the source and destination slots, the cost and the label,
+and with ``next`` set to the old head of an updated token (null for a created
+one), and the new link becomes the head. A created
 token's tail is the new link; an updated token whose list was empty takes it as
 its tail too. A back-to-back access to the same row takes the row from the
 result register (a one-deep bypass), since the bank returns the old row.
@@ -496,6 +497,24 @@ drops the request. The pair's pipe takes a queued slot and:
 Such a link would also fail the window test, because ``G(T)`` is never below
 the best cost at the window end, so the spilled lattice does not depend on
 timing. The queued bits and the queue are cleared at the swap.
+
+Ordering rules
+^^^^^^^^^^^^^^
+
+The protocol models (Pomelo-WFST protocol models) settled these rules, each of
+which a model breaks when it is turned the other way:
+
+- A created token's link has a null ``next``, since the row's old head is
+  stale.
+- ``hold_release`` comes in the cycle of the list write's grant or later, and
+  the half swap waits until no token access of a pipe is in flight: the hub
+  keeps ``hold_active`` high from the cycle of the grant until four cycles
+  after the release.
+- A hold read that finds the row not live for the next frame ends the
+  compaction and releases the hold without a list write.
+- Each link RAM has at most one head-word read in flight, and no head read or
+  push-word write is issued in the cycle a head read returns.
+- The bypass compares the physical row, half included.
 
 Frame directory
 ^^^^^^^^^^^^^^^

@@ -33,16 +33,32 @@ module lane_hub
   output logic [BANKS-1:0][3:0]  bank_id          // lane number, ID_STREAMER or ID_PIPE
 );
 
-  localparam int TURN_BITS = (LANES > 1) ? $clog2(LANES) : 1;
-
   // HELD SLOTS
   // A pipe holds slots of its own four banks only, so two pipes can never hold one slot and
   // a hold request is granted at once.
   logic [PIPES-1:0]      held_valid;
   logic [PIPES-1:0][9:0] held_slot;
+  logic [PIPES-1:0][3:0] release_tail;   // cycles since a release, while the list write passes
 
   assign hold_grant = hold_req_valid;
-  assign hold_active = held_valid;
+
+  // The swap must see a hold in the cycle of its grant, and for four cycles after its
+  // release, until the pipe's list write has passed its station.
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      hold_active[p] = held_valid[p] | hold_req_valid[p] | (|release_tail[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PIPES; p++) begin
+      if (rst) begin
+        release_tail[p] <= 4'd0;
+      end else begin
+        release_tail[p] <= {release_tail[p][2:0], hold_release[p]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PIPES; p++) begin
@@ -79,22 +95,17 @@ module lane_hub
   end
 
   // ROTATING LANE ORDER
-  logic [TURN_BITS-1:0] turn;
-  logic [LANES-1:0]     turn_mask;       // lanes at or after the first lane of this cycle
+  // The order is kept as a mask of the lanes at or after the first lane of this cycle, so no
+  // decode of a lane number sits before the arbitration.
+  logic [LANES-1:0] turn_mask;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      turn <= '0;
-    end else if (turn == TURN_BITS'(LANES - 1)) begin
-      turn <= '0;
+      turn_mask <= '1;
+    end else if (turn_mask[LANES-2:0] == '0) begin
+      turn_mask <= '1;
     end else begin
-      turn <= turn + 1'b1;
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      turn_mask[i] = TURN_BITS'(i) >= turn;
+      turn_mask <= {turn_mask[LANES-2:0], 1'b0};
     end
   end
 
