@@ -1,0 +1,241 @@
+Protocol models
+===============
+
+The insert, hold and free-list protocol of the token stations is checked with
+two small Murphi models in ``model/protocol/``, run with rumur. Both use two
+lanes, one backward pipe, one token slot and three links, which is the
+smallest size at which two inserts, a hold and an allocation meet on one row
+and one free list. What the models found is written into the rules below,
+which the specification takes over.
+
+Running them
+------------
+
+``make -f model/protocol/model.mk model`` generates each verifier with
+``rumur --threads 2 --deadlock-detection stuttering``, compiles it with
+``-O2 -mcx16``, runs it under a five-minute limit and fails unless it ends with
+no error. ``make -f model/protocol/model.mk model-faults`` builds a copy of each
+model with one seeded fault (the constant ``FAULT``) and fails unless every
+copy ends in an error trace. The build files go to ``build/protocol/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Run time, 2 threads
+     - Result
+   * - messages
+     - 4,093,614
+     - 19,085,632
+     - 162 s, 2 min 46 s with compile and liveness
+     - no error, liveness proved
+   * - pipeline
+     - 29,273
+     - 286,198
+     - 2 s
+     - no error, liveness proved, every cover hit
+
+The message model
+-----------------
+
+``messages.m`` has the units as processes that exchange requests and
+responses: the lanes, the hub, the station, the link bank with its thread
+queue, the compaction and pass engines of the pipe, the streamer, the frame
+directory and the spill. Every access that the hub grants goes into one queue
+in grant order, which stands for the five-stage access. The station takes the
+head of that queue in one step and answers the lane, streamer or pipe that
+sent it. A response at a unit that has no access in flight, a hold read
+without a hold, and a list write without a hold read are errors.
+
+It contains:
+
+- inserts that create, update, lower the cost of, or collide on the token,
+  with the link taken from the queue head in the same step and ``next`` set
+  to the old head;
+- the compaction queue with its queued bit, the hold, the hold read, the
+  list walk with unlinks, rewrites and frees, the list write and the release;
+- the retire of the current half, the thread request and the tail rewrite
+  into the frame chain or the dead chain;
+- the half swap with its conditions, the frame directory, the pass that
+  frees the dead chain and judges every link of the frame chain, and the
+  spill that frees a link after its write response;
+- the free list in words of two addresses, the read-ahead queue of four and
+  the push buffer of two.
+
+The model leaves out the costs (the station's compare result and a lowered
+cost are free choices), the states of the tokens, probes, the G values and
+the judgement rule (the pass frees or spills any link), the error response of
+the spill, the final pass and start and finish. The lanes send three arcs in
+all in each frame. The frame number is kept mod 2, and a row's tag is held as
+dead, current or next against it, which is exact because every row of the
+current half is retired before a swap. Read-ahead and push-word writes are done
+as soon as they are due. The directory holds one frame. With two frames the run
+passed 60 million states in 15 minutes without an end, so the model leaves out
+a swap while a pass is still running on an older frame. A pass then overlaps
+the next frame's inserts and compaction, but not a second swap.
+
+The pipeline model
+------------------
+
+``pipeline.m`` is one rule per clock cycle. Its parameters are the hub's grant
+(one access a cycle), the station's compare result, the pipe's judgement of a
+link and the lanes' new arcs. It contains the request registers, the out
+station, the stage 2 register with the row latched by the bank, the result
+register and the one-deep bypass, the held slot and the hold grant, the pipe's
+hold read, walk reads, rewrites, frees and list write, and one link RAM with
+its free-list head, head-word read, queue, push buffer and the priority of
+its operations. An insert's link write takes the RAM in cycle 3. Otherwise the
+RAM serves, in order, a read-ahead when the queue is empty, a pipe operation, a
+read-ahead when the queue holds two or fewer, and a push-word write. The bank
+returns the row as it was before a write at the same edge.
+
+The model has one half and no frames, threading, pass or spill, which the
+message model covers. It has one link RAM, so the reservation among three RAMs
+is left out. The return station and compare register are left out, because
+every access has the same return path. The hub's grant is a free choice among
+the eligible requesters, which covers the rotating order and the starvation
+bound.
+
+What the models check
+---------------------
+
+Each link carries its place as a ghost field. Every link that is moved is
+checked to be where it is taken from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How
+   * - ownership
+     - every structure (free-list words, queue, push buffer, token list,
+       thread request, chains, directory, spill) holds exactly the links
+       whose place it is
+   * - data
+     - a list from the head reaches every link it owns once, ends at the
+       tail, and head and tail are null together; a free takes a link from
+       the place it is freed from; a dead row's fields are undefined, so a
+       read of them is an error
+   * - order
+     - a hold read passes no insert granted before the hold; an insert at
+       the station between a hold read and its list write is an error
+   * - deadlock
+     - rumur's stuttering check, and liveness (every state can reach one in
+       which every lane request is answered, no hold is held, the pass has
+       ended, the spill is empty and the frame has advanced)
+
+Rumur's liveness is that a good state is reachable from every state. That is
+weaker than liveness under fairness, so a run that starves one requester for
+ever is not found. The models do not check the order of accesses other than
+through these properties, and costs do not enter them.
+
+Counterexamples and rules
+-------------------------
+
+Each rule below was written when a model, or the reading of the specification
+that a model needed, showed a failing case. The fault number re-creates the
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Fault
+     - Failing case
+     - Rule
+   * - 6
+     - The first run of the message model: the pipe's list write is granted
+       and the hold released, the swap sees no hold and swaps, and the list
+       write then lands in the other half, whose row the streamer has already
+       retired. The current-half list check fails after 35 steps.
+     - The half swap also waits until no token access of any requester is in
+       flight. A pipe may release its hold in the cycle its list write is
+       granted.
+   * - 5
+     - The pipe releases the hold when it asks for the list write. A lane is
+       granted before the list write, its insert adds a link, and the list
+       write then puts back the old head, so the link is lost.
+     - The pipe pulses ``hold_release`` in the cycle its list write is
+       granted or later, never before.
+   * - 3
+     - An insert creates a token in a row that was retired, and the new link
+       takes the row's stale head as ``next``, joining the new list to a
+       chain.
+     - A created token's link has the null pointer as ``next``. Only an update
+       links to the old head.
+   * - 4
+     - The pipe takes a queued slot, the swap clears the queue but not the
+       pipe's copy, the hold read reads the new next half and walks a dead
+       row's stale list.
+     - A hold read that finds a row not live for the next frame ends the
+       compaction, and the pipe releases the hold without a list write.
+   * - 7
+     - A head-word read is issued, and in the next cycle, with the head
+       register not yet updated, a second read of the same word is issued
+       (or a push word is written with the old head as its next). The word's
+       addresses join the queue twice, in the fourth cycle.
+     - At most one head-word read is in flight. No second head read and no
+       push-word write is made in the cycle in which a head read returns.
+   * - 1
+     - Seeded: the bypass is removed. Two inserts to one row in adjacent
+       cycles both read the old head, and the first one's link is lost
+       in the sixth cycle.
+     - None. The one-deep bypass from the result register is needed and
+       enough.
+   * - 2
+     - Seeded: the hub grants a lane whose slot is held. The insert reaches
+       the station while the pipe edits the list.
+     - None. The hazard check stands as specified.
+
+Faults 3, 4, 5 and 7 are readings of points that the specification left
+open. They were settled while the models were written, and each model with the
+other reading gives the trace shown. Fault 6 was found by a run of the model
+as first written from the specification.
+
+Further rules that the models take
+----------------------------------
+
+- The station's bypass compares the physical row, half included, because a
+  retire and an insert of one slot in adjacent cycles use different halves.
+  The pipeline model has one half and does not check this rule.
+- A hold takes effect for lanes in the cycle after its grant, and a lane is
+  granted again from the cycle after the release pulse.
+- A retire writes the dead tag and leaves the other fields, which are stale
+  and are read by nobody.
+- The pipe walks a held list from the hold read's head and stops at its tail.
+  Every rewrite and free of the walk is done before the list write is asked
+  for. An emptied list is written back with null head and tail.
+- A queued bit stays set until the swap, so a slot is compacted at most once
+  a frame.
+- The push buffer takes one free a cycle, and a freed link reaches the queue
+  only through a written free-list word.
+
+Tests for the testbench
+-----------------------
+
+Each failing case is a directed test at the block's ports. All of them run with
+``HASH_SEED`` and the destination states chosen so that the arcs named below
+hash to one bank and row.
+
+- Back-to-back inserts (fault 1): two lanes send arcs to one destination state
+  with arrival in adjacent cycles, then in the same cycle. The spilled lattice
+  must hold both links.
+- Hold against insert (faults 2 and 5): during a pass, an arc creates token T
+  and a second arc lowers its cost, so T is queued. Arcs to T then arrive on
+  every lane for 20 cycles. Every link that survives the beam must be spilled
+  once.
+- Swap against a list write (fault 6): as above, with the last arcs of the frame
+  being the arcs to T and the end-of-frame markers right after them, so the
+  swap is due while the list write is in flight.
+- Created token in a used row (fault 3): a slot holds a token with links in
+  frame f, and the same row is created again in frame f + 2. The lattice must
+  not show links of frame f under the frame f + 2 token, and the free-list
+  check at the end of the run must pass.
+- Compaction across a swap (fault 4): a token queued in the last cycles of a
+  frame, during a pass, whose row is then dead or holds another state in the
+  next frame.
+- Free-list head read (fault 7): a long run with the link store near full, so
+  that the queue runs low while the pass frees links, with the free-list
+  check at the end of the run.
