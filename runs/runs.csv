@@ -1,2 +1,3 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-23-placed-first-rtl,place,0.023,0.000,-0.005,,,57762
+2026-12-23-placed-lead,place,0.0207,0.000,-0.0021,,,
