@@ -18,15 +18,15 @@ module skid_buffer #(
   logic                  write_index;
   logic                  read_index;
   logic [1:0]            count;
-  logic [1:0]            count_next;
   logic                  push;
   logic                  pop;
+  logic                  room;           // one entry stays free at this edge without a pop
 
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
   assign out_valid = count != 2'd0;
   assign out_data = entry[read_index];
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  assign room = ~count[1] & ~(count[0] & push);
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -36,7 +36,8 @@ module skid_buffer #(
 
   // POINTERS AND READY
   // Ready is high only while one entry stays free after this edge, so a transfer taken in
-  // the cycle after ready falls still finds room.
+  // the cycle after ready falls still finds room. The pop comes late in the cycle from the
+  // lane's grant, so it enters last.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index <= 1'b0;
@@ -46,8 +47,8 @@ module skid_buffer #(
     end else begin
       write_index <= write_index ^ push;
       read_index <= read_index ^ pop;
-      count <= count_next;
-      in_ready <= enable & ~count_next[1];
+      count <= count + {1'b0, push} - {1'b0, pop};
+      in_ready <= enable & (room | pop);
     end
   end
 

@@ -126,9 +126,9 @@ module token_station
   end
 
   // EMISSION LIMITS
-  // The limits and the shift are registered to keep the broadcast wires and the add off cycle 3. They lag the
-  // broadcasts by one cycle, which is safe because no retire reaches cycle 3 within three cycles
-  // of the readout start that follows a change.
+  // The limits and the shift are registered to keep the broadcast wires and the add off
+  // cycle 3. They lag the broadcasts by one cycle, which is safe because no retire reaches
+  // cycle 3 within three cycles of the readout start that follows a change.
   logic [16:0] beam_limit;
   logic [19:0] cap_limit;
   logic [3:0]  shift;           // CAP_SHIFT, which changes only before a start
