@@ -42,6 +42,11 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name == ICGx1_ASAP7_75t_R}]
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $option(-sdc)
 
+# CLOCK GATES
+# Enables shared by eight bits or more become clock gates, in place of a multiplexer in front of
+# every register. The gates come out with SE tied low; the floorplan stage moves SE onto scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+
 # SYNTHESIS
 synthesize -effort medium
 write_netlist -flat -paths $out/synth.v
