@@ -32,3 +32,29 @@ foreach inst [$block getInsts] {
     }
 }
 puts "SCAN $swapped flops swapped"
+
+# TEST ENABLE OF INFERRED CLOCK GATES
+# Synthesis ties SE low on the gates it infers. In shift every gate must pass the clock, so SE
+# moves to scan_en, and a tie cell left without a load is removed.
+set moved 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set se [$inst findITerm SE]
+    set net [$se getNet]
+    if {$net eq $scan_enable} continue
+    if {$net ne "NULL"} {
+        $se disconnect
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} { lappend ties [$driver getInst] }
+        }
+        if {[llength [$net getITerms]] <= 1} { odb::dbNet_destroy $net }
+    }
+    $se connect $scan_enable
+    incr moved
+}
+foreach tie [lsort -unique $ties] {
+    set out [lindex [lmap term [$tie getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+    if {[$out getNet] eq "NULL"} { odb::dbInst_destroy $tie }
+}
+puts "SCAN $moved inferred clock gates take SE from scan_en"
