@@ -48,7 +48,9 @@ read_sdc -read_dir /opt/signoff $option(-sdc)
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 # SYNTHESIS
-synthesize -effort medium
+# The stages and hints guide the equivalence proof of the netlist against the RTL.
+synthesize -effort medium -stages $out/stages
+write_hints $out/hints
 write_netlist -flat -paths $out/synth.v
 
 # REPORTS
