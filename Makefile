@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include tools/equiv.mk
 include tb/bench.mk
 -include model/protocol/model.mk
 
@@ -26,4 +27,4 @@ signoff: $(FLOW)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/pomelo
 
 # CONTINUOUS INTEGRATION
-ci: check-model signoff-function place check_floorplan signoff-early
+ci: check-model signoff-function place check_floorplan signoff-early equiv

@@ -611,6 +611,13 @@ ICGx1_ASAP7_75t_R behind a wrapper, with the test enable on ``scan_en``, for
 every lane, every cluster, the backward unit, the spill unit and the streamer.
 Synchronisers are two flops behind their own wrapper.
 
+Below these unit gates, synthesis turns every enable that eight register bits
+or more share into a clock gate of the same cell, in place of a multiplexer in
+front of each bit. Such a gate opens whenever its registers load. A register
+with a reset loads in every cycle of the reset, so its gate is open there too.
+Registers without a reset are data registers behind a valid bit that has one.
+The floorplan stage moves the test enable of these gates onto ``scan_en``.
+
 Sixteen scan chains are stitched by location after the first global
 placement. The ``cfg_clk`` flops form a chain of their own, and the other
 fifteen are balanced in length, so no chain mixes the two clocks, whose
