@@ -5,7 +5,8 @@ Pomelo is one flat block on ASAP7 that decodes speech frames against a WFST
 and writes a pruned lattice to host memory. It runs at 952 ps at the SS corner
 (0.63 V, 100 C), holds about 80,000 cells and 44 SRAM macros, and is instanced
 sixteen times on the chip. There is one sign-off level, the top module
-``pomelo``, and no hardened partition. The ports, word formats and registers
+``pomelo``, and no hardened partition, so flat timing across a hierarchy does
+not apply: the whole block is timed flat by the sign-off run itself. The ports, word formats and registers
 are given in the interface document (Pomelo-WFST interface); this document
 gives the design behind them. The floorplan is derived in Pomelo-WFST
 floorplan, and the review findings are kept in Pomelo-WFST design review.
