@@ -130,6 +130,12 @@ Token entry
    * - 12:0
      - tail of the token's link list
 
+Bit 12 of the head is not stored, because a token's links lie in its own
+cluster. Bit 25 holds the slot's queued bit for live compaction instead,
+inverted, so that an entry created with a null head is not queued. The station
+rebuilds the head on every read from the cluster number, since only the null
+pointer has 3 in its RAM field.
+
 A half holds frames of one parity only, so a tag of the other parity never
 matches. An entry is live for frame ``f`` if its tag equals ``f mod 4``.
 Readout writes every row of the current half back with the tag
@@ -372,7 +378,7 @@ decision, the slot, the state and the cost relative to the frame's best, and
 pushes a thread request into its cluster's thread queue. The streamer queues
 the emitted tokens for its two output ports and issues no request while its
 queue could overflow. A scan engine issues to a cluster only while the
-cluster's thread queue has room for 8.
+cluster's thread queue has room for 3.
 
 Threading
 ^^^^^^^^^
@@ -384,17 +390,22 @@ goes into the cluster's chain for the frame; a token that was not emitted has
 no arcs leaving it, so its list goes into the cluster's dead chain of the
 window, which the next pass frees. A token whose list is empty is not
 threaded. Each token's links stay together in a chain, newest first, with the
-tail last. The thread queue holds 16 requests.
+tail last. The thread queue holds 4 requests: a scan engine retires at most one
+row of a cluster a cycle, sees the room a cycle late and pushes two cycles after
+its grant, so three retires can arrive once the room has gone, and a deeper
+queue would not help because the threading needs three cycles a token.
 
 Cost histograms and the cap
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each station keeps a histogram of 16 bins of 7 bits of the next half's token
-costs (Pomelo-WFST interface, "Token cap"), updating it in cycle 3: a created
-token adds one to its bin, and an update that lowers the cost moves the token
-from its old bin to its new one. It also keeps the lowest cost that it has
-written. At the half swap frame control sums the histograms, one bin a cycle,
-and finds the cap bin and the frame's best cost.
+Each cluster keeps one histogram of 16 bins of 8 bits of the next half's token
+costs in its two banks (Pomelo-WFST interface, "Token cap"). A bin can hold all
+128 rows of the half, hence the eighth bit. The stations decide in cycle 3 and
+the bins change in the next cycle: a created token adds one to its bin, and an
+update that lowers the cost moves the token from its old bin to its new one.
+Each station also keeps the lowest cost that it has written. At the half swap
+frame control sums the histograms, one bin a cycle, and finds the cap bin and
+the frame's best cost.
 
 The half swap
 ^^^^^^^^^^^^^
@@ -409,7 +420,7 @@ Frame control moves to frame ``f + 1`` when:
 - the frame directory has room for frame ``f``.
 
 It then writes frame ``f``'s chain heads and offset into the frame directory,
-clears the stations' histograms and the compaction queues, computes the cap
+clears the histograms and the compaction queues, computes the cap
 and best cost of frame ``f + 1``, and starts its readout. The offset of
 ``f + 1`` is its best cost relative to the best of ``f``. The swap takes at
 most 24 cycles.
@@ -484,7 +495,7 @@ Live compaction
 Live compaction runs only while a pass runs, when the link store is fullest.
 When an insert lowers the cost of a next-frame token whose list already held a
 link, the station queues its slot in the cluster's compaction queue (four
-entries), once, with a queued bit per slot of the next half. A full queue
+entries), once, with a queued bit in the token entry. A full queue
 drops the request. The pair's pipe takes a queued slot and:
 
 1. asks the hub to hold the slot;
@@ -496,7 +507,8 @@ drops the request. The pair's pipe takes a queued slot and:
 
 Such a link would also fail the window test, because ``G(T)`` is never below
 the best cost at the window end, so the spilled lattice does not depend on
-timing. The queued bits and the queue are cleared at the swap.
+timing. The queue is cleared at the swap. The queued bits need no clear, because
+every token of a frame is created afresh in its half with the bit clear.
 
 Ordering rules
 ^^^^^^^^^^^^^^

@@ -61,7 +61,8 @@ Result and response words
      - bit 63 emitted, bit 62 live, bits 61:42 state, bits 41:26 cost
        relative to the frame's best, bits 5:0 row, other bits 0
    * - hold read
-     - the token entry as read (tag, state, cost, head, tail)
+     - the token entry as read (tag, state, cost, head, tail), with the head
+       rebuilt and the queued bit left out
    * - list write
      - 0; the request word holds the new head in bits 25:13 and the new tail
        in bits 12:0
@@ -91,7 +92,7 @@ empty the chains in the cycle after the pulse; pass control takes the heads in
 the cycle of the pulse.
 
 ``thread_room`` is a register output and is high when the thread queue has at
-least 8 free entries. A streamer scan engine issues at most one retire per
+least 3 free entries. A streamer scan engine issues at most one retire per
 cycle to a cluster, and issues only while ``thread_room`` is high.
 
 Compaction queue
@@ -100,9 +101,10 @@ Compaction queue
 ``compact_valid`` and ``compact_slot`` show the head of the cluster's
 compaction queue; ``compact_pop`` removes it. The station pushes
 ``compact_valid`` and ``compact_row`` in cycle 3 of an insert that lowered the
-cost of a live token whose head was not null, while ``pass_running`` is high.
-The cluster drops the push if the slot's queued bit is set or the queue is
-full. ``swap_clear`` empties the queue and clears every queued bit.
+cost of a live token whose head was not null and whose queued bit is clear,
+while ``pass_running`` is high. The cluster drops the push if the queue is full
+and otherwise returns ``compact_taken`` in the same cycle, so the station sets
+the queued bit in the row that it writes. ``swap_clear`` empties the queue.
 
 Pass control and pipes
 ----------------------
@@ -143,7 +145,10 @@ Frame control
 -------------
 
 Frame control drives ``next_tag``, ``cur_tag``, ``cur_best`` and ``cap_bin``
-from registers that change only at the half swap. ``swap_clear``,
+from registers that change only at the half swap. A cluster counts both of its
+banks in one histogram, and its ``hist`` port gives each bin as two 7-bit parts
+(``hist[0]`` and ``hist[1]``) whose sum is the bin's count, so frame control
+only sums them. ``best_cost`` is still given per bank. ``swap_clear``,
 ``frame_advance`` and ``retire`` are pulses in the same cycle of the swap.
 ``readout_start`` follows the swap once the cap and best cost of the new
 current frame are known. ``init_we`` writes ``init_data`` into row

@@ -39,7 +39,7 @@ module cluster
   input  logic [63:0]         init_data,
 
   // THREADING AND CHAINS
-  output logic                thread_room,     // the thread queue has room for 8
+  output logic                thread_room,     // the thread queue has room for 3
   output logic                thread_idle,     // no thread request queued or in progress
   output logic [12:0]         chain_head,      // chain of the frame being read out
   input  logic                chain_take,      // pulse: start a new chain
@@ -74,6 +74,8 @@ module cluster
 );
 
   localparam logic [2:0] CLUSTER_ID = 3'(CLUSTER);
+  localparam int THREAD_DEPTH = 4;
+  localparam int THREAD_IN_FLIGHT = 3;     // retires that can still push after thread_room was seen
 
   // THREAD ENGINE STATES
   typedef enum logic [1:0] {
@@ -91,19 +93,34 @@ module cluster
   logic [1:0][9:0]  alloc_addr;
   logic [1:0]       link_we;
   logic [1:0][63:0] link_word;
+  logic [1:0]       retiring;
   logic [1:0]       push_thread;
   logic [1:0][12:0] push_head;
   logic [1:0][12:0] push_tail;
   logic [1:0]       push_emit;
   logic [1:0]       push_compact;
   logic [1:0][5:0]  push_row;
+  logic [1:0]       bin_add;
+  logic [1:0][3:0]  bin_add_index;
+  logic [1:0]       bin_remove;
+  logic [1:0][3:0]  bin_remove_index;
+
+  // EMISSION LIMITS
+  logic [16:0]       beam_limit;
+  logic [19:0]       cap_limit;
+  logic [3:0]        bin_shift;
+
+  // HISTOGRAM OF THE NEXT HALF
+  logic [15:0][7:0]  bin_count;
+  logic [15:0][2:0]  bin_change;            // -2 to +2, two's complement
 
   // THREAD QUEUE
-  logic [15:0][20:0] thread_queue;          // {emit, head address, tail address}
-  logic [3:0]        thread_read;
-  logic [3:0]        thread_write_index;
-  logic [4:0]        thread_count;
-  logic [4:0]        thread_count_next;
+  logic [THREAD_DEPTH-1:0][20:0] thread_queue;  // {emit, head address, tail address}
+  logic [1:0]        thread_read;
+  logic [2:0]        thread_count;
+  logic [2:0]        thread_count_next;
+  logic              thread_push;
+  logic [20:0]       thread_push_entry;
   logic              thread_pop;
   logic [20:0]       thread_entry;
 
@@ -111,6 +128,7 @@ module cluster
   thread_state_t     thread_state;
   logic [9:0]        thread_tail;
   logic [12:0]       thread_next;
+  logic [50:0]       thread_kept;           // tail link without its next pointer
   logic [63:0]       thread_word;
   logic              thread_valid;
   logic              thread_grant;
@@ -120,7 +138,6 @@ module cluster
   logic [12:0]       dead_chain;
 
   // COMPACTION QUEUE
-  logic [1:0][63:0]  queued;
   logic [3:0][6:0]   compact_queue;         // {bank of the pair, row}
   logic [2:0]        compact_count;
   logic [1:0]        compact_take;
@@ -161,9 +178,9 @@ module cluster
       .next_tag      (next_tag),
       .cur_tag       (cur_tag),
       .cur_best      (cur_best),
-      .frame_beam    (frame_beam),
-      .cap_bin       (cap_bin),
-      .cap_shift     (cap_shift),
+      .beam_limit    (beam_limit),
+      .cap_limit     (cap_limit),
+      .bin_shift     (bin_shift),
       .pass_running  (pass_running),
       .swap_clear    (swap_clear),
       .ram_ren       (ram_ren),
@@ -180,13 +197,18 @@ module cluster
       .alloc_addr    (alloc_addr[b]),
       .link_we       (link_we[b]),
       .link_word     (link_word[b]),
+      .retiring      (retiring[b]),
       .thread_valid  (push_thread[b]),
       .thread_head   (push_head[b]),
       .thread_tail   (push_tail[b]),
       .thread_emit   (push_emit[b]),
       .compact_valid (push_compact[b]),
       .compact_row   (push_row[b]),
-      .hist          (hist[b]),
+      .compact_taken (compact_take[b]),
+      .bin_add          (bin_add[b]),
+      .bin_add_index    (bin_add_index[b]),
+      .bin_remove       (bin_remove[b]),
+      .bin_remove_index (bin_remove_index[b]),
       .best_cost     (best_cost[b]),
       .lost_link     (lost_link[b])
     );
@@ -238,35 +260,73 @@ module cluster
     .free_count       (free_count)
   );
 
-  // THREAD QUEUE
-  // Both stations may push in one cycle; the streamer keeps 8 entries free for the retires
-  // in flight.
-  assign thread_entry = thread_queue[thread_read];
-  assign thread_pop = (thread_count != 5'd0) &&
-                      ((thread_state == THREAD_IDLE) || ((thread_state == THREAD_WRITE) && thread_grant));
-  assign thread_write_index = thread_read + thread_count[3:0];
-  assign thread_count_next = thread_count + {4'd0, push_thread[0]} + {4'd0, push_thread[1]} -
-                             {4'd0, thread_pop};
-
+  // EMISSION LIMITS
+  // The limits and the shift are registered once for both stations, to keep the broadcast wires
+  // and the add off cycle 3. They lag the broadcasts by one cycle, which is safe because no
+  // retire reaches cycle 3 within three cycles of the readout start that follows a change.
   always_ff @(posedge gclk) begin
-    if (rst || init_start) begin
-      thread_read <= 4'd0;
-      thread_count <= 5'd0;
-      thread_room <= 1'b0;
-    end else begin
-      thread_read <= thread_read + {3'd0, thread_pop};
-      thread_count <= thread_count_next;
-      thread_room <= thread_count_next <= 5'd8;
+    beam_limit <= 17'(cur_best) + 17'(frame_beam);
+    cap_limit <= {cap_bin[4], 19'(cap_bin[3:0]) << cap_shift};
+    bin_shift <= cap_shift;
+  end
+
+  // HISTOGRAM
+  // One set of bins counts the tokens of both banks. Frame control only sums the two halves of
+  // the hist port, so each bin is given as two 7-bit parts whose sum is its count.
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      bin_change[k] = 3'(bin_add[0] && (bin_add_index[0] == 4'(k)))
+                    + 3'(bin_add[1] && (bin_add_index[1] == 4'(k)))
+                    - 3'(bin_remove[0] && (bin_remove_index[0] == 4'(k)))
+                    - 3'(bin_remove[1] && (bin_remove_index[1] == 4'(k)));
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (push_thread[0]) begin
-      thread_queue[thread_write_index] <= {push_emit[0], push_head[0][9:0], push_tail[0][9:0]};
+    for (int k = 0; k < 16; k++) begin
+      if (rst | swap_clear) begin
+        bin_count[k] <= 8'd0;
+      end else begin
+        bin_count[k] <= bin_count[k] + {{5{bin_change[k][2]}}, bin_change[k]};
+      end
     end
-    if (push_thread[1]) begin
-      thread_queue[thread_write_index + {3'd0, push_thread[0]}] <=
-        {push_emit[1], push_head[1][9:0], push_tail[1][9:0]};
+  end
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      hist[0][k] = {bin_count[k][7] | bin_count[k][6], bin_count[k][5:0]};
+      hist[1][k] = {bin_count[k][7], 6'd0};
+    end
+  end
+
+  // THREAD QUEUE
+  // The streamer retires at most one row of the cluster a cycle, so at most one station pushes.
+  // The entry is picked by the second station's registered retire, to keep the late push off the
+  // multiplexer. thread_room is seen a cycle after the count that sets it and a retire pushes two
+  // cycles after its grant, so three retires can still push once it has fallen.
+  assign thread_push = push_thread[0] | push_thread[1];
+  assign thread_push_entry = retiring[1] ? {push_emit[1], push_head[1][9:0], push_tail[1][9:0]} :
+                                              {push_emit[0], push_head[0][9:0], push_tail[0][9:0]};
+  assign thread_entry = thread_queue[thread_read];
+  assign thread_pop = (thread_count != 3'd0) &&
+                      ((thread_state == THREAD_IDLE) || ((thread_state == THREAD_WRITE) && thread_grant));
+  assign thread_count_next = thread_count + {2'd0, thread_push} - {2'd0, thread_pop};
+
+  always_ff @(posedge gclk) begin
+    if (rst || init_start) begin
+      thread_read <= 2'd0;
+      thread_count <= 3'd0;
+      thread_room <= 1'b0;
+    end else begin
+      thread_read <= thread_read + {1'd0, thread_pop};
+      thread_count <= thread_count_next;
+      thread_room <= thread_count_next <= 3'(THREAD_DEPTH - THREAD_IN_FLIGHT);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (thread_push) begin
+      thread_queue[thread_read + thread_count[1:0]] <= thread_push_entry;
     end
   end
 
@@ -308,12 +368,14 @@ module cluster
       thread_next <= thread_entry[20] ? frame_chain : dead_chain;
     end
     if (thread_rvalid) begin
-      thread_word <= {thread_rdata[63:44], thread_next, thread_rdata[30:0]};
+      thread_kept <= {thread_rdata[63:44], thread_rdata[30:0]};
     end
   end
 
+  assign thread_word = {thread_kept[50:31], thread_next, thread_kept[30:0]};
+
   assign thread_valid = (thread_state == THREAD_READ) || (thread_state == THREAD_WRITE);
-  assign thread_idle = (thread_count == 5'd0) && (thread_state == THREAD_IDLE);
+  assign thread_idle = (thread_count == 3'd0) && (thread_state == THREAD_IDLE);
 
   // CHAINS
   always_ff @(posedge gclk) begin
@@ -338,11 +400,11 @@ module cluster
   assign dead_head = dead_chain;
 
   // COMPACTION QUEUE
-  // A slot is queued at most once until the swap; a push to a full queue is dropped.
+  // A slot is queued at most once until the swap: the station pushes only while the queued bit in
+  // the token entry is clear and sets it when the push is taken. A push to a full queue is dropped.
   always_comb begin
-    compact_take[0] = push_compact[0] && !queued[0][push_row[0]] && (compact_count != 3'd4);
-    compact_take[1] = push_compact[1] && !queued[1][push_row[1]] &&
-                      ((compact_count + {2'd0, compact_take[0]}) != 3'd4);
+    compact_take[0] = push_compact[0] && (compact_count != 3'd4);
+    compact_take[1] = push_compact[1] && ((compact_count + {2'd0, compact_take[0]}) != 3'd4);
   end
 
   assign compact_count_next = compact_count + {2'd0, compact_take[0]} + {2'd0, compact_take[1]} -
@@ -351,14 +413,8 @@ module cluster
   always_ff @(posedge gclk) begin
     if (rst || init_start || swap_clear) begin
       compact_count <= 3'd0;
-      queued <= '0;
     end else begin
       compact_count <= compact_count_next;
-      for (int b = 0; b < 2; b++) begin
-        if (compact_take[b]) begin
-          queued[b][push_row[b]] <= 1'b1;
-        end
-      end
     end
   end
 
@@ -381,7 +437,8 @@ module cluster
   assign compact_slot = {CLUSTER_ID, compact_queue[0]};
 
   // CHECKS
-  assert property (@(posedge gclk) disable iff (rst) thread_count_next <= 5'd16);
+  assert property (@(posedge gclk) disable iff (rst) thread_count_next <= 3'(THREAD_DEPTH));
+  assert property (@(posedge gclk) disable iff (rst) !(retiring[0] && retiring[1]));
   assert property (@(posedge gclk) disable iff (rst) !(compact_pop) || (compact_valid));
   assert property (@(posedge gclk) disable iff (rst) !(thread_pop && (chain_take || dead_take)));
   assert property (@(posedge gclk) disable iff (rst)

@@ -25,15 +25,15 @@ module free_list (
   output logic [63:0]     push_word
 );
 
-  logic [15:0][7:0] queue;
+  logic [1:0][7:0][7:0] queue;        // two halves of one word each
   logic [3:0]       queue_read;
+  logic             fill_half;          // half that the next word lands in
   logic [7:0][7:0]  buffer;
   logic             list_empty;
-  logic [3:0]       fill_base;
   logic [2:0]       second_index;
 
   // STATUS
-  assign queue_head = queue[queue_read];
+  assign queue_head = queue[queue_read[3]][queue_read[2:0]];
   assign refill_want = !list_empty && !refill_landing && (queue_count <= 5'd8);
   assign refill_urgent = queue_count < 5'd4;
   assign push_want = push_count[3] && !refill_landing;
@@ -68,23 +68,21 @@ module free_list (
     if (rst || init_start) begin
       queue_read <= 4'd0;
       queue_count <= 5'd0;
+      fill_half <= 1'b0;
     end else begin
       queue_read <= queue_read + {3'd0, pop};
       queue_count <= queue_count + (refill_landing ? 5'd8 : 5'd0) - {4'd0, pop};
+      fill_half <= fill_half ^ refill_landing;
     end
   end
 
   // QUEUE ENTRIES
-  // The eight addresses of a word land behind the entries held, which leave room since a
-  // read is issued only while the queue holds 8 or fewer.
-  assign fill_base = queue_read + queue_count[3:0];
-
+  // Every landing adds exactly eight entries, so the write end of the queue is always at the
+  // start of a half. A word lands whole in the half behind the entries held, which is empty
+  // since a read is issued only while the queue holds 8 or fewer.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      if (refill_landing && (4'(i - int'(fill_base)) < 4'd8)) begin
-        queue[i] <= (4'(i - int'(fill_base)) == 4'd7) ? list_head :
-                    ram_rdata[8 * (3'(i - int'(fill_base))) +: 8];
-      end
+    if (refill_landing) begin
+      queue[fill_half] <= {list_head, ram_rdata[55:0]};
     end
   end
 
@@ -114,6 +112,7 @@ module free_list (
   assert property (@(posedge clk) disable iff (rst) !(push_grant) || (push_valid == 2'b00));
   assert property (@(posedge clk) disable iff (rst) !(refill_landing) || (queue_count <= 5'd8));
   assert property (@(posedge clk) disable iff (rst) !(pop) || (queue_count != 5'd0));
+  assert property (@(posedge clk) disable iff (rst) 4'(queue_read + queue_count[3:0]) == {fill_half, 3'd0});
   assert property (@(posedge clk) disable iff (rst)
                    push_count + {3'd0, push_valid[0]} + {3'd0, push_valid[1]} <= 4'd8);
 

@@ -109,6 +109,9 @@ module link_bank
   logic [2:0]       pipe_go;
   logic [2:0]       thread_go;
   logic             pipe_read_valid;
+  logic             outside_we;            // pipe operation, or the initialisation write
+  logic [7:0]       outside_addr;
+  logic [63:0]      outside_word;
   logic [1:0]       pipe_read_ram;
   logic             thread_read_valid;
   logic [1:0]       thread_read_ram;
@@ -224,6 +227,12 @@ module link_bank
 
   // RAM PORTS
   // The insert's write enable and word arrive late in cycle 3, so they enter at the last mux.
+  // The initialisation shares the pipe's operands, once for the three RAMs, since no pipe
+  // operation is granted while it runs.
+  assign outside_we = init_busy | pipe_write;
+  assign outside_addr = init_busy ? {init_word, 3'd0} : pipe_addr[7:0];
+  assign outside_word = init_busy ? init_data : pipe_word;
+
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       if (reserved[r]) begin
@@ -231,16 +240,11 @@ module link_bank
         ram_we[r] = 1'b1;
         ram_addr[r] = queue_head[r];
         ram_wdata[r] = reserved_by_second[r] ? link_word[1] : link_word[0];
-      end else if (init_busy) begin
+      end else if (init_busy || pipe_go[r]) begin
         ram_ce[r] = 1'b1;
-        ram_we[r] = 1'b1;
-        ram_addr[r] = {init_word, 3'd0};
-        ram_wdata[r] = init_data;
-      end else if (pipe_go[r]) begin
-        ram_ce[r] = 1'b1;
-        ram_we[r] = pipe_write;
-        ram_addr[r] = pipe_addr[7:0];
-        ram_wdata[r] = pipe_word;
+        ram_we[r] = outside_we;
+        ram_addr[r] = outside_addr;
+        ram_wdata[r] = outside_word;
       end else if (thread_go[r]) begin
         ram_ce[r] = 1'b1;
         ram_we[r] = thread_write;

@@ -25,9 +25,9 @@ module token_station
   input  logic [1:0]      next_tag,        // tag of the next frame; its parity selects the half
   input  logic [1:0]      cur_tag,         // tag of the current frame
   input  logic [15:0]     cur_best,
-  input  logic [15:0]     frame_beam,
-  input  logic [4:0]      cap_bin,         // 16 for no cap
-  input  logic [3:0]      cap_shift,
+  input  logic [16:0]     beam_limit,      // registered in the cluster for both stations
+  input  logic [19:0]     cap_limit,
+  input  logic [3:0]      bin_shift,
   input  logic            pass_running,
   input  logic            swap_clear,      // pulse at the half swap
 
@@ -52,15 +52,20 @@ module token_station
   output logic [63:0]     link_word,
 
   // THREADING AND COMPACTION
+  output logic            retiring,        // a retire is in cycle 3, from a register
   output logic            thread_valid,
   output logic [12:0]     thread_head,
   output logic [12:0]     thread_tail,
   output logic            thread_emit,
-  output logic            compact_valid,
+  output logic            compact_valid,   // the slot is live, lowered, not yet queued
   output logic [5:0]      compact_row,
+  input  logic            compact_taken,   // the cluster queues it in this cycle
 
-  // HISTOGRAM AND BEST COST OF THE NEXT HALF
-  output logic [15:0][6:0] hist,
+  // HISTOGRAM EVENTS AND BEST COST OF THE NEXT HALF
+  output logic            bin_add,         // a token joins bin_add_index
+  output logic [3:0]      bin_add_index,
+  output logic            bin_remove,      // a token leaves bin_remove_index
+  output logic [3:0]      bin_remove_index,
   output logic [15:0]     best_cost,
   output logic            lost_link
 );
@@ -77,7 +82,6 @@ module token_station
 
   // STAGE 2
   logic        stage_valid;
-  logic [1:0]  stage_kind;
   logic [3:0]  stage_id;
   logic [5:0]  stage_row;
   logic [6:0]  stage_addr;
@@ -113,40 +117,24 @@ module token_station
 
   always_ff @(posedge clk) begin
     if (os_valid) begin
-      stage_kind <= os_kind;
       stage_id <= os_id;
-      stage_row <= os_row;
       stage_addr <= read_addr;
       stage_word <= os_word;
     end
   end
 
+  assign stage_row = stage_addr[5:0];
+
   always_ff @(posedge clk) begin
     bypass <= os_valid & stage_valid & (read_addr == stage_addr);
-  end
-
-  // EMISSION LIMITS
-  // The limits and the shift are registered to keep the broadcast wires and the add off
-  // cycle 3. They lag the broadcasts by one cycle, which is safe because no retire reaches
-  // cycle 3 within three cycles of the readout start that follows a change.
-  logic [16:0] beam_limit;
-  logic [19:0] cap_limit;
-  logic [3:0]  shift;           // CAP_SHIFT, which changes only before a start
-
-  always_ff @(posedge clk) begin
-    beam_limit <= 17'(cur_best) + 17'(frame_beam);
-    cap_limit <= {cap_bin[4], 19'(cap_bin[3:0]) << cap_shift};
-    shift <= cap_shift;
   end
 
   // REQUEST FIELDS
   logic [19:0] request_state_value;
   logic [15:0] request_cost_value;
-  logic [3:0]  new_bin;
 
   assign request_state_value = request_state(stage_word);
   assign request_cost_value = request_cost(stage_word);
-  assign new_bin = cost_bin(request_cost_value, shift);
 
   // ROW AS READ, WITH THE BYPASS
   logic [63:0] row;
@@ -162,9 +150,13 @@ module token_station
   assign old_tag = entry_tag(row);
   assign old_state = entry_state(row);
   assign old_cost = entry_cost(row);
-  assign old_head = entry_head(row);
+  // Bit 25 of a stored entry holds the slot's queued bit, inverted so that a created entry with a
+  // null head is not queued, in place of bit 12 of the head. The head is rebuilt on every read:
+  // its links lie in this cluster, and ram 3 does not exist, so only the null pointer has both
+  // RAM bits set.
+  assign old_head = {(row[22:21] == 2'b11) | CLUSTER[2], row[24:13]};
   assign old_tail = entry_tail(row);
-  assign old_bin = cost_bin(old_cost, shift);
+  assign old_bin = cost_bin(old_cost, bin_shift);
   assign head_empty = old_head == NULL_PTR;
 
   // INSERT DECISION
@@ -222,6 +214,7 @@ module token_station
     if (is_list_write) begin
       new_entry[25:0] = stage_word[25:0];
     end
+    new_entry[25] = create | (row[25] & ~compact_taken);
   end
 
   // TOKEN BANK WRITE
@@ -247,11 +240,12 @@ module token_station
   logic emit;
 
   assign emit = live_cur & (17'(old_cost) <= beam_limit) & (20'(old_cost) < cap_limit);
+  assign retiring = is_retire;
   assign thread_valid = is_retire & live_cur & ~head_empty;
   assign thread_head = old_head;
   assign thread_tail = old_tail;
   assign thread_emit = emit;
-  assign compact_valid = pass_running & lower & ~head_empty;
+  assign compact_valid = pass_running & lower & ~head_empty & row[25];
   assign compact_row = stage_row;
 
   // RESULT REGISTER
@@ -263,12 +257,15 @@ module token_station
   assign relative_cost = old_cost - cur_best;
 
   always_comb begin
-    case (stage_kind)
-      KIND_INSERT: result_word = stage_word;
-      KIND_RETIRE: result_word = {emit, live_cur, old_state, relative_cost, 20'd0, stage_row};
-      KIND_HOLD_READ: result_word = row;
-      default: result_word = 64'd0;
-    endcase
+    if (is_insert) begin
+      result_word = stage_word;
+    end else if (is_retire) begin
+      result_word = {emit, live_cur, old_state, relative_cost, 20'd0, stage_row};
+    end else if (is_list_write) begin
+      result_word = 64'd0;
+    end else begin
+      result_word = {row[63:26], old_head, row[12:0]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -288,18 +285,15 @@ module token_station
     end
   end
 
-  // HISTOGRAM AND BEST COST
-  // The bins take an update at the edge after the row write, from registered decisions, to keep
-  // the bin decode off cycle 3. Frame control reads them only at the swap, which waits for every
-  // response, so the extra cycle is never seen.
+  // HISTOGRAM EVENTS AND BEST COST
+  // The cluster's bins take an update at the edge after the row write, from registered
+  // decisions, to keep the bin decode off cycle 3. Frame control reads them only at the swap,
+  // which waits for every response, so the extra cycle is never seen.
   logic        count_up;
   logic        bin_create;
   logic        bin_lower;
-  logic        bin_move;
   logic [3:0]  bin_new;
   logic [3:0]  bin_old;
-  logic [15:0] bin_up;
-  logic [15:0] bin_down;
 
   assign count_up = create | lower;
 
@@ -314,30 +308,14 @@ module token_station
   end
 
   always_ff @(posedge clk) begin
-    bin_new <= new_bin;
+    bin_new <= cost_bin(request_cost_value, bin_shift);
     bin_old <= old_bin;
   end
 
-  assign bin_move = bin_lower & (bin_new != bin_old);
-
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      bin_up[k] = (bin_create | bin_move) & (bin_new == 4'(k));
-      bin_down[k] = bin_move & (bin_old == 4'(k));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 16; k++) begin
-      if (rst | swap_clear) begin
-        hist[k] <= 7'd0;
-      end else if (bin_up[k]) begin
-        hist[k] <= hist[k] + 7'd1;
-      end else if (bin_down[k]) begin
-        hist[k] <= hist[k] - 7'd1;
-      end
-    end
-  end
+  assign bin_remove = bin_lower & (bin_new != bin_old);
+  assign bin_add = bin_create | bin_remove;
+  assign bin_add_index = bin_new;
+  assign bin_remove_index = bin_old;
 
   always_ff @(posedge clk) begin
     if (rst | swap_clear) begin
