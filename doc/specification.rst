@@ -42,8 +42,8 @@ acknowledged.
        insert-versus-prune hazard check
    * - token crossbar
      - 1
-     - out station and return station of every token bank, and the muxes
-       between them and the requesters
+     - out stations (control per bank, word per requester), return stations
+       per requester, and the muxes between them and the banks
    * - cluster
      - 8
      - two token banks with their stations, a link bank of three RAMs with a
@@ -198,12 +198,17 @@ Lane pipeline
 A lane has a two-entry skid buffer behind its registered ``arc_ready``, then
 three stages:
 
-1. The arc register takes the next arc.
+1. The arc register, which is the skid buffer's output entry, takes the next
+   arc.
 2. The cost stage adds source cost, graph cost and acoustic score with
    saturation, drops the arc if the sum exceeds ``LANE_BEAM``, and hashes the
    destination state to a bank and row (Pomelo-WFST interface, "Token slots and
-   the hash").
+   the hash"). It is logic between the arc register and the request register.
 3. The request register holds the insert request until the hub grants it.
+
+Two entries are enough for one arc per cycle, because the ready seen in a
+cycle was decided at the edge before, so the spare entry only has to take the
+one arc that arrives in the cycle in which the arc register stalls.
 
 The threshold is relative to the best of the current frame, fixed for the
 frame, so the drop does not depend on arrival order. The lane beam must cover
@@ -229,15 +234,19 @@ An insert request is 64 bits:
    * - 1:0
      - probe number, bits 1:0
 
-The lane keeps the full probe number (0 to 7) of every request in flight in a
-five-deep shift register beside the access pipeline, since the access has a
-fixed length.
+A lane keeps every insert, with its full probe number (0 to 7), in one of
+five request entries from the cycle it enters the request register until its
+response is judged in cycle 5. A new arc enters only while no entry waits for
+re-issue and no response collides, so the request register and the four
+accesses in flight take at most five entries. The index of the entry moves
+beside the access pipeline in a shift register, since the access has a fixed
+length.
 
 The five-stage access
 ^^^^^^^^^^^^^^^^^^^^^
 
 Every access to a token bank has five register stages from the lane request
-register to the lane compare register, for every bank and every requester:
+register to the lane's request entries, for every bank and every requester:
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +258,7 @@ register to the lane compare register, for every bank and every requester:
      - request register (grant in this cycle)
      - lane
    * - 1
-     - out station
+     - out station (the word per requester, chosen in cycle 2)
      - crossbar, in the bank's channel
    * - 2
      - the token bank's input latch (read) and the station's stage 2
@@ -259,10 +268,10 @@ register to the lane compare register, for every bank and every requester:
      - result register, with the token bank write and the link write
      - station and link bank
    * - 4
-     - return station
+     - return station, one per requester
      - crossbar, in the bank's channel
    * - 5
-     - compare register
+     - request entries, which take the judged response
      - lane
 
 In cycle 3 the station compares tag and state and acts by the request's kind.
@@ -280,8 +289,9 @@ The response gives a status: created, updated, collision, or no free link.
 An insert that finds no free link still creates or updates its token, counts
 the lost link and sets ``STATUS.OVERFLOW``, so a full link store never stalls
 or empties decoding. On a collision the lane re-issues the request at probe
-plus one from a five-entry re-issue queue, which has priority over new arcs;
-after the eighth probe the arc is dropped and counted.
+plus one from its own entry, hashing the slot again, and a waiting entry has
+priority over new arcs. After the eighth probe the arc is dropped and
+counted.
 
 Request kinds
 ^^^^^^^^^^^^^
@@ -369,9 +379,13 @@ one request per cycle each. In cycle 3 the station decides, for a live row,
 whether the token is emitted: its cost less the frame's best is at most
 ``FRAME_BEAM``, and its bin is below the cap bin. The station returns the
 decision, the slot, the state and the cost relative to the frame's best, and
-pushes a thread request into its cluster's thread queue. The streamer queues
-the emitted tokens for its two output ports and issues no request while its
-queue could overflow. A scan engine issues to a cluster only while the
+pushes a thread request into its cluster's thread queue. Each scan engine
+queues its emitted tokens in four entries, and port ``j`` sends those of
+engines ``2j`` and ``2j + 1``. An engine reserves an entry for every retire
+when it is granted and frees it when the row is not emitted or the token is
+sent, so it issues no request while its queue could overflow. A retire holds
+its reservation for five cycles, so four entries let an engine scan four rows
+in five cycles. A scan engine issues to a cluster only while the
 cluster's thread queue has room for 8.
 
 Threading

@@ -27,15 +27,26 @@ Token access
 
 Edge ``k`` is the ``k``-th rising edge after the request register was loaded,
 and cycle ``k`` is the cycle that ends at edge ``k``. The hub grants lanes, the
-streamer and pipes in cycle 1 and gives the crossbar ``bank_valid`` and
-``bank_id``; the crossbar loads the out station at edge 1. In cycle 2 the
-station drives the token bank's read port from the out station, so the bank
-takes the address at edge 2, and the station keeps the request in its stage 2
-register. In cycle 3 the read data is valid; the station decides and drives
-the bank's write port, the link bank's write, the thread and compaction pushes
-and its result register, all taken at edge 3. The crossbar loads the return
-station at edge 4, and its response outputs, muxed from the return stations,
-are valid in cycle 5, so the lane's compare register takes them at edge 5.
+streamer and pipes in cycle 1 and gives the crossbar ``bank_valid``,
+``bank_id`` and ``bank_lane`` (the granted lane, one-hot); the crossbar loads
+the out station at edge 1. In cycle 2 the station drives the token bank's read
+port from the out station, so the bank takes the address at edge 2, and the
+station keeps the request in its stage 2 register. In cycle 3 the read data is
+valid; the station decides and drives the bank's write port, the link bank's
+write, the thread and compaction pushes and its result register, all taken at
+edge 3. The crossbar loads the return stations at edge 4, and its response
+outputs are valid in cycle 5, so the lane takes the outcome into its request
+entries at edge 5.
+
+The out station keeps ``os_valid``, ``os_kind``, ``os_id`` and ``os_row`` per
+bank. The request word is kept once per requester, in a register that a lane
+or pipe loads whenever its request is valid (``lane_req_valid``,
+``pipe_req_valid``), and ``os_word`` is chosen from these by ``os_id`` in
+cycle 2. A pipe's word carries bits 25:0 only, and the other bits reach the
+station as 0. There is one return station per requester: the status alone for
+a lane, and the result word for each scan engine and each pipe.
+``stream_rsp_valid`` stays per bank, while ``stream_rsp_data`` is per scan
+engine (banks ``4e`` to ``4e + 3``).
 
 A station also forwards its own result to an access in stage 2 that reads the
 same row (the one-deep bypass).
@@ -55,8 +66,9 @@ Result and response words
    * - Kind
      - ``res_data`` and the response word
    * - insert
-     - the request word as received, so that a lane can re-issue it;
-       ``res_status`` gives created, updated, collision or no free link
+     - the request word as received, which the crossbar does not pass on,
+       because a lane re-issues from its own copy; ``res_status`` gives
+       created, updated, collision or no free link
    * - retire
      - bit 63 emitted, bit 62 live, bits 61:42 state, bits 41:26 cost
        relative to the frame's best, bits 5:0 row, other bits 0
@@ -66,9 +78,10 @@ Result and response words
      - 0; the request word holds the new head in bits 25:13 and the new tail
        in bits 12:0
 
-``res_row`` is the row of the access (6 bits). The crossbar forms a lane's
-``lane_rsp_slot`` as ``{bank, res_row}``. A pipe has at most one token access
-in flight per bank of its pair, and ``pipe_rsp_valid`` marks each response.
+``res_row`` is the row of the access (6 bits). No unit reads it, since a lane
+hashes the slot of a re-issue again from the state and the probe. A pipe has at
+most one token access in flight per bank of its pair, and ``pipe_rsp_valid``
+marks each response.
 
 Holds
 -----

@@ -29,16 +29,15 @@ module lane
   // RESPONSE FROM THE RETURN STATIONS
   input  logic        rsp_valid,
   input  logic [1:0]  rsp_status,
-  input  logic [9:0]  rsp_slot,
-  input  logic [63:0] rsp_word,
 
   // STATISTICS
   output logic        arc_accepted,    // pulse per arc word taken, markers included
   output logic        arc_dropped      // pulse per arc dropped after the eighth probe
 );
 
-  localparam int FLIGHT = 4;          // grant to the return station; the compare register is the fifth
-  localparam int QUEUE = 5;
+  localparam int FLIGHT = 4;          // grant to the return station
+  localparam int ENTRIES = 5;         // request register and four stages in flight
+  localparam int INDEX = $clog2(ENTRIES);
 
   // CLOCK GATE
   logic gclk;
@@ -55,26 +54,27 @@ module lane
   );
 
   // ARC PORT
+  // The skid buffer's output entry is the arc register. Flag bit 1 is not used.
   logic        transfer;
-  logic        skid_valid;
-  logic [95:0] skid_data;
+  logic        arc_full;
+  logic [94:0] arc_word;
   logic        arc_free;
 
   assign transfer = arc_valid & arc_ready;
   assign closed_next = ~frame_advance & (closed | (transfer & arc_data[0]));
 
   skid_buffer #(
-    .WIDTH (96)
+    .WIDTH (95)
   ) u_skid (
     .clk       (gclk),
     .rst       (rst),
     .enable    (enable & ~closed_next),
     .in_valid  (arc_valid),
     .in_ready  (arc_ready),
-    .in_data   (arc_data),
-    .out_valid (skid_valid),
+    .in_data   ({arc_data[95:2], arc_data[0]}),
+    .out_valid (arc_full),
     .out_ready (arc_free),
-    .out_data  (skid_data)
+    .out_data  (arc_word)
   );
 
   always_ff @(posedge gclk) begin
@@ -87,152 +87,149 @@ module lane
     end
   end
 
-  // ARC REGISTER
-  logic        arc_full;
-  logic        arc_marker;
+  // COST STAGE
+  // A sum that passes 16 bits always exceeds the lane beam, so the saturation of the
+  // 16-bit add never reaches a request and the 18-bit sum is compared directly.
   logic [9:0]  arc_source;
   logic [15:0] arc_source_cost;
   logic [19:0] arc_state;
   logic [15:0] arc_graph_cost;
   logic [15:0] arc_acoustic;
   logic [15:0] arc_label;
-  logic        cost_free;
-
-  assign arc_free = ~arc_full | cost_free;
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      arc_full <= 1'b0;
-    end else if (arc_free) begin
-      arc_full <= skid_valid;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (arc_free & skid_valid) begin
-      arc_source <= skid_data[95:86];
-      arc_source_cost <= skid_data[85:70];
-      arc_state <= skid_data[69:50];
-      arc_graph_cost <= skid_data[49:34];
-      arc_acoustic <= skid_data[33:18];
-      arc_label <= skid_data[17:2];
-      arc_marker <= skid_data[0];
-    end
-  end
-
-  // COST STAGE
-  // A sum that passes 16 bits always exceeds the lane beam, so the saturation of the
-  // 16-bit add never reaches a request and the 18-bit sum is compared directly.
+  logic        arc_marker;
   logic [17:0] arc_sum;
   logic        arc_survives;
-  logic [9:0]  arc_slot;
-  logic        cost_valid;
-  logic [9:0]  cost_slot;
-  logic [63:0] cost_word;
-  logic        admit;
+  logic [61:0] arc_request;        // insert request without the probe bits
 
+  assign {arc_source, arc_source_cost, arc_state, arc_graph_cost, arc_acoustic, arc_label, arc_marker} = arc_word;
   assign arc_sum = 18'(arc_source_cost) + 18'(arc_graph_cost) + 18'(arc_acoustic);
   assign arc_survives = ~arc_marker & (arc_sum <= 18'(lane_beam));
-  assign arc_slot = hash_slot(arc_state, hash_seed, 3'd0);
-  assign cost_free = ~cost_valid | admit;
+  assign arc_request = {arc_state, arc_sum[15:0], arc_source, arc_label};
 
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      cost_valid <= 1'b0;
-    end else if (cost_free) begin
-      cost_valid <= arc_full & arc_survives;
-    end
-  end
+  // REQUEST ENTRIES
+  // An insert keeps its entry from the cycle it enters the request register until its
+  // response is judged, so a collision is re-issued from the lane's own copy. A new arc
+  // enters only while no entry waits and no response collides, so at most five entries
+  // are taken: the request register and four stages in flight.
+  logic [ENTRIES-1:0][61:0] entry_word;
+  logic [ENTRIES-1:0][2:0]  entry_probe;
+  logic [ENTRIES-1:0]       entry_busy;
+  logic [ENTRIES-1:0]       entry_wait;     // collided, waiting for the request register
+  logic [ENTRIES-1:0]       entry_open;     // free, or freed at this edge
+  logic [INDEX-1:0]         open_index;
+  logic [INDEX-1:0]         wait_index;
+  logic                     any_wait;
+  logic                     request_free;
+  logic                     admit;
 
-  always_ff @(posedge gclk) begin
-    if (cost_free & arc_full) begin
-      cost_slot <= arc_slot;
-      cost_word <= {arc_state, arc_sum[15:0], arc_source, arc_label, 2'd0};
-    end
-  end
+  // JUDGEMENT
+  // The response comes straight from the lane's return station, so it is judged in
+  // cycle 5 and its outcome is taken into the entries at edge 5.
+  logic [FLIGHT-1:0]            flight_valid;
+  logic [FLIGHT-1:0][INDEX-1:0] flight_index;
+  logic [INDEX-1:0]             judged_index;
+  logic [2:0]                   judged_probe;
+  logic                         collision;
+  logic                         reissue;
+  logic                         retire_entry;
 
-  // RE-ISSUE QUEUE
-  logic [QUEUE-1:0][9:0]  queue_slot;
-  logic [QUEUE-1:0][61:0] queue_word;    // request word without the probe bits
-  logic [QUEUE-1:0][2:0]  queue_probe;
-  logic [2:0]             queue_head;
-  logic [2:0]             queue_tail;
-  logic [2:0]             queue_count;
-  logic                   queue_empty;
-  logic                   queue_push;
-  logic                   queue_pop;
-  logic                   request_free;
+  assign judged_index = flight_index[FLIGHT-1];
+  assign judged_probe = entry_probe[judged_index];
+  assign collision = rsp_valid & (rsp_status == STATUS_COLLISION);
+  assign reissue = collision & (judged_probe != 3'd7);
+  assign retire_entry = rsp_valid & ~reissue;
+  assign arc_dropped = collision & (judged_probe == 3'd7);
 
-  // COMPARE REGISTER
-  logic        compare_valid;
-  logic [1:0]  compare_status;
-  logic [9:0]  compare_slot;
-  logic [63:0] compare_word;
-  logic [2:0]  compare_probe;
-  logic        compare_collision;
-
-  assign compare_collision = compare_valid & (compare_status == STATUS_COLLISION);
-  assign queue_push = compare_collision & (compare_probe != 3'd7);
-  assign arc_dropped = compare_collision & (compare_probe == 3'd7);
-  assign queue_empty = queue_count == 3'd0;
-  assign queue_pop = request_free & ~queue_empty;
-  assign admit = request_free & queue_empty & ~queue_push;
-
-  always_ff @(posedge gclk) begin
-    if (queue_push) begin
-      queue_slot[queue_tail] <= {compare_slot[9:6], compare_slot[5:0] + 6'd1};
-      queue_word[queue_tail] <= compare_word[63:2];
-      queue_probe[queue_tail] <= compare_probe + 3'd1;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      queue_head <= 3'd0;
-      queue_tail <= 3'd0;
-      queue_count <= 3'd0;
-    end else begin
-      if (queue_pop) begin
-        queue_head <= (queue_head == 3'(QUEUE - 1)) ? 3'd0 : queue_head + 3'd1;
+  always_comb begin
+    open_index = '0;
+    wait_index = '0;
+    for (int k = ENTRIES - 1; k >= 0; k--) begin
+      entry_open[k] = ~entry_busy[k] | (retire_entry & (judged_index == INDEX'(k)));
+      if (entry_open[k]) begin
+        open_index = INDEX'(k);
       end
-      if (queue_push) begin
-        queue_tail <= (queue_tail == 3'(QUEUE - 1)) ? 3'd0 : queue_tail + 3'd1;
+      if (entry_wait[k]) begin
+        wait_index = INDEX'(k);
       end
-      queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+    end
+  end
+
+  assign any_wait = entry_wait != '0;
+  assign admit = request_free & ~any_wait & ~reissue & arc_full & arc_survives;
+  assign arc_free = ~arc_full | ~arc_survives | admit;
+
+  // The open entry takes the arc's request in every cycle that an arc waits, so the write
+  // does not wait for the grant, and the entry is taken only when the arc is admitted.
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (arc_full & ~any_wait & entry_open[k] & (open_index == INDEX'(k))) begin
+        entry_word[k] <= arc_request;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (admit & (open_index == INDEX'(k))) begin
+        entry_probe[k] <= 3'd0;
+      end else if (reissue & (judged_index == INDEX'(k))) begin
+        entry_probe[k] <= entry_probe[k] + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (rst) begin
+        entry_busy[k] <= 1'b0;
+        entry_wait[k] <= 1'b0;
+      end else begin
+        if (retire_entry & (judged_index == INDEX'(k))) begin
+          entry_busy[k] <= 1'b0;
+        end
+        if (admit & (open_index == INDEX'(k))) begin
+          entry_busy[k] <= 1'b1;
+        end
+        if (reissue & (judged_index == INDEX'(k))) begin
+          entry_wait[k] <= 1'b1;
+        end
+        if (request_free & any_wait & (wait_index == INDEX'(k))) begin
+          entry_wait[k] <= 1'b0;
+        end
+      end
     end
   end
 
   // REQUEST REGISTER
-  logic [2:0] req_probe;
+  // A waiting entry goes first. The slot is hashed without the grant, which only enables
+  // the register, and the word is read from the entry for the crossbar's lane station.
+  logic [INDEX-1:0] req_index;
+  logic [19:0]      next_state;
+  logic [2:0]       next_probe;
 
   assign request_free = ~req_valid | req_grant;
+  assign next_state = any_wait ? request_state({entry_word[wait_index], 2'd0}) : arc_state;
+  assign next_probe = any_wait ? entry_probe[wait_index] : 3'd0;
+  assign req_word = {entry_word[req_index], entry_probe[req_index][1:0]};
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       req_valid <= 1'b0;
     end else if (request_free) begin
-      req_valid <= ~queue_empty | (~queue_push & cost_valid);
+      req_valid <= any_wait | admit;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (queue_pop) begin
-      req_slot <= queue_slot[queue_head];
-      req_word <= {queue_word[queue_head], queue_probe[queue_head][1:0]};
-      req_probe <= queue_probe[queue_head];
-    end else if (admit) begin
-      req_slot <= cost_slot;
-      req_word <= cost_word;
-      req_probe <= 3'd0;
+    if (request_free) begin
+      req_slot <= hash_slot(next_state, hash_seed, next_probe);
+      req_index <= any_wait ? wait_index : open_index;
     end
   end
 
   // ACCESSES IN FLIGHT
   // One entry per granted request, shifted every cycle, so the entry leaving the last stage
-  // belongs to the response on the return stations in that cycle.
-  logic [FLIGHT-1:0]      flight_valid;
-  logic [FLIGHT-1:0][2:0] flight_probe;
-
+  // belongs to the response on the return station in that cycle.
   always_ff @(posedge gclk) begin
     if (rst) begin
       flight_valid <= '0;
@@ -242,33 +239,17 @@ module lane
   end
 
   always_ff @(posedge gclk) begin
-    flight_probe <= {flight_probe[FLIGHT-2:0], req_probe};
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      compare_valid <= 1'b0;
-    end else begin
-      compare_valid <= rsp_valid;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rsp_valid) begin
-      compare_status <= rsp_status;
-      compare_slot <= rsp_slot;
-      compare_word <= rsp_word;
-      compare_probe <= flight_probe[FLIGHT-1];
-    end
+    flight_index <= {flight_index[FLIGHT-2:0], req_index};
   end
 
   // FRAME END AND CLOCK ENABLE
-  assign busy = skid_valid | arc_full | cost_valid | req_valid | (flight_valid != '0) | compare_valid | ~queue_empty;
+  assign busy = arc_full | req_valid | (entry_busy != '0);
   assign marker_done = closed & ~busy;
   assign gate_enable = rst | busy | transfer | frame_advance | ((enable & ~closed) ^ arc_ready);
 
   // CHECKS
   response_at_fifth_edge: assert property (@(posedge clk) disable iff (rst) rsp_valid == flight_valid[FLIGHT-1]);
-  queue_room: assert property (@(posedge clk) disable iff (rst) !(queue_push && !queue_pop && queue_count == 3'(QUEUE)));
+  entry_for_arc: assert property (@(posedge clk) disable iff (rst) !(admit && entry_open == '0));
+  judged_entry_taken: assert property (@(posedge clk) disable iff (rst) !(rsp_valid && !entry_busy[judged_index]));
 
 endmodule

@@ -30,7 +30,8 @@ module lane_hub
 
   // GRANT PER BANK, TO THE CROSSBAR
   output logic [BANKS-1:0]       bank_valid,
-  output logic [BANKS-1:0][3:0]  bank_id          // lane number, ID_STREAMER or ID_PIPE
+  output logic [BANKS-1:0][3:0]  bank_id,         // lane number, ID_STREAMER or ID_PIPE
+  output logic [BANKS-1:0][LANES-1:0] bank_lane   // the granted lane, one-hot, zero for the others
 );
 
   // HELD SLOTS
@@ -192,6 +193,7 @@ module lane_hub
       for (int i = 0; i < LANES; i++) begin
         lane_number[b] = lane_number[b] | ({4{lane_pick[b][i]}} & 4'(i));
       end
+      bank_lane[b] = {LANES{lane_take[b]}} & lane_pick[b];
       bank_valid[b] = lane_take[b] | stream_take[b] | pipe_take[b];
       bank_id[b] = pipe_take[b] ? ID_PIPE : (stream_take[b] ? ID_STREAMER : lane_number[b]);
     end

@@ -119,8 +119,6 @@ module pomelo
   logic [LANES-1:0]            lane_grant;
   logic [LANES-1:0]            lane_rsp_valid;
   logic [LANES-1:0][1:0]       lane_rsp_status;
-  logic [LANES-1:0][9:0]       lane_rsp_slot;
-  logic [LANES-1:0][63:0]      lane_rsp_word;
   logic [LANES-1:0]            arc_accepted;
   logic [LANES-1:0]            arc_dropped;
 
@@ -129,7 +127,7 @@ module pomelo
   logic [BANKS-1:0][5:0]       stream_req_row;
   logic [BANKS-1:0]            stream_grant;
   logic [BANKS-1:0]            stream_rsp_valid;
-  logic [BANKS-1:0][63:0]      stream_rsp_data;
+  logic [3:0][63:0]            stream_rsp_data;
   logic [PIPES-1:0]            pipe_req_valid;
   logic [PIPES-1:0][9:0]       pipe_req_slot;
   logic [PIPES-1:0][1:0]       pipe_req_kind;
@@ -144,6 +142,7 @@ module pomelo
   logic [PIPES-1:0]            hold_active;
   logic [BANKS-1:0]            bank_valid;
   logic [BANKS-1:0][3:0]       bank_id;
+  logic [BANKS-1:0][LANES-1:0] bank_lane;
 
   // STATIONS
   logic [BANKS-1:0]            os_valid;
@@ -154,7 +153,6 @@ module pomelo
   logic [BANKS-1:0]            res_valid;
   logic [BANKS-1:0][3:0]       res_id;
   logic [BANKS-1:0][1:0]       res_status;
-  logic [BANKS-1:0][5:0]       res_row;
   logic [BANKS-1:0][63:0]      res_data;
   logic [BANKS-1:0][15:0][6:0] hist;
   logic [BANKS-1:0][15:0]      best_cost;
@@ -399,8 +397,6 @@ module pomelo
       .req_grant     (lane_grant[i]),
       .rsp_valid     (lane_rsp_valid[i]),
       .rsp_status    (lane_rsp_status[i]),
-      .rsp_slot      (lane_rsp_slot[i]),
-      .rsp_word      (lane_rsp_word[i]),
       .arc_accepted  (arc_accepted[i]),
       .arc_dropped   (arc_dropped[i])
     );
@@ -426,7 +422,8 @@ module pomelo
     .hold_release     (hold_release),
     .hold_active      (hold_active),
     .bank_valid       (bank_valid),
-    .bank_id          (bank_id)
+    .bank_id          (bank_id),
+    .bank_lane        (bank_lane)
   );
 
   // TOKEN CROSSBAR
@@ -435,14 +432,17 @@ module pomelo
   ) u_xbar (
     .clk              (clk),
     .rst              (rst),
+    .lane_req_valid   (lane_req_valid),
     .lane_req_slot    (lane_req_slot),
     .lane_req_word    (lane_req_word),
     .stream_req_row   (stream_req_row),
+    .pipe_req_valid   (pipe_req_valid),
     .pipe_req_slot    (pipe_req_slot),
     .pipe_req_kind    (pipe_req_kind),
     .pipe_req_word    (pipe_req_word),
     .bank_valid       (bank_valid),
     .bank_id          (bank_id),
+    .bank_lane        (bank_lane),
     .os_valid         (os_valid),
     .os_kind          (os_kind),
     .os_id            (os_id),
@@ -451,12 +451,9 @@ module pomelo
     .res_valid        (res_valid),
     .res_id           (res_id),
     .res_status       (res_status),
-    .res_row          (res_row),
     .res_data         (res_data),
     .lane_rsp_valid   (lane_rsp_valid),
     .lane_rsp_status  (lane_rsp_status),
-    .lane_rsp_slot    (lane_rsp_slot),
-    .lane_rsp_word    (lane_rsp_word),
     .stream_rsp_valid (stream_rsp_valid),
     .stream_rsp_data  (stream_rsp_data),
     .pipe_rsp_valid   (pipe_rsp_valid),
@@ -484,7 +481,7 @@ module pomelo
       .res_valid        (res_valid[2 * c +: 2]),
       .res_id           (res_id[2 * c +: 2]),
       .res_status       (res_status[2 * c +: 2]),
-      .res_row          (res_row[2 * c +: 2]),
+      .res_row          (),
       .res_data         (res_data[2 * c +: 2]),
       .next_tag         (next_tag),
       .cur_tag          (cur_tag),

@@ -1,4 +1,4 @@
-// Two-entry skid buffer behind a registered ready.
+// Two-entry skid buffer behind a registered ready, with a registered output entry.
 module skid_buffer #(
   parameter int WIDTH = 96
 ) (
@@ -8,51 +8,56 @@ module skid_buffer #(
   input  logic             in_valid,
   output logic             in_ready,         // register output
   input  logic [WIDTH-1:0] in_data,
-  output logic             out_valid,
+  output logic             out_valid,        // register output
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data          // register output
 );
 
-  // ENTRIES
-  logic [1:0][WIDTH-1:0] entry;
-  logic                  write_index;
-  logic                  read_index;
-  logic [1:0]            count;
-  logic                  push;
-  logic                  pop;
-  logic                  room;           // one entry stays free at this edge without a pop
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             push;
+  logic             advance;
 
   assign push = in_valid & in_ready;
-  assign pop = out_valid & out_ready;
-  assign out_valid = count != 2'd0;
-  assign out_data = entry[read_index];
-  assign room = ~count[1] & ~(count[0] & push);
+  assign advance = ~out_valid | out_ready;
 
+  // OUTPUT ENTRY
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_index] <= in_data;
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (advance) begin
+      out_valid <= spare_valid | push;
     end
   end
 
-  // POINTERS AND READY
-  // Ready is high only while one entry stays free after this edge, so a transfer taken in
-  // the cycle after ready falls still finds room. The pop comes late in the cycle from the
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
+  end
+
+  // SPARE ENTRY
+  // The spare takes a transfer only while the output entry waits, and ready is high only
+  // while the spare will be empty after this edge, so a transfer in the cycle after ready
+  // falls still finds room. The output entry's ready comes late in the cycle from the
   // lane's grant, so it enters last.
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_index <= 1'b0;
-      read_index <= 1'b0;
-      count <= 2'd0;
+      spare_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      write_index <= write_index ^ push;
-      read_index <= read_index ^ pop;
-      count <= count + {1'b0, push} - {1'b0, pop};
-      in_ready <= enable & (room | pop);
+      spare_valid <= ~advance & (spare_valid | push);
+      in_ready <= enable & (advance | ~(spare_valid | push));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push & ~advance) begin
+      spare_data <= in_data;
     end
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && count == 2'd2));
+  no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && spare_valid));
 
 endmodule

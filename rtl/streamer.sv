@@ -17,7 +17,7 @@ module streamer
   output logic [BANKS-1:0][5:0]      stream_req_row,
   input  logic [BANKS-1:0]           stream_grant,
   input  logic [BANKS-1:0]           stream_rsp_valid,
-  input  logic [BANKS-1:0][63:0]     stream_rsp_data,
+  input  logic [3:0][63:0]           stream_rsp_data,  // one per scan engine
   input  logic [CLUSTERS-1:0]        thread_room,
 
   // TOKEN OUTPUT
@@ -27,7 +27,9 @@ module streamer
 );
 
   localparam int ENGINES = 4;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int DEPTH = 4;           // reserved tokens per engine, a retire's round trip covers five cycles
+  localparam int COUNT = $clog2(DEPTH + 1);
+  localparam int POINTER = $clog2(DEPTH);
 
   // A queued token: slot, state and cost relative to the frame's best
   typedef struct packed {
@@ -42,13 +44,11 @@ module streamer
   logic        last_frame;
 
   logic [ENGINES-1:0][8:0] position;      // bit 8: every row of the engine issued
-  logic [ENGINES-1:0]      issue;
+  logic [ENGINES-1:0][COUNT-1:0] occupancy;     // retires granted and not yet released or sent
   logic [ENGINES-1:0]      granted;
-  logic [ENGINES-1:0]      response_valid;
-  logic [ENGINES-1:0]      response_emit;
-  token_t [ENGINES-1:0]    response;
-
-  logic [1:0]              room;          // a port's queue can take both engines' next retires
+  logic [ENGINES-1:0]      nonempty;
+  logic [ENGINES-1:0]      pop;
+  token_t [ENGINES-1:0]    head;
   logic [1:0]              marker_sent;
 
   // CLOCK GATE
@@ -81,16 +81,26 @@ module streamer
 
   // SCAN ENGINES
   // Engine e reads banks 4e to 4e+3, a row of each bank in turn, so that consecutive
-  // retires go to different banks and alternate between the engine's two clusters.
+  // retires go to different banks and alternate between the engine's two clusters. A retire
+  // reserves a place in the engine's queue when it is granted and gives it back when its
+  // row is not emitted or its token is sent, so the queue cannot overflow.
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    logic [63:0] data;
-    logic [3:0]  rsp_valid;
+    logic [3:0]           rsp_valid;
+    logic                 response;
+    logic                 push;
+    logic                 release_place;
+    logic                 issue;
+    token_t [DEPTH-1:0]   queue;
+    logic [POINTER-1:0]   write_pointer;
+    logic [POINTER-1:0]   read_pointer;
+    logic [COUNT-1:0]     fill;
+    logic [COUNT-1:0]     kept;          // reservations left after this cycle's releases and sends
 
-    assign issue[e] = ~position[e][8] & room[e / 2] & thread_room[2 * e + position[e][1]];
+    assign issue = ~position[e][8] & (occupancy[e] != COUNT'(DEPTH)) & thread_room[2 * e + position[e][1]];
     assign granted[e] = |stream_grant[4 * e +: 4];
 
     for (genvar k = 0; k < 4; k++) begin : g_bank
-      assign stream_req_valid[4 * e + k] = issue[e] & (position[e][1:0] == 2'(k));
+      assign stream_req_valid[4 * e + k] = issue & (position[e][1:0] == 2'(k));
       assign stream_req_row[4 * e + k] = position[e][7:2];
     end
 
@@ -106,104 +116,69 @@ module streamer
 
     // An engine has at most one retire in each cycle, so at most one of its banks answers.
     assign rsp_valid = stream_rsp_valid[4 * e +: 4];
-
-    always_ff @(posedge gclk) begin
-      if (rst) begin
-        response_valid[e] <= 1'b0;
-      end else begin
-        response_valid[e] <= |rsp_valid;
-      end
-    end
-
-    always_comb begin
-      data = '0;
-      for (int k = 0; k < 4; k++) begin
-        data = data | (stream_rsp_data[4 * e + k] & {64{rsp_valid[k]}});
-      end
-    end
-
-    always_ff @(posedge gclk) begin
-      if (|rsp_valid) begin
-        response_emit[e] <= data[63];
-        response[e].slot <= {2'(e), rsp_valid[3] | rsp_valid[2], rsp_valid[3] | rsp_valid[1], data[5:0]};
-        response[e].state <= data[61:42];
-        response[e].cost <= data[41:26];
-      end
-    end
-
-    assert property (@(posedge gclk) disable iff (rst) $onehot0(rsp_valid));
-    assert property (@(posedge gclk) disable iff (rst) granted[e] |-> issue[e]);
-  end
-
-  // OUTPUT PORTS
-  // Port j carries the tokens of engines 2j and 2j+1. A retire reserves a place in the
-  // port's queue when it is granted and gives it back when its row is not emitted or
-  // its token leaves the queue, so the queue cannot overflow.
-  for (genvar j = 0; j < 2; j++) begin : g_port
-    localparam int A = 2 * j;
-    localparam int B = 2 * j + 1;
-
-    token_t [QUEUE_DEPTH-1:0] queue;
-    logic [3:0]  write_pointer;
-    logic [3:0]  read_pointer;
-    logic [3:0]  occupancy;
-    logic [2:0]  second_index;
-    logic        push_a;
-    logic        push_b;
-    logic        release_a;
-    logic        release_b;
-    logic        nonempty;
-    logic        pop;
-    logic        marker_due;
-    logic [10:0] sent;
-    logic        in_valid;
-    logic        in_ready;
-    logic [63:0] in_data;
-    token_t      head;
-
-    assign push_a = response_valid[A] & response_emit[A];
-    assign push_b = response_valid[B] & response_emit[B];
-    assign release_a = response_valid[A] & ~response_emit[A];
-    assign release_b = response_valid[B] & ~response_emit[B];
-    assign second_index = write_pointer[2:0] + 3'(push_a);
-    assign nonempty = write_pointer != read_pointer;
-    assign pop = nonempty & in_ready;
-    assign head = queue[read_pointer[2:0]];
+    assign response = |rsp_valid;
+    assign push = response & stream_rsp_data[e][63];
+    assign release_place = response & ~stream_rsp_data[e][63];
 
     // QUEUE
     always_ff @(posedge gclk) begin
-      if (push_a) begin
-        queue[write_pointer[2:0]] <= response[A];
-      end
-      if (push_b) begin
-        queue[second_index] <= response[B];
+      for (int q = 0; q < DEPTH; q++) begin
+        if (push & (write_pointer == POINTER'(q))) begin
+          queue[q].slot <= {2'(e), rsp_valid[3] | rsp_valid[2], rsp_valid[3] | rsp_valid[1], stream_rsp_data[e][5:0]};
+          queue[q].state <= stream_rsp_data[e][61:42];
+          queue[q].cost <= stream_rsp_data[e][41:26];
+        end
       end
     end
+
+    assign nonempty[e] = fill != '0;
+    assign kept = occupancy[e] - COUNT'(release_place) - COUNT'(pop[e]);
+    assign head[e] = queue[read_pointer];
 
     always_ff @(posedge gclk) begin
       if (rst) begin
         write_pointer <= '0;
         read_pointer <= '0;
+        fill <= '0;
+        occupancy[e] <= '0;
       end else begin
-        write_pointer <= write_pointer + 4'(push_a) + 4'(push_b);
-        read_pointer <= read_pointer + 4'(pop);
+        if (push) begin
+          write_pointer <= (write_pointer == POINTER'(DEPTH - 1)) ? '0 : write_pointer + POINTER'(1);
+        end
+        if (pop[e]) begin
+          read_pointer <= (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + POINTER'(1);
+        end
+        fill <= fill + COUNT'(push) - COUNT'(pop[e]);
+        // The grant comes late from the hub, so it only picks between two sums.
+        occupancy[e] <= granted[e] ? kept + COUNT'(1) : kept;
       end
     end
 
-    always_ff @(posedge gclk) begin
-      if (rst) begin
-        occupancy <= '0;
-      end else begin
-        occupancy <= occupancy + 4'(granted[A]) + 4'(granted[B])
-                   - 4'(release_a) - 4'(release_b) - 4'(pop);
-      end
-    end
+    assert property (@(posedge gclk) disable iff (rst) $onehot0(rsp_valid));
+    assert property (@(posedge gclk) disable iff (rst) granted[e] |-> issue);
+    assert property (@(posedge gclk) disable iff (rst) fill <= occupancy[e]);
+  end
 
-    assign room[j] = occupancy <= 4'(QUEUE_DEPTH - 2);
+  // OUTPUT PORTS
+  // Port j carries the tokens of engines 2j and 2j+1, the first engine's queue first.
+  for (genvar j = 0; j < 2; j++) begin : g_port
+    localparam int A = 2 * j;
+    localparam int B = 2 * j + 1;
+
+    logic        marker_due;
+    logic [10:0] sent;
+    logic        in_valid;
+    logic        in_ready;
+    logic [63:0] in_data;
+    token_t      token;
+
+    assign pop[A] = in_ready & nonempty[A];
+    assign pop[B] = in_ready & ~nonempty[A] & nonempty[B];
+    assign token = nonempty[A] ? head[A] : head[B];
 
     // MARKER
     assign marker_due = active & ~marker_sent[j] & position[A][8] & position[B][8]
-                      & (occupancy == 4'd0);
+                      & (occupancy[A] == '0) & (occupancy[B] == '0);
 
     always_ff @(posedge gclk) begin
       if (rst) begin
@@ -214,14 +189,15 @@ module streamer
         sent <= '0;
       end else begin
         marker_sent[j] <= marker_sent[j] | (marker_due & in_ready);
-        sent <= sent + 11'(pop);
+        // The pop comes late from the output buffer, so it only picks the count.
+        sent <= (pop[A] | pop[B]) ? sent + 11'd1 : sent;
       end
     end
 
     // OUTPUT BUFFER
-    assign in_valid = nonempty | marker_due;
-    assign in_data = nonempty ? {2'b00, frame_number, head.slot, head.state, head.cost}
-                              : {1'b1, last_frame, frame_number, sent, 35'd0};
+    assign in_valid = nonempty[A] | nonempty[B] | marker_due;
+    assign in_data = (nonempty[A] | nonempty[B]) ? {2'b00, frame_number, token.slot, token.state, token.cost}
+                                                 : {1'b1, last_frame, frame_number, sent, 35'd0};
 
     out_buffer #(
       .WIDTH (64)
@@ -235,9 +211,6 @@ module streamer
       .out_ready (tok_ready[j]),
       .out_data  (tok_data[64 * j +: 64])
     );
-
-    assert property (@(posedge gclk) disable iff (rst) occupancy <= 4'(QUEUE_DEPTH));
-    assert property (@(posedge gclk) disable iff (rst) 4'(write_pointer - read_pointer) <= occupancy);
   end
 
   // RULES

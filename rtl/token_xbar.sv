@@ -1,4 +1,4 @@
-// Token crossbar: out and return stations of every bank and the muxes around them.
+// Token crossbar: out and return stations between the requesters and every bank.
 module token_xbar
   import pomelo_pkg::*;
 #(
@@ -8,14 +8,17 @@ module token_xbar
   input  logic                   rst,
 
   // REQUESTS
+  input  logic [LANES-1:0]       lane_req_valid,
   input  logic [LANES-1:0][9:0]  lane_req_slot,
   input  logic [LANES-1:0][63:0] lane_req_word,
   input  logic [BANKS-1:0][5:0]  stream_req_row,
+  input  logic [PIPES-1:0]       pipe_req_valid,
   input  logic [PIPES-1:0][9:0]  pipe_req_slot,
   input  logic [PIPES-1:0][1:0]  pipe_req_kind,
   input  logic [PIPES-1:0][63:0] pipe_req_word,
   input  logic [BANKS-1:0]       bank_valid,
   input  logic [BANKS-1:0][3:0]  bank_id,
+  input  logic [BANKS-1:0][LANES-1:0] bank_lane,
 
   // OUT STATIONS
   output logic [BANKS-1:0]       os_valid,
@@ -28,27 +31,22 @@ module token_xbar
   input  logic [BANKS-1:0]       res_valid,
   input  logic [BANKS-1:0][3:0]  res_id,
   input  logic [BANKS-1:0][1:0]  res_status,
-  input  logic [BANKS-1:0][5:0]  res_row,
   input  logic [BANKS-1:0][63:0] res_data,
 
-  // RESPONSES FROM THE RETURN STATIONS
+  // RETURN STATIONS
   output logic [LANES-1:0]       lane_rsp_valid,
   output logic [LANES-1:0][1:0]  lane_rsp_status,
-  output logic [LANES-1:0][9:0]  lane_rsp_slot,
-  output logic [LANES-1:0][63:0] lane_rsp_word,
   output logic [BANKS-1:0]       stream_rsp_valid,
-  output logic [BANKS-1:0][63:0] stream_rsp_data,
+  output logic [3:0][63:0]       stream_rsp_data,   // one per scan engine, banks 4e to 4e+3
   output logic [PIPES-1:0]       pipe_rsp_valid,
   output logic [PIPES-1:0][63:0] pipe_rsp_data
 );
 
   // OUT STATION SELECT
-  logic [BANKS-1:0][LANES-1:0] from_lane;
-  logic [BANKS-1:0]            from_stream;
-  logic [BANKS-1:0]            from_pipe;
-  logic [BANKS-1:0][1:0]       select_kind;
-  logic [BANKS-1:0][5:0]       select_row;
-  logic [BANKS-1:0][63:0]      select_word;
+  logic [BANKS-1:0]       from_stream;
+  logic [BANKS-1:0]       from_pipe;
+  logic [BANKS-1:0][1:0]  select_kind;
+  logic [BANKS-1:0][5:0]  select_row;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -56,16 +54,20 @@ module token_xbar
       from_pipe[b] = bank_id[b] == ID_PIPE;
       select_kind[b] = from_pipe[b] ? pipe_req_kind[b / 4] : (from_stream[b] ? KIND_RETIRE : KIND_INSERT);
       select_row[b] = ({6{from_stream[b]}} & stream_req_row[b]) | ({6{from_pipe[b]}} & pipe_req_slot[b / 4][5:0]);
-      select_word[b] = {64{from_pipe[b]}} & pipe_req_word[b / 4];
       for (int i = 0; i < LANES; i++) begin
-        from_lane[b][i] = bank_id[b] == 4'(i);
-        select_row[b] = select_row[b] | ({6{from_lane[b][i]}} & lane_req_slot[i][5:0]);
-        select_word[b] = select_word[b] | ({64{from_lane[b][i]}} & lane_req_word[i]);
+        select_row[b] = select_row[b] | ({6{bank_lane[b][i]}} & lane_req_slot[i][5:0]);
       end
     end
   end
 
   // OUT STATIONS
+  // The fields that address the bank are kept per bank. The request word is kept once per
+  // requester, loaded whenever its request is valid, and the bank's word is chosen by the
+  // registered requester id in cycle 2, in time for the station's stage 2 register. A pipe's
+  // word carries only bits 25:0, the head and tail of a list write.
+  logic [LANES-1:0][63:0] lane_word;
+  logic [PIPES-1:0][25:0] pipe_word;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       os_valid <= '0;
@@ -80,80 +82,111 @@ module token_xbar
         os_kind[b] <= select_kind[b];
         os_id[b] <= bank_id[b];
         os_row[b] <= select_row[b];
-        os_word[b] <= select_word[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_req_valid[i]) begin
+        lane_word[i] <= lane_req_word[i];
+      end
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      if (pipe_req_valid[p]) begin
+        pipe_word[p] <= pipe_req_word[p][25:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      os_word[b] = {38'd0, {26{os_id[b] == ID_PIPE}} & pipe_word[b / 4]};
+      for (int i = 0; i < LANES; i++) begin
+        os_word[b] = os_word[b] | ({64{os_id[b] == 4'(i)}} & lane_word[i]);
       end
     end
   end
 
   // RETURN STATIONS
-  logic [BANKS-1:0]       return_valid;
-  logic [BANKS-1:0][3:0]  return_id;
-  logic [BANKS-1:0][1:0]  return_status;
-  logic [BANKS-1:0][5:0]  return_row;
-  logic [BANKS-1:0][63:0] return_data;
+  // One station per requester, loaded from the bank results at edge 4. A lane keeps its
+  // own requests, so its station holds only the status.
+  logic [BANKS-1:0][LANES-1:0] to_lane;
+  logic [BANKS-1:0]            to_stream;
+  logic [BANKS-1:0]            to_pipe;
+  logic [LANES-1:0]            lane_result;
+  logic [LANES-1:0][1:0]       lane_status;
+  logic [3:0][63:0]            stream_result;
+  logic [PIPES-1:0][63:0]      pipe_result;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < LANES; i++) begin
+        to_lane[b][i] = res_valid[b] & (res_id[b] == 4'(i));
+      end
+      to_stream[b] = res_valid[b] & (res_id[b] == ID_STREAMER);
+      to_pipe[b] = res_valid[b] & (res_id[b] == ID_PIPE);
+    end
+    for (int i = 0; i < LANES; i++) begin
+      lane_result[i] = 1'b0;
+      lane_status[i] = 2'd0;
+      for (int b = 0; b < BANKS; b++) begin
+        lane_result[i] = lane_result[i] | to_lane[b][i];
+        lane_status[i] = lane_status[i] | ({2{to_lane[b][i]}} & res_status[b]);
+      end
+    end
+    for (int g = 0; g < 4; g++) begin
+      stream_result[g] = 64'd0;
+      pipe_result[g] = 64'd0;
+      for (int k = 0; k < 4; k++) begin
+        stream_result[g] = stream_result[g] | ({64{to_stream[4 * g + k]}} & res_data[4 * g + k]);
+        pipe_result[g] = pipe_result[g] | ({64{to_pipe[4 * g + k]}} & res_data[4 * g + k]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      return_valid <= '0;
+      lane_rsp_valid <= '0;
+      stream_rsp_valid <= '0;
+      pipe_rsp_valid <= '0;
     end else begin
-      return_valid <= res_valid;
+      lane_rsp_valid <= lane_result;
+      stream_rsp_valid <= to_stream;
+      for (int p = 0; p < PIPES; p++) begin
+        pipe_rsp_valid[p] <= to_pipe[4 * p +: 4] != 4'd0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (res_valid[b]) begin
-        return_id[b] <= res_id[b];
-        return_status[b] <= res_status[b];
-        return_row[b] <= res_row[b];
-        return_data[b] <= res_data[b];
-      end
-    end
-  end
-
-  // LANE RESPONSES
-  logic [LANES-1:0][BANKS-1:0] to_lane;
-
-  always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_rsp_status[i] = 2'd0;
-      lane_rsp_slot[i] = 10'd0;
-      lane_rsp_word[i] = 64'd0;
-      for (int b = 0; b < BANKS; b++) begin
-        to_lane[i][b] = return_valid[b] & (return_id[b] == 4'(i));
-        lane_rsp_status[i] = lane_rsp_status[i] | ({2{to_lane[i][b]}} & return_status[b]);
-        lane_rsp_slot[i] = lane_rsp_slot[i] | ({10{to_lane[i][b]}} & {4'(b), return_row[b]});
-        lane_rsp_word[i] = lane_rsp_word[i] | ({64{to_lane[i][b]}} & return_data[b]);
+      if (lane_result[i]) begin
+        lane_rsp_status[i] <= lane_status[i];
       end
-      lane_rsp_valid[i] = to_lane[i] != '0;
     end
-  end
-
-  // STREAMER AND PIPE RESPONSES
-  logic [BANKS-1:0] to_pipe;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      stream_rsp_valid[b] = return_valid[b] & (return_id[b] == ID_STREAMER);
-      stream_rsp_data[b] = return_data[b];
-      to_pipe[b] = return_valid[b] & (return_id[b] == ID_PIPE);
-    end
-    for (int p = 0; p < PIPES; p++) begin
-      pipe_rsp_valid[p] = to_pipe[4 * p +: 4] != 4'd0;
-      pipe_rsp_data[p] = 64'd0;
-      for (int k = 0; k < 4; k++) begin
-        pipe_rsp_data[p] = pipe_rsp_data[p] | ({64{to_pipe[4 * p + k]}} & return_data[4 * p + k]);
+    for (int g = 0; g < 4; g++) begin
+      if (to_stream[4 * g +: 4] != 4'd0) begin
+        stream_rsp_data[g] <= stream_result[g];
+      end
+      if (to_pipe[4 * g +: 4] != 4'd0) begin
+        pipe_rsp_data[g] <= pipe_result[g];
       end
     end
   end
 
   // CHECKS
   for (genvar i = 0; i < LANES; i++) begin : g_lane_check
-    one_lane_response: assert property (@(posedge clk) disable iff (rst) $onehot0(to_lane[i]));
+    logic [BANKS-1:0] lane_banks;
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign lane_banks[b] = to_lane[b][i];
+    end
+    one_lane_result: assert property (@(posedge clk) disable iff (rst) $onehot0(lane_banks));
   end
 
-  for (genvar p = 0; p < PIPES; p++) begin : g_pipe_check
-    one_pipe_response: assert property (@(posedge clk) disable iff (rst) $onehot0(to_pipe[4 * p +: 4]));
+  for (genvar g = 0; g < 4; g++) begin : g_group_check
+    one_stream_result: assert property (@(posedge clk) disable iff (rst) $onehot0(to_stream[4 * g +: 4]));
+    one_pipe_result: assert property (@(posedge clk) disable iff (rst) $onehot0(to_pipe[4 * g +: 4]));
   end
 
 endmodule
