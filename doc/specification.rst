@@ -456,6 +456,16 @@ group longer than 8 is judged in two walks: the first buffers 8 links and goes
 on to find ``alpha(T)``, and after the first 8 are judged a second walk from
 the ninth link judges the rest.
 
+The group buffer keeps only the link addresses, and the pipe reads each link
+again when it judges it. No link of a chain being passed is written before it
+is judged, so the second read returns the word of the walk. In the same way
+the walker keeps no queue: a link that the collector does not take, such as
+the first link of the next group, is dropped together with the read issued
+beside it and read again when collection resumes. This costs about one cycle
+per group. A pipe whose judge register cannot take a link stops its reads of
+that chain until the register is empty, because a free may need a cycle of the
+same RAM before the link bank accepts it.
+
 ``G(T)`` comes from the beta store, except at the pass's newest frame, where
 it is 0 for a full window (every token in the chain was emitted) and
 ``alpha(T)`` less the frame's offset for the final pass. A link ``L`` from
@@ -525,6 +535,9 @@ can hold, the dead-chain head of each cluster. A frame's entry is written at
 the swap that retires it and freed when its pass ends. The swap waits while
 the directory is full, so decoding can run at most one window ahead of a
 waiting pass. The pass does not depend on the swap, so this cannot deadlock.
+A head is stored as its 10-bit link address, because a chain stays in its own
+cluster and no link has address 0x3FF (there is no fourth RAM), so 0x3FF
+stands for the empty chain.
 
 Spill
 -----
@@ -532,14 +545,19 @@ Spill
 During a pass the spill unit packs the links that the pipes send, four records
 a beat, and writes them in 16-beat bursts to the ring (Pomelo-WFST interface,
 "Lattice spill"). A burst's write address is issued when its first beat is
-ready and the ring has room. The unit keeps the pointers of the links of each
-outstanding burst (up to two bursts of 64) and releases them to their free
-lists after the burst's OKAY response. A marker beat closes each frame. The
-last burst of a pass is padded with empty beats.
+ready and the ring has room. A full beat goes straight into the two-entry
+write buffer, so records wait in the input and packing registers while no
+burst is open. The unit keeps the pointers of the links of each outstanding
+burst (up to two bursts of 64) and releases them to their free lists after the
+burst's OKAY response. Each of the two burst slots is a shift register of 16
+beats of four pointers: it fills while its burst is written and empties only
+after the response, and an empty place holds the null pointer. A marker beat
+closes each frame. The last burst of a pass is padded with empty beats.
 
-A response other than OKAY stops the spill. The pipes then wait, and the pass
-waits with them, until the host clears the error; the failed burst's links are
-then released and counted as lost, and the pass goes on.
+A response other than OKAY stops the spill, and no write address is issued in
+the cycle of that response. The pipes then wait, and the pass waits with them,
+until the host clears the error; the failed burst's links are then released
+and counted as lost, and the pass goes on.
 
 Link budget
 -----------

@@ -101,17 +101,15 @@ module backward_pipe
     COMPACT_RELEASE
   } compact_state_t;
 
-  // WALK FIFO ENTRY
+  // ARRIVED LINK
   typedef struct packed {
     logic        last;                     // next pointer is null
     logic [9:0]  addr;
-    logic [9:0]  source;
     logic [9:0]  destination;
     logic [14:0] cost;
-    logic [15:0] label;
   } walk_link_t;
 
-  // GROUP BUFFER ENTRY
+  // JUDGED LINK
   typedef struct packed {
     logic [9:0]  addr;
     logic [9:0]  source;
@@ -140,15 +138,24 @@ module backward_pipe
   logic            [1:0] walk_want;
   logic            [1:0][9:0] walk_addr;
   logic            [1:0] walk_grant;
-  walk_link_t      [1:0][1:0] fifo;
-  logic            [1:0][1:0] fifo_count;
+  logic            [1:0] drop;
+  logic            [1:0] walk_hold;
+  logic            [1:0] reject;
   logic            [1:0] in_valid;
   walk_link_t      [1:0] in_link;
   logic            [1:0] in_take;
   logic            [1:0] same;
-  group_link_t     [1:0][7:0] group;
+  logic            [1:0][7:0][9:0] group;
   logic            [1:0][3:0] group_count;
   logic            [1:0][2:0] judge_index;
+  logic            [1:0][3:0] read_index;
+  logic            [1:0] read_want;
+  logic            [1:0] read_grant;
+  logic            [1:0] reread;
+  logic            [1:0] read_hold;
+  logic            [1:0][2:0] reread_index;
+  logic            [1:0] reread_match;
+  logic            [1:0] judge_load;
   logic            [1:0][9:0] group_destination;
   logic            [1:0][14:0] alpha;
   logic            [1:0] long_group;
@@ -186,6 +193,10 @@ module backward_pipe
   // OUTPUT REGISTERS
   logic        rec_full;
   logic        update_full;
+  logic        update_top;                 // bit 11 of the update value
+  logic [61:0] rec_body;
+  logic        rec_side;
+  logic [9:0]  rec_addr;
 
   // COMPACTION
   compact_state_t compact_state;
@@ -237,32 +248,43 @@ module backward_pipe
     assign next = link_next(link_rdata[k]);
 
     // WALKER
-    // The next read is issued from the read data in the cycle it arrives, so a chain is
-    // walked at one link per cycle; the FIFO credit uses registers only.
-    assign arrival[k] = inflight[k] && (phase[k] != PHASE_FLUSH);
+    // The next read is issued from the read data in the cycle it arrives, so a chain is walked
+    // at one link per cycle. A link that the collector does not take is dropped and read again
+    // later, so the read issued beside it is dropped too. After a drop in the dead phase the
+    // walker waits for the judge register, because a free may need a cycle of the same RAM.
+    assign arrival[k] = inflight[k] && !drop[k] && ((phase[k] == PHASE_COLLECT) || (phase[k] == PHASE_DEAD));
     assign arrived[k] = '{last: next == NULL_PTR, addr: inflight_addr[k],
-                          source: link_source(link_rdata[k]),
-                          destination: link_destination(link_rdata[k]),
-                          cost: link_cost(link_rdata[k]), label: link_label(link_rdata[k])};
+                          destination: link_destination(link_rdata[k]), cost: link_cost(link_rdata[k])};
+    assign reject[k] = arrival[k] && !in_take[k];
     assign walk_addr[k] = arrival[k] ? next[9:0] : walk_ptr[k];
-    assign walk_want[k] = walk_on[k] && (phase[k] != PHASE_FLUSH) && !(arrival[k] && (next == NULL_PTR)) &&
-                          ((fifo_count[k] == 2'd0) || ((fifo_count[k] == 2'd1) && !arrival[k]));
-    assign walk_grant[k] = link_grant[k] && !compact_link_req[k];
+    assign walk_want[k] = walk_on[k] && ((phase[k] == PHASE_COLLECT) || (phase[k] == PHASE_DEAD)) &&
+                          !(arrival[k] && (next == NULL_PTR)) && !(walk_hold[k] && judge_valid[k]);
+    assign walk_grant[k] = link_grant[k] && !compact_link_req[k] && !read_want[k];
 
     always_ff @(posedge gclk) begin
       if (rst) begin
         walk_on[k] <= 1'b0;
         inflight[k] <= 1'b0;
+        drop[k] <= 1'b0;
+        walk_hold[k] <= 1'b0;
       end else if (start) begin
         walk_on[k] <= head != NULL_PTR;
         inflight[k] <= 1'b0;
+        drop[k] <= 1'b0;
+        walk_hold[k] <= 1'b0;
       end else if (phase[k] == PHASE_FLUSH) begin
         walk_on[k] <= 1'b1;
         inflight[k] <= 1'b0;
       end else begin
         inflight[k] <= walk_want[k] && walk_grant[k];
-        if (arrival[k] && (next == NULL_PTR)) begin
+        drop[k] <= reject[k];
+        if (in_take[k] && in_link[k].last) begin
           walk_on[k] <= 1'b0;
+        end
+        if (reject[k] && (phase[k] == PHASE_DEAD)) begin
+          walk_hold[k] <= 1'b1;
+        end else if (!judge_valid[k]) begin
+          walk_hold[k] <= 1'b0;
         end
       end
     end
@@ -272,36 +294,16 @@ module backward_pipe
         walk_ptr[k] <= head[9:0];
       end else if (phase[k] == PHASE_FLUSH) begin
         walk_ptr[k] <= restart[k];
+      end else if (reject[k]) begin
+        walk_ptr[k] <= inflight_addr[k];
       end else begin
         walk_ptr[k] <= walk_addr[k];
       end
       inflight_addr[k] <= walk_addr[k];
     end
 
-    // WALK FIFO
-    // Entry 0 is the head; an arrival goes straight to the collector when the FIFO is empty.
-    assign in_valid[k] = (fifo_count[k] != 2'd0) || arrival[k];
-    assign in_link[k] = (fifo_count[k] != 2'd0) ? fifo[k][0] : arrived[k];
-
-    always_ff @(posedge gclk) begin
-      if (rst || start || (phase[k] == PHASE_FLUSH)) begin
-        fifo_count[k] <= 2'd0;
-      end else begin
-        fifo_count[k] <= fifo_count[k] + {1'b0, arrival[k] && !(in_take[k] && (fifo_count[k] == 2'd0))} -
-                         {1'b0, in_take[k] && (fifo_count[k] != 2'd0)};
-      end
-    end
-
-    always_ff @(posedge gclk) begin
-      if (in_take[k] && (fifo_count[k] != 2'd0)) begin
-        fifo[k][0] <= (fifo_count[k] == 2'd2) ? fifo[k][1] : arrived[k];
-      end else if (arrival[k] && (fifo_count[k] == 2'd0)) begin
-        fifo[k][0] <= arrived[k];
-      end
-      if (arrival[k] && !in_take[k] && (fifo_count[k] == 2'd1)) begin
-        fifo[k][1] <= arrived[k];
-      end
-    end
+    assign in_valid[k] = arrival[k];
+    assign in_link[k] = arrived[k];
 
     // COLLECTOR
     assign same[k] = in_link[k].destination == group_destination[k];
@@ -339,7 +341,7 @@ module backward_pipe
       end else begin
         case (phase[k])
           PHASE_DEAD: begin
-            if (!walk_on[k] && !inflight[k] && (fifo_count[k] == 2'd0)) begin
+            if (!walk_on[k] && !inflight[k]) begin
               phase[k] <= PHASE_IDLE;
             end
           end
@@ -353,8 +355,7 @@ module backward_pipe
             end
             if (in_take[k]) begin
               if (!group_count[k][3]) begin
-                group[k][group_count[k][2:0]] <= '{addr: in_link[k].addr, source: in_link[k].source,
-                                                    cost: in_link[k].cost, label: in_link[k].label};
+                group[k][group_count[k][2:0]] <= in_link[k].addr;
                 group_count[k] <= group_count[k] + 4'd1;
               end
               if ((group_count[k] == 4'd0) && !rewalk[k]) begin
@@ -383,7 +384,7 @@ module backward_pipe
             end
           end
           PHASE_JUDGE: begin
-            if (judge_load_ok[k]) begin
+            if (judge_load[k]) begin
               judge_index[k] <= judge_index[k] + 3'd1;
               if ({1'b0, judge_index[k]} == group_count[k] - 4'd1) begin
                 group_count[k] <= 4'd0;
@@ -438,6 +439,43 @@ module backward_pipe
       endcase
     end
 
+    // GROUP REREAD
+    // The group buffer keeps only link addresses, and each link is read again for its judgement.
+    // Read data that the judge register cannot take is dropped, and the reads go back to the
+    // first link not yet judged. They wait until the judge register is empty, because a free
+    // may need a cycle of the same RAM before it is accepted.
+    assign read_want[k] = (phase[k] == PHASE_JUDGE) && (read_index[k] != group_count[k]) &&
+                          (!read_hold[k] || !judge_valid[k]);
+    assign read_grant[k] = read_want[k] && link_grant[k] && !compact_link_req[k];
+    assign reread_match[k] = reread[k] && (reread_index[k] == judge_index[k]);
+    assign judge_load[k] = reread_match[k] && judge_load_ok[k];
+
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        reread[k] <= 1'b0;
+        read_hold[k] <= 1'b0;
+        read_index[k] <= 4'd0;
+      end else begin
+        reread[k] <= read_grant[k];
+        if (reread_match[k] && !judge_load_ok[k]) begin
+          read_hold[k] <= 1'b1;
+        end else if (!judge_valid[k]) begin
+          read_hold[k] <= 1'b0;
+        end
+        if (phase[k] != PHASE_JUDGE) begin
+          read_index[k] <= 4'd0;
+        end else if (reread_match[k] && !judge_load_ok[k]) begin
+          read_index[k] <= {1'b0, judge_index[k]};
+        end else if (read_grant[k]) begin
+          read_index[k] <= read_index[k] + 4'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      reread_index[k] <= read_index[k][2:0];
+    end
+
     // JUDGE REGISTER
     assign judge_prune[k] = judge_dead[k] || judge_infinite[k] || (judge_tot[k] > {6'd0, lattice_beam});
     assign judge_free[k] = judge_valid[k] && judge_prune[k] && !compact_free_side[k];
@@ -450,7 +488,7 @@ module backward_pipe
         judge_valid[k] <= 1'b0;
       end else if ((phase[k] == PHASE_DEAD) && in_take[k]) begin
         judge_valid[k] <= 1'b1;
-      end else if ((phase[k] == PHASE_JUDGE) && judge_load_ok[k]) begin
+      end else if (judge_load[k]) begin
         judge_valid[k] <= 1'b1;
       end else if (judge_done[k]) begin
         judge_valid[k] <= 1'b0;
@@ -461,12 +499,13 @@ module backward_pipe
       if ((phase[k] == PHASE_DEAD) && in_take[k]) begin
         judge_dead[k] <= 1'b1;
         judge_link[k].addr <= in_link[k].addr;
-      end else if ((phase[k] == PHASE_JUDGE) && judge_load_ok[k]) begin
+      end else if (judge_load[k]) begin
         judge_dead[k] <= 1'b0;
         judge_infinite[k] <= g_infinite[k];
-        judge_link[k] <= group[k][judge_index[k]];
+        judge_link[k] <= '{addr: group[k][judge_index[k]], source: link_source(link_rdata[k]),
+                           cost: link_cost(link_rdata[k]), label: link_label(link_rdata[k])};
         judge_destination[k] <= group_destination[k];
-        judge_tot[k] <= {2'd0, group[k][judge_index[k]].cost} + base[k];
+        judge_tot[k] <= {2'd0, link_cost(link_rdata[k])} + base[k];
       end
     end
 
@@ -475,10 +514,11 @@ module backward_pipe
     assign free_addr[k] = compact_free_side[k] ? compact_free_addr : judge_link[k].addr;
 
     // LINK PORT, COMPACTION FIRST
-    assign link_valid[k] = compact_link_req[k] || walk_want[k];
+    assign link_valid[k] = compact_link_req[k] || read_want[k] || walk_want[k];
     assign link_write[k] = compact_link_req[k] && (compact_state == COMPACT_FIX);
     assign link_addr[k] = compact_link_req[k] ? ((compact_state == COMPACT_FIX) ? compact_prev_addr :
-                                                 compact_cur[9:0]) : walk_addr[k];
+                                                 compact_cur[9:0]) :
+                          read_want[k] ? group[k][read_index[k][2:0]] : walk_addr[k];
     assign link_word[k] = compact_word;
   end
 
@@ -538,14 +578,20 @@ module backward_pipe
   always_ff @(posedge gclk) begin
     for (int k = 0; k < 2; k++) begin
       if (record_grant[k]) begin
-        rec_data <= {2'b10, judge_destination[k], judge_link[k].source, judge_link[k].cost,
-                     judge_link[k].label, judge_tot[k][10:0]};
-        rec_ptr <= {FIRST_CLUSTER + 3'(k), judge_link[k].addr};
-        g_update_slot <= judge_link[k].source;
-        g_update_value <= judge_tot[k][11:0];
+        rec_body <= {judge_destination[k], judge_link[k].source, judge_link[k].cost, judge_link[k].label,
+                     judge_tot[k][10:0]};
+        rec_side <= 1'(k);
+        rec_addr <= judge_link[k].addr;
+        update_top <= judge_tot[k][11];
       end
     end
   end
+
+  // The update leaves with its record, so it shares the record's source and tot bits.
+  assign rec_data = {2'b10, rec_body};
+  assign rec_ptr = {FIRST_CLUSTER[2:1], rec_side, rec_addr};
+  assign g_update_slot = rec_data[51:42];
+  assign g_update_value = {update_top, rec_data[10:0]};
 
   assign rec_valid = rec_full;
   assign g_update_valid = update_full;

@@ -65,9 +65,11 @@ module pass_ctrl
 
   // FRAME DIRECTORY
   // An entry sits at frame mod 32, so the two windows that the directory holds never share an entry.
-  logic [DIR_FRAMES-1:0][CLUSTERS-1:0][12:0] directory_head;
-  logic [DIR_FRAMES-1:0][15:0]               directory_offset;
-  logic [1:0][CLUSTERS-1:0][12:0]            window_dead;
+  // A head keeps only its link address, since a chain stays in its own cluster and no link has
+  // address 0x3FF.
+  logic [DIR_FRAMES-1:0][CLUSTERS-1:0][9:0] directory_head;
+  logic [DIR_FRAMES-1:0][15:0]              directory_offset;
+  logic [1:0][CLUSTERS-1:0][9:0]            window_dead;
   logic [1:0][15:0]                          window_newest;
   logic [1:0]                                window_final;
   logic [1:0]                                window_ready;
@@ -80,14 +82,18 @@ module pass_ctrl
 
   always_ff @(posedge clk) begin
     if (retire) begin
-      directory_head[retire_frame[4:0]] <= chain_head;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        directory_head[retire_frame[4:0]][c] <= chain_head[c][9:0];
+      end
       directory_offset[retire_frame[4:0]] <= retire_offset;
     end
   end
 
   always_ff @(posedge clk) begin
     if (dead_take) begin
-      window_dead[retire_frame[4]] <= dead_head;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        window_dead[retire_frame[4]][c] <= dead_head[c][9:0];
+      end
       window_newest[retire_frame[4]] <= retire_frame;
       window_final[retire_frame[4]] <= retire_last;
     end
@@ -195,10 +201,18 @@ module pass_ctrl
 
   // OUTPUTS TO THE PIPES
   assign dead_start = state == DEAD;
-  assign pipe_dead_head = window_dead[pass_window];
   assign frame_start = state == FRAME;
-  assign pipe_chain_head = directory_head[frame_number[4:0]];
   assign frame_offset = directory_offset[frame_number[4:0]];
+
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_head
+    logic [9:0] chain;
+    logic [9:0] dead;
+
+    assign chain = directory_head[frame_number[4:0]][c];
+    assign dead = window_dead[pass_window][c];
+    assign pipe_chain_head[c / 2][c % 2] = (chain == 10'h3ff) ? NULL_PTR : {3'(c), chain};
+    assign pipe_dead_head[c / 2][c % 2] = (dead == 10'h3ff) ? NULL_PTR : {3'(c), dead};
+  end
 
   always_comb begin
     frame_mode = MODE_INNER;

@@ -95,28 +95,46 @@ module spill
 
   // PACKING
   // The records taken in one cycle go behind the ones already held, so a beat is full before the next one starts.
+  // A beat goes straight to the write buffer, so records are taken only while they fit in the held
+  // registers or a beat can leave.
   logic [1:0]       fill;
   logic [2:0][63:0] held_data;
   logic [2:0][12:0] held_ptr;
   logic [6:0][63:0] slot_data;
   logic [6:0][12:0] slot_ptr;
-  logic [6:0]       slot_link;
   logic [2:0]       total;
+  logic [2:0]       waiting;                 // held and input records
+  logic [2:0]       waiting_next;
+  logic             waiting_full;            // registered waiting[2]
   logic [12:0]      link_count;
   logic [63:0]      marker_record;
   logic [3:0]       emit_count;
   logic             pad;
-  logic             beat_load;
+  logic             beat_want;
+  logic             beat_move;
+  logic             burst_open;
+  logic             burst_slot;
+  logic             w_in_ready;
+  logic             can_move;
+
+  always_comb begin
+    waiting = {1'b0, fill};
+    for (int k = 0; k < PIPES; k++) begin
+      waiting = waiting + {2'd0, in_valid[k]};
+    end
+  end
+
+  assign can_move = burst_open && w_in_ready;
+  assign beat_free = can_move || !waiting_full;
+  assign pack_take = beat_free && !error;
 
   always_comb begin
     slot_data = '0;
-    slot_ptr = '0;
-    slot_link = '0;
+    slot_ptr = {7{NULL_PTR}};
     for (int j = 0; j < 3; j++) begin
       if (j < fill) begin
         slot_data[j] = held_data[j];
         slot_ptr[j] = held_ptr[j];
-        slot_link[j] = 1'b1;
       end
     end
     total = {1'b0, fill};
@@ -124,15 +142,15 @@ module spill
       if (pack_take && in_valid[k]) begin
         slot_data[total] = in_data[k];
         slot_ptr[total] = in_ptr[k];
-        slot_link[total] = 1'b1;
         total = total + 3'd1;
       end
     end
   end
 
   assign pad = flush_pending && emit_count != 4'd0;
-  assign beat_load = beat_free && (total[2] || marker_valid || pad);
-  assign marker_ready = beat_free && marker_valid && fill == 2'd0;
+  assign beat_want = waiting_full || marker_valid || pad;
+  assign beat_move = can_move && (total[2] || marker_valid || pad);
+  assign marker_ready = can_move && marker_valid && fill == 2'd0;
   assign marker_record = {2'b11, marker_frame, link_count, marker_offset, 17'd0};
 
   always_ff @(posedge gclk) begin
@@ -140,10 +158,26 @@ module spill
       fill <= '0;
     end else if (total[2]) begin
       fill <= total[1:0];
-    end else if (beat_load) begin
+    end else if (beat_move) begin
       fill <= '0;
     end else begin
       fill <= total[1:0];
+    end
+  end
+
+  // The record count is kept ahead in a register to keep the adder off the packing enables.
+  always_comb begin
+    waiting_next = (beat_move && !total[2]) ? 3'd0 : {1'b0, total[1:0]};
+    for (int k = 0; k < PIPES; k++) begin
+      waiting_next = waiting_next + {2'd0, rec_ready[k] ? rec_valid[k] : in_valid[k]};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      waiting_full <= 1'b0;
+    end else begin
+      waiting_full <= waiting_next[2];
     end
   end
 
@@ -169,7 +203,7 @@ module spill
   always_ff @(posedge gclk) begin
     if (rst) begin
       emit_count <= '0;
-    end else if (beat_load) begin
+    end else if (beat_move) begin
       emit_count <= emit_count + 4'd1;
     end
   end
@@ -181,40 +215,6 @@ module spill
       flush_pending <= 1'b1;
     end else if (emit_count == 4'd0) begin
       flush_pending <= 1'b0;
-    end
-  end
-
-  // BEAT REGISTER
-  logic              beat_valid;
-  logic [255:0]      beat_data;
-  logic [3:0][12:0]  beat_ptr;
-  logic [3:0]        beat_link;
-  logic [3:0]        beat_index;
-  logic              beat_move;
-  logic              burst_open;
-  logic              burst_slot;
-  logic              w_in_ready;
-
-  assign beat_move = beat_valid && burst_open && w_in_ready;
-  assign beat_free = !beat_valid || beat_move;
-  assign pack_take = beat_free && !error;
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      beat_valid <= 1'b0;
-    end else if (beat_load) begin
-      beat_valid <= 1'b1;
-    end else if (beat_move) begin
-      beat_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (beat_load) begin
-      beat_data <= {slot_data[3], slot_data[2], slot_data[1], marker_ready ? marker_record : slot_data[0]};
-      beat_ptr <= slot_ptr[3:0];
-      beat_link <= slot_link[3:0];
-      beat_index <= emit_count;
     end
   end
 
@@ -245,6 +245,7 @@ module spill
   assign burst_addr = ring_base[31:9] + issue_offset;
 
   // BURSTS
+  logic              release_slot;
   logic [1:0]        slot_held;
   logic [1:0]        slot_answered;
   logic [1:0]        slot_failed;
@@ -256,7 +257,9 @@ module spill
   logic [22:0]       wptr_offset;
   logic [22:0]       error_offset;
 
-  assign aw_push = beat_valid && !burst_open && !slot_held[burst_slot] && ring_room && aw_in_ready && !error;
+  // A failed response stops the next address in its own cycle too, so no address follows it.
+  assign aw_push = beat_want && !burst_open && !slot_held[burst_slot] && ring_room && aw_in_ready && !error &&
+                   !b_fail;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -279,24 +282,28 @@ module spill
       burst_slot <= 1'b0;
     end else if (aw_push) begin
       burst_open <= 1'b1;
-    end else if (beat_move && beat_index == 4'd15) begin
+    end else if (beat_move && emit_count == 4'd15) begin
       burst_open <= 1'b0;
       burst_slot <= !burst_slot;
     end
   end
 
+  logic [22:0] aw_offset;
+
   out_buffer #(
-    .WIDTH(32)
+    .WIDTH(23)
   ) u_aw_buffer (
     .clk      (gclk),
     .rst      (rst),
     .in_valid (aw_push),
     .in_ready (aw_in_ready),
-    .in_data  ({burst_addr, 9'd0}),
+    .in_data  (burst_addr),
     .out_valid(axi_awvalid),
     .out_ready(axi_awready),
-    .out_data (axi_awaddr)
+    .out_data (aw_offset)
   );
+
+  assign axi_awaddr = {aw_offset, 9'd0};
 
   out_buffer #(
     .WIDTH(257)
@@ -305,21 +312,71 @@ module spill
     .rst      (rst),
     .in_valid (beat_move),
     .in_ready (w_in_ready),
-    .in_data  ({beat_index == 4'd15, beat_data}),
+    .in_data  ({emit_count == 4'd15, slot_data[3], slot_data[2], slot_data[1],
+                marker_ready ? marker_record : slot_data[0]}),
     .out_valid(axi_wvalid),
     .out_ready(axi_wready),
     .out_data ({axi_wlast, axi_wdata})
   );
 
   // POINTERS OF THE BURSTS IN FLIGHT
-  logic [1:0][15:0][3:0][12:0] store_ptr;
-  logic [1:0][15:0][3:0]       store_link;
+  // Each burst slot is a shift register. A slot is filled while its burst is written and emptied
+  // only after the burst's response, so both use the same shift, and its first beat is read at
+  // the far end. A beat's pointers are shifted in a cycle after the beat leaves, and the release
+  // shifts a cycle after it takes a row, so that the shift enables start at registers. A row taken
+  // in the cycle of a release shift comes from one place nearer. Every place holds the
+  // complement of the one before, so that each flop takes the inverted output of its neighbour
+  // without an inverter. A place without a link holds the null pointer.
+  logic [1:0][3:0][12:0] store_ptr;        // next row of each slot
+  logic                  row_load;
+  logic                  release_shift;
+  logic                  shift_slot;
+  logic                  write_shift;
+  logic                  write_slot;
+  logic [3:0][12:0]      write_ptr;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      write_shift <= 1'b0;
+    end else begin
+      write_shift <= beat_move;
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (beat_move) begin
-      store_ptr[burst_slot][beat_index] <= beat_ptr;
-      store_link[burst_slot][beat_index] <= beat_link;
+      write_slot <= burst_slot;
+      write_ptr <= slot_ptr[3:0];
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      release_shift <= 1'b0;
+    end else begin
+      release_shift <= row_load;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    shift_slot <= release_slot;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_store
+    logic                   shift;
+    logic                   behind;
+    logic [15:0][3:0][12:0] ptr;
+
+    assign shift = (write_shift && write_slot == s) || (release_shift && shift_slot == s);
+    assign behind = release_shift && shift_slot == s;
+
+    always_ff @(posedge gclk) begin
+      if (shift) begin
+        ptr <= ~{ptr[14:0], ~write_ptr};
+      end
+    end
+
+    assign store_ptr[s] = behind ? ptr[14] : ~ptr[15];
   end
 
   // WRITE RESPONSES
@@ -365,7 +422,6 @@ module spill
 
   // RELEASE
   // A failed burst is released one link a cycle, so that every lost link gives its own pulse.
-  logic             release_slot;
   logic [3:0]       release_row;
   logic [3:0]       release_mask;
   logic [3:0][12:0] release_ptr;
@@ -374,7 +430,6 @@ module spill
   logic [3:0]       first_of_cluster;
   logic [3:0]       freed;
   logic             row_ready;
-  logic             row_load;
   logic             slot_done;
 
   always_comb begin
@@ -415,7 +470,9 @@ module spill
       release_row <= '0;
       release_slot <= 1'b0;
     end else if (row_load) begin
-      release_mask <= store_link[release_slot][release_row];
+      for (int i = 0; i < 4; i++) begin
+        release_mask[i] <= store_ptr[release_slot][i] != NULL_PTR;
+      end
       release_row <= release_row + 4'd1;
       release_slot <= release_slot ^ slot_done;
     end else begin
@@ -425,7 +482,7 @@ module spill
 
   always_ff @(posedge gclk) begin
     if (row_load) begin
-      release_ptr <= store_ptr[release_slot][release_row];
+      release_ptr <= store_ptr[release_slot];
       release_lost <= slot_failed[release_slot];
     end
   end
@@ -456,9 +513,10 @@ module spill
     end
   end
 
-  assign idle = in_valid == '0 && fill == 2'd0 && !beat_valid && slot_held == '0 && release_mask == '0;
+  assign idle = in_valid == '0 && fill == 2'd0 && slot_held == '0 && release_mask == '0;
 
   // RULES
+  assert property (@(posedge gclk) disable iff (rst) waiting_full == waiting[2]);
   assert property (@(posedge gclk) disable iff (rst) marker_valid |-> in_valid == '0);
   assert property (@(posedge gclk) disable iff (rst) flush |-> fill == 2'd0 && !marker_valid);
   assert property (@(posedge gclk) disable iff (rst) b_take |-> slot_held[answer_slot] && !slot_answered[answer_slot]);
