@@ -2,3 +2,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-23-placed-first-rtl,place,0.023,0.000,-0.005,,,57762
 2026-12-23-placed-lead,place,0.0207,0.000,-0.0021,,,
 2026-12-23-clock-gating,place,0.0165,0.000,-0.0060,,,53820
+2026-12-23-area-rework,place,0.0408,0.000,-0.0048,,,44136
