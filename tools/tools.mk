@@ -11,3 +11,11 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl -top pomelo -platform $(ASAP7) -threads $(T
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 SIM_RUN = $(SIM) sim
 EQUIV_RUN = $(EQUIV) --config
+
+# OWN CHECKS
+CHECK_THREADS := 4
+# The reset check starts from all unknown, where the RTL's assertions fire in the first edges,
+# before their synchronised reset is known, so that simulation runs without them.
+CHECK_RTL_SIM = $(SIM) sim --threads $(CHECK_THREADS) --no-assert --top
+CHECK_GATE_SIM = $(SIM) sim --threads $(CHECK_THREADS) -nospecify --top
+CHECK_PNR = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
