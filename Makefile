@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
+include checks/checks.mk
 include tb/bench.mk
 -include model/protocol/model.mk
 

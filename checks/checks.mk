@@ -1,0 +1,122 @@
+ifndef SIM
+include tools/tools.mk
+endif
+
+CHECK_DIR := build/checks
+CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_MODELS := $(wildcard models/*.v)
+KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+    AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v) \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+# INPUTS
+# Each check reads the newest layout product of its kind in LAYOUT_DIR unless it is named.
+LAYOUT_DIR ?= build/flow
+newest = $(shell ls -t $(1) 2>/dev/null | head -1)
+STAGES_NETLIST ?= $(LAYOUT_DIR)/synth/synth.v
+SLVT_LAYOUT ?= $(call newest,$(LAYOUT_DIR)/*.def)
+CLOCK_DB ?= $(call newest,$(LAYOUT_DIR)/*.odb)
+SCAN_DB ?= $(CLOCK_DB)
+SCAN_NETLIST ?= $(or $(call newest,$(LAYOUT_DIR)/*.v),$(CHECK_DIR)/layout.v)
+SCAN_LISTING ?= $(call newest,$(LAYOUT_DIR)/*chain*.txt)
+CLOCK_SPEF_SLOW ?= $(or $(call newest,$(LAYOUT_DIR)/*slow*.spef),$(call newest,$(LAYOUT_DIR)/*.spef))
+CLOCK_SPEF_FAST ?= $(or $(call newest,$(LAYOUT_DIR)/*fast*.spef),$(call newest,$(LAYOUT_DIR)/*.spef))
+CLOCK_SDC ?= constraints/pomelo_func.sdc
+SCAN_CYCLES ?= 4000
+RESET_FILES ?= $(CHECK_RTL) $(CHECK_MODELS)
+
+.PHONY: checks checks-bad check_reset_x check_clock_tree check_slvt check_stages check_scan_shift check_scan_chains
+
+checks:
+	@status=0; \
+	for check in check_reset_x check_clock_tree check_slvt check_stages check_scan_shift check_scan_chains; do \
+	  $(MAKE) --no-print-directory -f checks/checks.mk $$check || status=1; \
+	done; \
+	exit $$status
+
+# FOUR-STATE RESET
+check_reset_x:
+	@mkdir -p $(CHECK_DIR)
+	@timeout 1200 $(CHECK_RTL_SIM) reset_x_tb $(RESET_FILES) checks/reset_x_tb.sv > $(CHECK_DIR)/reset_x.log 2>&1; \
+	grep '^MISS\|^CHECK reset_x' $(CHECK_DIR)/reset_x.log || echo "CHECK reset_x FAIL no result, see $(CHECK_DIR)/reset_x.log"; \
+	grep -q '^CHECK reset_x PASS' $(CHECK_DIR)/reset_x.log
+
+# CLOCK INSERTION AND SKEW
+check_clock_tree:
+	@mkdir -p $(CHECK_DIR)/clock
+	@FLOW_OUT=$(abspath $(CHECK_DIR)/clock) CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) \
+	    CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
+	    timeout 1500 $(CHECK_PNR) checks/clock_tree.tcl > $(CHECK_DIR)/clock/clock_tree.log 2>&1; \
+	status=$$?; \
+	grep '^MISS\|^CHECK' $(CHECK_DIR)/clock/clock_tree.log; \
+	grep -q '^CHECK clock_tree' $(CHECK_DIR)/clock/clock_tree.log || echo "CHECK clock_tree FAIL no result, see $(CHECK_DIR)/clock/clock_tree.log"; \
+	[ $$status -eq 0 ] && grep -q '^CHECK clock_tree PASS' $(CHECK_DIR)/clock/clock_tree.log
+
+# SLVT SHARE
+check_slvt:
+	@python3 checks/slvt_share.py "$(SLVT_LAYOUT)"
+
+# FIVE-STAGE ACCESS
+check_stages:
+	@python3 checks/access_stages.py "$(STAGES_NETLIST)"
+
+# SCAN SHIFT
+# The kit ships RVT models only, so the LVT and SLVT cells are renamed copies. Every clock gate,
+# of any drive and threshold, takes the project's model of ICGx1.
+$(CHECK_DIR)/cells/cells.v: $(CHECK_MODELS)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	@for file in $(KIT_MODELS); do \
+	  for vt in R L SL; do \
+	    sed -e '/^module ICG/,/^endmodule/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file >> $@; \
+	  done; \
+	done
+	@for cell in $$(sed -n 's/^module \(ICG[A-Za-z0-9]*\)_ASAP7_75t_R.*/\1/p' $(KIT_MODELS)); do \
+	  for vt in R L SL; do \
+	    [ $$cell$$vt = ICGx1R ] || sed "s/ICGx1_ASAP7_75t_R\b/$${cell}_ASAP7_75t_$$vt/" models/ICGx1_ASAP7_75t_R.v >> $@; \
+	  done; \
+	done
+
+# Where the layout keeps no netlist, one is written from its newest database.
+$(CHECK_DIR)/layout.v: $(SCAN_DB)
+	@mkdir -p $(dir $@)
+	@[ -f "$(SCAN_DB)" ] || { echo "CHECK scan_netlist FAIL no netlist or database in $(LAYOUT_DIR)"; exit 1; }
+	@LAYOUT_DB=$(SCAN_DB) LAYOUT_NETLIST=$@ $(CHECK_PNR) checks/write_netlist.tcl > $@.log 2>&1 \
+	    || { echo "CHECK scan_netlist FAIL cannot write a netlist from $(SCAN_DB)"; exit 1; }
+
+check_scan_shift: $(CHECK_DIR)/cells/cells.v $(SCAN_NETLIST)
+	@rm -f $(CHECK_DIR)/scan_shift.txt
+	@[ -f "$(SCAN_NETLIST)" ] && timeout 1500 $(CHECK_GATE_SIM) scan_shift_tb $(CHECK_DIR)/cells/cells.v $(CHECK_MODELS) $(SCAN_NETLIST) \
+	    checks/scan_shift_tb.sv +cycles=$(SCAN_CYCLES) +dump=$(CHECK_DIR)/scan_shift.txt > $(CHECK_DIR)/scan_shift.log 2>&1; \
+	python3 checks/scan_shift.py "$(SCAN_NETLIST)" $(CHECK_DIR)/scan_shift.txt
+
+# SCAN CHAINS
+check_scan_chains: $(SCAN_NETLIST)
+	@python3 checks/scan_chains.py "$(SCAN_NETLIST)" "$(SCAN_LISTING)"
+
+# BAD INPUTS
+# Each check runs once on a doctored input and must fail there.
+BAD_DIR := $(CHECK_DIR)/bad
+
+checks-bad:
+	@mkdir -p $(BAD_DIR)
+	@echo "reset: out_buffer without the reset of out_valid"
+	@sed "0,/out_valid <= 1'b0;/{/out_valid <= 1'b0;/d}" rtl/out_buffer.sv > $(BAD_DIR)/out_buffer.sv
+	@! $(MAKE) --no-print-directory -f checks/checks.mk check_reset_x CHECK_DIR=$(BAD_DIR) \
+	    RESET_FILES="$(subst rtl/out_buffer.sv,$(BAD_DIR)/out_buffer.sv,$(RESET_FILES))"
+	@echo "clock tree: one memory clock pin disconnected in $(CLOCK_DB)"
+	@CLOCK_DB=$(CLOCK_DB) BAD_DB=$(BAD_DIR)/clock.odb $(CHECK_PNR) checks/bad_clock.tcl 2>&1 | grep '^BAD'
+	@! $(MAKE) --no-print-directory -f checks/checks.mk check_clock_tree CHECK_DIR=$(BAD_DIR) CLOCK_DB=$(BAD_DIR)/clock.odb
+	@echo "SLVT: every RVT and LVT cell of $(SLVT_LAYOUT) renamed to SLVT"
+	@sed -E 's/(_ASAP7_75t)_(R|L) /\1_SL /' "$(SLVT_LAYOUT)" > $(BAD_DIR)/slvt.def
+	@! python3 checks/slvt_share.py $(BAD_DIR)/slvt.def
+	@echo "stages: the out station of bank 9 (os_row[54] to os_row[59]) made into inverters"
+	@awk '/^ *DFFHQNx[0-9]_ASAP7_75t_[A-Z]+ \\u_xbar\.os_row\[5[4-9]\]/ { sub(/DFFHQNx[0-9]_ASAP7_75t_[A-Z]+/, "INVx1_ASAP7_75t_R"); cut = 1 } \
+	    cut && /\.CLK\(/ { next } cut { sub(/\.QN\(/, ".Y("); sub(/\.D\(/, ".A(") } /\);/ { cut = 0 } { print }' \
+	    "$(STAGES_NETLIST)" > $(BAD_DIR)/stages.v
+	@! python3 checks/access_stages.py $(BAD_DIR)/stages.v
+	@echo "scan: the first SI of $(SCAN_NETLIST) reconnected to scan_in[3]"
+	@sed '0,/\.SI(/s/\.SI([^)]*)/.SI(scan_in[3])/' "$(SCAN_NETLIST)" > $(BAD_DIR)/scan.v
+	@! $(MAKE) --no-print-directory -f checks/checks.mk check_scan_shift CHECK_DIR=$(BAD_DIR) SCAN_NETLIST=$(BAD_DIR)/scan.v
+	@! python3 checks/scan_chains.py $(BAD_DIR)/scan.v "$(SCAN_LISTING)"
+	@echo "every check failed on its bad input"
