@@ -35,6 +35,7 @@ module axi_memory
     logic [31:0]       offset;
     logic [16*256-1:0] beats;
     bit                okay;
+    int unsigned       number;
     longint unsigned   ready_cycle;
   } response_t;
 
@@ -43,6 +44,7 @@ module axi_memory
   int unsigned w_stall_pct   = 0;
   int unsigned b_delay_max   = 0;
   int unsigned error_burst   = 0;    // burst number since arm() that gets SLVERR, 0 for none
+  int unsigned error_count   = 1;    // bursts in a row from error_burst that get SLVERR
   logic [31:0] ring_base     = '0;
   logic [31:0] ring_size     = 32'd65536;
   logic [31:0] next_offset   = '0;
@@ -53,12 +55,14 @@ module axi_memory
   // STATE
   longint unsigned cycle           = 0;
   longint unsigned last_transfer   = 0;
+  logic [31:0]     highest_offset  = '0;
   int unsigned     bursts_issued   = 0;
   int unsigned     bursts_answered = 0;
   int unsigned     outstanding     = 0;
   int unsigned     errors_sent     = 0;
   int unsigned     failed_link_records = 0;
   logic [31:0]     error_address   = '0;
+  logic [31:0]     first_error_address = '0;
   burst_t          done[$];
   logic [31:0]     address_queue[$];
   logic [16*256-1:0] data_queue[$];
@@ -146,6 +150,8 @@ module axi_memory
           check(outstanding < 2, $sformatf("AW at 0x%08h with %0d bursts outstanding", axi_awaddr, outstanding));
         end
         next_offset = (offset + 512) % ring_size;
+        if (offset > highest_offset)
+          highest_offset = offset;
         address_queue.push_back(offset);
         bursts_issued++;
         outstanding++;
@@ -180,7 +186,9 @@ module axi_memory
         response_t response;
         response.offset      = address_queue.pop_front();
         response.beats       = data_queue.pop_front();
-        response.okay        = !(error_burst != 0 && bursts_answered + response_queue.size() + 1 == error_burst);
+        response.number      = bursts_answered + response_queue.size() + 1;
+        response.okay        = !(error_burst != 0 && response.number >= error_burst
+                                 && response.number < error_burst + error_count);
         response.ready_cycle = cycle + ((b_delay_max == 0) ? 0 : $urandom_range(b_delay_max));
         response_queue.push_back(response);
       end
@@ -198,11 +206,17 @@ module axi_memory
             failed_link_records += (response.beats[64*r + 62 +: 2] == 2'b10);
           errors_sent++;
           error_address = ring_base + response.offset;
+          if (errors_sent == 1)
+            first_error_address = error_address;
           spill_stopped = 1;
         end
       end
+      // The first of several failing bursts is answered only once the next
+      // one has arrived, so that two error responses meet in the spill.
       if (!axi_bvalid || axi_bready) begin
-        if (response_queue.size() > 0 && response_queue[0].ready_cycle <= cycle) begin
+        if (response_queue.size() > 0 && response_queue[0].ready_cycle <= cycle
+            && !(error_count > 1 && response_queue[0].number == error_burst && response_queue.size() < 2
+                 && cycle < response_queue[0].ready_cycle + 4000)) begin
           axi_bvalid <= 1'b1;
           axi_bresp  <= response_queue[0].okay ? 2'b00 : 2'b10;
         end else begin

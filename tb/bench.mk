@@ -12,17 +12,8 @@ endif
 BENCH_RTL += $(filter-out $(BENCH_RTL),$(wildcard models/*.v))
 
 # RUNS
-# One entry a run, as sign-off takes them; each run gets +period_ns last.
-BENCH_RUNS := \
-  "+test=workload +case=tests/cases/workload" \
-  "+test=conflicts +case=tests/cases/conflicts" \
-  "+test=overflow +case=tests/cases/overflow" \
-  "+test=spill +case=tests/cases/workload +seed=5" \
-  "+test=stalls +case=tests/cases/conflicts +seed=7" \
-  "+test=cases +cases=tests/cases/cap,tests/cases/review_r1,tests/cases/review_beams" \
-  "+test=cases +cases=tests/cases/review_pass" \
-  "+test=resets +case=tests/cases/cap" \
-  "+test=restart +case=tests/cases/cap +seed=3"
+# The run list is the one in design.json that sign-off reads; each run gets +period_ns last.
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(chr(34) + run + chr(34) for run in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 
 BENCH_PERIOD := 0.952
 

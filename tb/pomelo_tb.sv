@@ -169,6 +169,7 @@ module pomelo_tb;
   int unsigned hold_length   = 1500;
   bit          host_late     = 0;
   int unsigned host_delay    = 0;
+  bit          arcs_after_readout = 0;   // offer a frame's arcs only once its readout has ended
 
   // CASE DATA
   logic [31:0] case_states  [0:16383];
@@ -203,6 +204,9 @@ module pomelo_tb;
   bit          tok_hold           = 0;
   bit          reset_probe        = 0;
   int unsigned rotate_lane        = 0;
+  bit          release_arcs       = 0;
+  bit          release_pending    = 0;
+  int          free_check_frame   = -1;
 
   int unsigned port_words   [2];
   bit          marker_taken [2];
@@ -217,6 +221,12 @@ module pomelo_tb;
   int unsigned inserts_lookup   [int];
   longint unsigned probe_requests = 0;
   longint unsigned probe_inserts  = 0;
+
+  // lane stalls and runs of cycles in which every lane takes an arc, by the frame being built
+  int unsigned     lane_stalls  [0:FRAME_CAPACITY-1][LANES];
+  int unsigned     burst_stretch[0:FRAME_CAPACITY-1];
+  int unsigned     stretch      = 0;
+  longint unsigned arcs_linked  = 0;
 
   // counters at START
   logic [31:0] start_arcs;
@@ -365,6 +375,7 @@ module pomelo_tb;
       word = {slot, cost, arc[63:44], arc[43:28], score, arc[15:0], 2'b00};
       case (lane_policy)
         0: lane = int'(hash_bank(arc[63:44], hash_seed)) % LANES;
+        3: lane = int'(arc[15:0]) % LANES;
         1: begin
           lane = rotate_lane;
           rotate_lane = (rotate_lane + 1) % LANES;
@@ -389,6 +400,12 @@ module pomelo_tb;
     port_words   = '{0, 0};
     marker_taken = '{0, 0};
     current_frame++;
+    if (arcs_after_readout) begin
+      if (current_frame == free_check_frame)
+        release_pending = 1;
+      else
+        release_arcs = 1;
+    end
   endfunction
 
   function automatic void take_word(int port, logic [63:0] word);
@@ -447,6 +464,7 @@ module pomelo_tb;
             $sformatf("frame %0d emits state %0d twice", frame, state));
       slot_state[frame][slot] = int'(state);
       frame_state_slot[int'(state)] = int'(slot);
+      release_arcs = 0;
       got_tokens[key_of_token(frame, int'(state), cost)]++;
       port_words[port]++;
       frame_emitted[frame]++;
@@ -472,19 +490,33 @@ module pomelo_tb;
     cycle++;
 
     // arc lanes
-    for (int i = 0; i < LANES; i++) begin
-      if (arc_valid[i] && !in_core_reset && !reset_probe) begin
-        interval_offered++;
-        total_offered++;
-        if (arc_ready[i]) begin
-          interval_accepted++;
-          total_accepted++;
-          arcs_accepted++;
-          last_progress = cycle;
-          if (lane_queue[i].size() > 0)
-            void'(lane_queue[i].pop_front());
+    begin
+      bit every_lane;
+      every_lane = 1;
+      for (int i = 0; i < LANES; i++) begin
+        logic [95:0] word;
+        word = arc_data[96*i +: 96];
+        every_lane &= arc_valid[i] && arc_ready[i] && !word[0];
+        if (arc_valid[i] && !in_core_reset && !reset_probe) begin
+          interval_offered++;
+          total_offered++;
+          if (release_arcs && !arc_ready[i] && current_frame < FRAME_CAPACITY)
+            lane_stalls[current_frame][i]++;
+          if (arc_ready[i]) begin
+            interval_accepted++;
+            total_accepted++;
+            arcs_accepted++;
+            last_progress = cycle;
+            if (!word[0] && saturating_add(word[85:70], word[49:34], word[33:18]) <= lane_beam)
+              arcs_linked++;
+            if (lane_queue[i].size() > 0)
+              void'(lane_queue[i].pop_front());
+          end
         end
       end
+      stretch = (every_lane && !in_core_reset) ? stretch + 1 : 0;
+      if (release_arcs && current_frame < FRAME_CAPACITY && stretch > burst_stretch[current_frame])
+        burst_stretch[current_frame] = stretch;
     end
     interval_cycles++;
 
@@ -510,7 +542,8 @@ module pomelo_tb;
         arc_valid[i] <= 1'b0;
       end else if (arc_valid[i] && !arc_ready[i]) begin
         arc_valid[i] <= 1'b1;
-      end else if (lane_queue[i].size() > 0 && !hold_new_arcs && !stall(lane_gap_pct)) begin
+      end else if (lane_queue[i].size() > 0 && !hold_new_arcs && !(arcs_after_readout && !release_arcs)
+                   && !stall(lane_gap_pct)) begin
         arc_valid[i] <= 1'b1;
         arc_data[96*i +: 96] <= lane_queue[i][0];
       end else begin
@@ -988,6 +1021,9 @@ module pomelo_tb;
     for (int f = 0; f < FRAME_CAPACITY; f++) begin
       frame_emitted[f] = 0;
       marker_count[f]  = 0;
+      burst_stretch[f] = 0;
+      for (int i = 0; i < LANES; i++)
+        lane_stalls[f][i] = 0;
       for (int s = 0; s < 1024; s++)
         slot_state[f][s] = -1;
     end
@@ -1001,6 +1037,9 @@ module pomelo_tb;
     lost_records       = 0;
     spilled_records    = 0;
     arcs_accepted      = 0;
+    arcs_linked        = 0;
+    release_arcs       = 0;
+    release_pending    = 0;
     probe_requests     = 0;
     probe_inserts      = 0;
     rotate_lane        = 0;
@@ -1438,6 +1477,7 @@ module pomelo_tb;
     string path;
     if (!$value$plusargs("cases=%s", list))
       list = case_path;
+    void'($value$plusargs("ring_size=%d", ring_size));
     for (int first = 0, i = 0; i <= list.len(); i++)
       if (i == list.len() || list.getc(i) == ",") begin
         if (i > first) begin
@@ -1447,6 +1487,11 @@ module pomelo_tb;
         end
         first = i + 1;
       end
+
+    // A ring of more than 256 bursts must see the ninth bit of the burst offset.
+    if (ring_size > 32'h2_0000)
+      check(memory.highest_offset >= 32'h2_0000,
+            $sformatf("the highest burst offset was 0x%0h in a ring of %0d bytes", memory.highest_offset, ring_size));
   endtask
 
   task automatic test_restart();
@@ -1463,6 +1508,180 @@ module pomelo_tb;
     wait_frame(6);
     quiesce();
     run_case("START in mid-utterance");
+  endtask
+
+  // Every lane offers its arcs from the cycle in which the readout of the
+  // frame before ends, so the frame's inserts meet no retire request.
+  task automatic test_burst();
+    logic [31:0] free_links;
+    logic [31:0] lost;
+    int unsigned shortest;
+    int          first_quiet;
+
+    load_case(case_path);
+    arcs_after_readout = 1;
+    first_quiet = -1;
+    for (int f = 1; f < 16 && first_quiet < 0; f++)
+      if (case_params[9][f - 1] && !case_params[9][f])
+        first_quiet = f;
+    free_check_frame = first_quiet + 1;
+    start_case();
+
+    // link store after the first bursts, before any pass frees a link
+    wait (release_pending || !utterance_active);
+    if (release_pending) begin
+      host.read(REG_FREE_LINKS, free_links);
+      host.read(REG_LOST_LINKS, lost);
+      check(lost == start_lost, $sformatf("burst: LOST_LINKS rose by %0d by frame %0d", lost - start_lost,
+                                          first_quiet));
+      check(free_links == LINKS_TOTAL - arcs_linked,
+            $sformatf("burst: FREE_LINKS %0d after %0d links into frames 1 to %0d, expected %0d", free_links,
+                      arcs_linked, first_quiet, LINKS_TOTAL - arcs_linked));
+      note($sformatf("FREE_LINKS %0d after %0d links into frames 1 to %0d", free_links, arcs_linked, first_quiet));
+      release_pending = 0;
+      release_arcs = 1;
+    end
+
+    // a burst while the first pass runs
+    for (int f = 16; f <= last_frame && f < 32; f++)
+      if (case_params[9][f]) begin
+        logic [31:0] status;
+        wait (current_frame == f || !utterance_active);
+        host.read(REG_STATUS, status);
+        note($sformatf("STATUS 0x%02h while frame %0d is built", status, f));
+        break;
+      end
+    wait_case_end();
+    check_case("burst");
+
+    shortest = '1;
+    for (int f = 1; f <= last_frame && f < 32; f++)
+      if (case_params[9][f]) begin
+        check(burst_stretch[f] >= case_params[10],
+              $sformatf("burst: every lane took an arc for at most %0d cycles in a row while frame %0d was built, expected %0d",
+                        burst_stretch[f], f, case_params[10]));
+        if (burst_stretch[f] < shortest)
+          shortest = burst_stretch[f];
+      end
+    $display("FIGURE burst_insert_cycles %0d", shortest);
+  endtask
+
+  // The pass of the first window is kept running by holding axi_awready low,
+  // so the probe frames are built during a pass with live compaction.
+  task automatic test_holds();
+    logic [31:0] status;
+    int unsigned probe_stalls;
+    int          first;
+    int          last;
+
+    load_case(case_path);
+    first = int'(case_params[11]);
+    last  = int'(case_params[12]);
+    arcs_after_readout = 1;
+    memory.aw_stall_pct = 100;
+    start_case();
+
+    wait (current_frame == first + 1 || !utterance_active);
+    host.read(REG_STATUS, status);
+    check(status[STATUS_PASS], $sformatf("holds: STATUS 0x%02h while frame %0d is built, PASS expected", status,
+                                         current_frame));
+    wait (current_frame > last || !utterance_active);
+    memory.aw_stall_pct = 0;
+    wait_case_end();
+    check_case("holds");
+
+    probe_stalls = 0;
+    for (int f = first; f <= last && f < first + 8; f++) begin
+      logic [63:0] masks;
+      logic [7:0]  lanes;
+      masks = {case_params[14], case_params[13]};
+      lanes = masks[8 * (f - first) +: 8];
+      for (int i = 0; i < LANES; i++)
+        if (lanes[i]) begin
+          check(lane_stalls[f][i] == 0,
+                $sformatf("holds: lane %0d, whose slots no pipe holds, stalled %0d cycles while frame %0d was built",
+                          i, lane_stalls[f][i], f));
+          probe_stalls += lane_stalls[f][i];
+        end
+    end
+    $display("FIGURE hold_probe_stall_cycles %0d", probe_stalls);
+  endtask
+
+  // Register decode, then two failed bursts that are outstanding together.
+  task automatic test_errors();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] address;
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    logic [31:0] failed_links;
+    logic [31:0] failed_first;
+    logic [11:0] unused[4] = '{12'h050, 12'h054, 12'h400, 12'h800};
+    bit          error;
+    longint unsigned limit;
+
+    // read-only registers refuse writes and keep their values
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      register_t entry;
+      entry = register_entry(i);
+      if (!entry.writable) begin
+        host.access(1'b1, entry.address, ~entry.value, data, error);
+        check(error, $sformatf("write to read-only register 0x%03h answered without cfg_err", entry.address));
+        check_read(entry.address, entry.mask, entry.value, "read-only register after a refused write");
+      end
+    end
+
+    // bits 1:0 of the address are ignored, and no address beyond the table answers
+    for (int low = 1; low < 4; low++)
+      check_read(REG_ID | 12'(low), '1, ID_VALUE, $sformatf("read of ID at 0x%03h", low));
+    host.write(REG_FRAME_BEAM | 12'h3, 32'h0000_0177);
+    check_read(REG_FRAME_BEAM, '1, 32'h0177, "write to FRAME_BEAM at 0x01F");
+    foreach (unused[i]) begin
+      host.access(1'b0, unused[i], '0, data, error);
+      check(error, $sformatf("read of unused address 0x%03h answered without cfg_err", unused[i]));
+      host.access(1'b1, unused[i], '1, data, error);
+      check(error, $sformatf("write to unused address 0x%03h answered without cfg_err", unused[i]));
+    end
+
+    // two failed bursts
+    load_case(case_path);
+    if (!$value$plusargs("error_burst=%d", memory.error_burst))
+      memory.error_burst = 2;
+    memory.error_count = 2;
+    start_case();
+    limit = cycle + 400_000;
+    while (memory.errors_sent < 2 && cycle < limit && !last_markers_taken)
+      @(posedge clk);
+    check(memory.errors_sent == 2, $sformatf("%0d error responses sent, two expected", memory.errors_sent));
+    while (memory.outstanding != 0 && cycle < limit)
+      @(posedge clk);
+    failed_first = memory.first_error_address;
+    do begin
+      host.read(REG_STATUS, status);
+    end while (!status[STATUS_SPILL_ERR] && cycle < limit);
+    check(status[STATUS_SPILL_ERR], "STATUS.SPILL_ERR not set after two error responses");
+    host.read(REG_SPILL_ERR_ADDR, address);
+    check(address == failed_first || address == memory.error_address,
+          $sformatf("SPILL_ERR_ADDR 0x%08h, the failed bursts were at 0x%08h and 0x%08h", address, failed_first,
+                    memory.error_address));
+
+    // no burst after the errors until CLEAR_ERR
+    repeat (2000) @(posedge clk);
+    check(memory.bursts_issued == memory.bursts_answered && memory.errors_sent == 2,
+          $sformatf("%0d bursts issued after the error responses", memory.bursts_issued - memory.bursts_answered));
+    host.read(REG_LOST_LINKS, lost_before);
+    failed_links = memory.failed_link_records;
+    memory.spill_stopped = 0;
+    host.write(REG_CTRL, CTRL_CLEAR_ERR);
+    repeat (200) @(posedge clk);
+    host.read(REG_LOST_LINKS, lost_after);
+    check(lost_after - lost_before == failed_links,
+          $sformatf("LOST_LINKS rose by %0d at CLEAR_ERR, the failed bursts held %0d links", lost_after - lost_before,
+                    failed_links));
+    note($sformatf("failed bursts at 0x%08h and 0x%08h held %0d links, SPILL_ERR_ADDR 0x%08h", failed_first,
+                   memory.error_address, failed_links, address));
+    wait_case_end();
+    check_case("errors", failed_links);
   endtask
 
   // Follow the host side of the handshake for one cfg_clk cycle.
@@ -1734,6 +1953,9 @@ module pomelo_tb;
       "cases":     test_cases();
       "resets":    test_resets();
       "restart":   test_restart();
+      "burst":     test_burst();
+      "holds":     test_holds();
+      "errors":    test_errors();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

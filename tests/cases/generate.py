@@ -17,6 +17,7 @@ ANY_LOSS = 0xFFFFFFFF
 
 POLICY_BANK = 0
 POLICY_RANDOM = 2
+POLICY_LABEL = 3
 
 
 # GRAPH BUILDING
@@ -73,9 +74,11 @@ class Graph:
             self.reserved.update((bank, row) for row in rows)
         return states
 
-    def arc(self, source, destination, graph_cost, input_label, first=False):
-        arc = model.Arc(destination, graph_cost, input_label, self.next_label)
-        self.next_label = self.next_label % 0xFFFF + 1
+    def arc(self, source, destination, graph_cost, input_label, first=False, label=None):
+        if label is None:
+            label = self.next_label
+            self.next_label = self.next_label % 0xFFFF + 1
+        arc = model.Arc(destination, graph_cost, input_label, label)
         if first:
             self.arcs[source].insert(0, arc)
         else:
@@ -104,6 +107,7 @@ class Spec:
     unique_slots: bool = True
     purpose: str = ""
     checks: list = field(default_factory=list)
+    extra: dict = field(default_factory=dict)   # params.hex words 9 to 15
 
 
 # FIGURES
@@ -142,15 +146,18 @@ def probe_figures(result, seed, rng):
     return requests / inserts
 
 
-# Busiest lane against the mean under lane policy 0, over frames of 64 arcs
-# or more
+# Busiest lane against the mean under lane policy 0 or 3, over frames of 64
+# arcs or more
 def lane_figures(spec, result):
     worst = 0.0
     for frame in result.frames[1:-1]:
         lanes = [0] * LANES
         for source in frame.emitted:
             for arc in spec.graph.arcs.get(source, ()):
-                lanes[model.slot_of(arc.destination, spec.graph.seed)[0] % LANES] += 1
+                if spec.lane_policy == POLICY_LABEL:
+                    lanes[arc.output_label % LANES] += 1
+                else:
+                    lanes[model.slot_of(arc.destination, spec.graph.seed)[0] % LANES] += 1
         if sum(lanes) >= 8 * LANES:
             worst = max(worst, max(lanes) * LANES / sum(lanes))
     return worst
@@ -225,9 +232,11 @@ def write_case(spec, root):
 
     params = [spec.last_frame, spec.lane_policy, spec.bench_seed, 0, spec.lost_links, numbers["emitted"],
               numbers["spilled"] if spec.compare_lattice else 0, numbers["passes"], int(spec.compare_lattice)]
-    params += [0] * (16 - len(params))
+    params += [spec.extra.get(index, 0) for index in range(9, 16)]
     labels = ["last frame", "lane policy", "bench seed", "DROPPED_ARCS", "LOST_LINKS", "emitted tokens",
-              "spilled links", "PASSES", "compare lattice"]
+              "spilled links", "PASSES", "compare lattice", "frames built by a burst", "arcs a lane in a burst",
+              "first frame with probe lanes", "last frame with probe lanes",
+              "probe lanes of the first four frames, a byte each", "probe lanes of the next four frames"]
     comments = [spec.purpose,
                 f"{numbers['frames']} frames, {numbers['emitted_per_frame']:.1f} emitted and "
                 f"{numbers['created_per_frame']:.1f} created tokens a frame, "
@@ -238,7 +247,7 @@ def write_case(spec, root):
                 f"cap below the frame beam in {numbers['capped_frames']} frames, busiest lane "
                 f"{numbers['lane_peak']:.2f} of the mean, at most {numbers['peak_cluster_links']} links in one "
                 f"cluster with a pass of {PASS_FRAMES} frames"]
-    write("params.hex", [f"{value:08X}" + (f" // {labels[index]}" if index < len(labels) else "")
+    write("params.hex", [f"{value:08X}" + (f" // {labels[index]}" if index < 9 or index in spec.extra else "")
                          for index, value in enumerate(params)], comments)
 
     table = []
@@ -617,12 +626,167 @@ def review_beams():
                 purpose="R8 in frames 6 and 7, S1 with tokens at best + 160 in frames 15 and 31 that become best later")
 
 
+# S4: both banks of clusters 0 to 3 take an insert every cycle. Every
+# destination of a burst frame has four links from one source, in order of
+# rising cost, so no insert lowers a token and no hold stalls a lane.
+BURST_BANKS = range(8)
+BURST_TOKENS = 16        # a bank, in a burst frame
+BURST_DEGREE = 4
+QUIET_BANKS = range(8, 16)
+
+
+def burst():
+    graph = Graph("burst", 0x35A7C21)
+    last = 20
+    bursts = (2, 3, 4, 17, 18)
+    layers = {}
+    for frame in range(1, last + 1):
+        banks = BURST_BANKS if frame in bursts else QUIET_BANKS
+        count = BURST_TOKENS if frame in bursts else 2
+        layers[frame] = [graph.state([frame], bank=bank) for bank in banks for _ in range(count)]
+    start = graph.state()
+    layers[0] = [start]
+    for frame in range(1, last + 1):
+        sources, targets = layers[frame - 1], layers[frame]
+        if frame in bursts:
+            per_source = len(targets) // len(sources)
+            graph.random.shuffle(targets)
+            for index, destination in enumerate(targets):
+                source = sources[index // per_source]
+                label = graph.random.randrange(model.LABELS)
+                for cost in sorted(graph.random.randint(0, 60) for _ in range(BURST_DEGREE)):
+                    graph.arc(source, destination, cost, label)
+        else:
+            for index, source in enumerate(sources):
+                for step in range(max(1, 2 * len(targets) // len(sources))):
+                    destination = targets[(index + step) % len(targets)]
+                    graph.arc(source, destination, graph.random.randint(0, 60), graph.random.randrange(model.LABELS))
+    graph.random_scores(last, (0, 30))
+    settings = model.Settings(start_state=start, hash_seed=graph.seed, lane_beam=0x800, frame_beam=0x200,
+                              lattice_beam=0x40, token_cap=0, cap_shift=4)
+    arcs_a_lane = BURST_TOKENS * BURST_DEGREE
+
+    def check(result):
+        for frame in bursts:
+            banks = defaultdict(int)
+            for link in result.frames[frame].links:
+                banks[model.slot_of(link.destination, graph.seed)[0]] += 1
+            assert sorted(banks) == list(BURST_BANKS) and set(banks.values()) == {arcs_a_lane}
+            assert len(result.frames[frame - 1].emitted) == len(layers[frame - 1])
+
+    return Spec("burst", graph, settings, last, POLICY_BANK, 0x8008, checks=[check],
+                extra={9: sum(1 << frame for frame in bursts), 10: arcs_a_lane},
+                purpose="S4: frames 2 to 4, 17 and 18 give every bank of clusters 0 to 3 an insert a cycle "
+                        f"for {arcs_a_lane} cycles")
+
+
+# Hazard check and best cost. Lanes are chosen by the output label. In frames
+# 17 to 20 each pipe compacts a token X of one bank while the lane of the
+# other bank of its cluster sends arcs to the slot whose bank differs from X's
+# in bit 0 alone. In frames 21 and 22 every lane sends such arcs to the held
+# slot of every pipe in turn, one lane a bank in each cycle, so no lane may
+# stall. The other frames put the frame's best token in bank f mod 16,
+# inserted after a token at best + 2 and before one at best + 1.
+HOLD_FRAMES = (17, 18, 19, 20)
+HOLD_BANKS = {17: (1, 5, 11, 15), 18: (0, 4, 10, 14), 19: (3, 7, 9, 13), 20: (2, 6, 8, 12)}
+MATRIX_FRAMES = (21, 22)
+MATRIX_BANKS = {21: (1, 7, 9, 15), 22: (2, 4, 10, 12)}
+MATRIX_SLOTS = 48
+HOLD_LOW = 10
+HOLD_HIGH = 200
+HOLD_EVEN = 20
+HOLD_STREAM = 12
+HOLD_DROP = 0x7000
+
+
+def holds():
+    graph = Graph("holds", 0x0C4E9B5)
+    last = 26
+    lane_beam = 0x400
+    hubs = {0: graph.state()}
+    near = {}
+    compacted = []
+    sent = [0]
+
+    def send(source, destination, cost, lane=None):
+        if lane is None:
+            lane = model.slot_of(destination, graph.seed)[0] % LANES
+        graph.arc(source, destination, cost, 1, label=lane + LANES * sent[0])
+        sent[0] += 1
+
+    for frame in range(1, last + 1):
+        source = hubs[frame - 1]
+        if frame in HOLD_FRAMES:
+            for held in HOLD_BANKS[frame]:
+                token = graph.state([frame], bank=held)
+                row = model.slot_of(token, graph.seed)[1]
+                probe = graph.state([frame], held ^ 1, row)
+                filler = graph.state([frame], bank=held)
+                for cost in (HOLD_HIGH, HOLD_LOW, HOLD_HIGH + 1):
+                    send(source, token, cost)
+                for _ in range(3 * HOLD_STREAM):
+                    send(source, filler, HOLD_EVEN)
+                for _ in range(4):
+                    send(source, probe, HOLD_DROP)
+                for _ in range(HOLD_STREAM):
+                    send(source, probe, HOLD_EVEN)
+                    send(source, probe, HOLD_DROP)
+                    send(source, probe, HOLD_DROP)
+                compacted.append((frame, token))
+                hubs.setdefault(frame, probe)
+        elif frame in MATRIX_FRAMES:
+            tokens, probes = [], []
+            for held in MATRIX_BANKS[frame]:
+                tokens.append(graph.state([frame], bank=held))
+                row = model.slot_of(tokens[-1], graph.seed)[1]
+                probes.append(graph.state([frame], held ^ 1, row))
+                compacted.append((frame, tokens[-1]))
+            owner = {2 * index + frame % 2: index for index in range(len(tokens))}
+            for slot in range(MATRIX_SLOTS):
+                for lane in range(LANES):
+                    gadget = (slot + lane) % LANES
+                    if lane in owner and slot < 3:
+                        send(source, tokens[owner[lane]], (HOLD_HIGH, HOLD_LOW, HOLD_HIGH + 1)[slot], lane)
+                    elif gadget < len(probes):
+                        send(source, probes[gadget], HOLD_EVEN, lane)
+                    else:
+                        send(source, probes[0], HOLD_DROP, lane)
+            hubs[frame] = probes[0]
+        else:
+            bank = frame % model.BANKS
+            source_cost = HOLD_EVEN - HOLD_LOW if frame - 1 in HOLD_FRAMES + MATRIX_FRAMES else 0
+            best = graph.random.choice([value for value in range(4, 60) if not value & 2]) - source_cost
+            tokens = [graph.state([frame], bank=bank) for _ in range(3)]
+            for token, cost in zip(tokens, (best + 2, best, best + 1)):
+                send(source, token, cost)
+            near[frame] = tokens
+            hubs[frame] = tokens[1]
+    settings = model.Settings(start_state=hubs[0], hash_seed=graph.seed, lane_beam=lane_beam, frame_beam=0x200,
+                              lattice_beam=0x40, token_cap=0, cap_shift=4)
+
+    def check(result):
+        assert sent[0] * LANES <= 0xFFFF
+        for frame, tokens in near.items():
+            emitted = result.frames[frame].emitted
+            assert [emitted[token] for token in tokens] == [2, 0, 1]
+            assert not result.frames[frame].offset & 2
+        for frame, token in compacted:
+            assert result.frames[frame].tokens[token] == result.frames[frame].offset
+            assert HOLD_DROP > lane_beam and HOLD_HIGH - HOLD_LOW > settings.lattice_beam
+            assert len(result.frames[frame].emitted) == (12 if frame in HOLD_FRAMES else 8)
+
+    return Spec("holds", graph, settings, last, POLICY_LABEL, 0x9009, checks=[check],
+                extra={11: HOLD_FRAMES[0], 12: MATRIX_FRAMES[-1], 13: 0xAA55AA55, 14: 0xFFFF},
+                purpose="hazard check in frames 17 to 22 during a pass held at the write address channel, "
+                        "best cost beside best + 1 and best + 2 in every other frame")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
-    builders = [workload, conflicts, overflow, cap, review_r1, review_pass, review_beams]
+    builders = [workload, conflicts, overflow, cap, review_r1, review_pass, review_beams, burst, holds]
     for builder in builders:
         if arguments.cases and builder.__name__ not in arguments.cases:
             continue
