@@ -19,7 +19,7 @@ check-model:
 
 # SIGN-OFF
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 signoff-early: $(FLOW)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def -j 4 --out build/signoff/early

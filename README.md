@@ -16,27 +16,34 @@ west of them, and the lanes along the west edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model,
-protocol models, constraints and the flow through placement are in place;
-clock tree, scan stitching, routing, GDS and a whole sign-off run are not.
-The RTL is not frozen.
+The design is **not signed off**. Every open item, with its figure, is in
+`signoff/pending`.
+
+RTL freeze is declared at commit 2d955da, the last commit that changed `rtl/`.
+At 56% starting utilisation and 1.2 wide to 1 tall, the core is
+294.19 x 244.35 um and the die 298.51 x 248.67 um (74,230 um2). After freeze an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit message.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| 952 ps setup at SS | +20.7 ps after placement, ideal clocks, memories from a typical view (estimate) | `make place`, placed run of 2026-12-23, see `runs/` |
-| hold at SS and FF | -2.1 ps after placement at SS, ideal clocks; FF not run | same |
-| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) | `signoff run --only lock,design,bench`, bench run `workload` |
+| about 80,000 cells (LANES = 8) | 107,636 cells, 30,015 registers at synthesis (open); 98,201 at LANES = 4 | `make synth`, `runs/2026-12-23-area-rework.rst`, 2d955da |
+| 952 ps setup at SS | +40.8 ps after placement, ideal clocks, memories from a typical view (estimate) | `make place`, same record |
+| hold at SS and FF | -4.8 ps after placement at SS, ideal clocks | same |
+| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) | bench run `workload`, a9b1bcc |
 | at least 90% during a pass | 100.00% (`FIGURE backward_throughput_pct`) | same |
-| about 80,000 cells | 206,351 cells at synthesis (open) | `make synth`, `runs/2026-12-23-placed-first-rtl.rst` |
-| SLVT at most 35% | 8.6% after placement (no own script yet) | placed run |
-| 1.2 x 1 outline from 56% | 339.55 x 282.96 um, 55.99% starting, 62.04% placed | `make check_floorplan` |
-| 5-cycle access, one-cycle hazard check | RTL assertions hold in every bench run | bench |
-| insertion 320 to 380 ps, skew 60 ps | no clock tree yet | |
-| IR drop 3%, routing M1 to M7 | not routed | |
+| 5-cycle access, one-cycle hazard check | 128 lane-to-bank paths of exactly 5 register stages; bench assertions hold in every run | `make check_stages`, bench |
+| SLVT at most 35% | 9.4% after placement | `make place`, 2d955da |
+| 1.2 x 1 outline from 56% | 298.51 x 248.67 um, 56.02% starting, 61.40% placed | `make check_floorplan`, 2d955da |
+| no control output unknown after reset | none in 2,087 clk cycles from an all-unknown start | `make check_reset_x`, 2d955da |
+| insertion 320 to 380 ps, skew 60 ps | first tree 312.7 to 405.8 ps, 74.8 ps of skew, placement parasitics (open) | `make check_clock_tree` on the first tree |
+| IR drop 3%, routing M1 to M7 | not yet routed clean (open) | |
+| coverage 90% of lines and branches | 100% of 1,685 lines, 99.75% of 814 branches | `signoff run --only coverage`, a9b1bcc |
+| mutants | 47 of 50 caught, three survivors listed | `signoff run --only mutants`, a9b1bcc |
+| netlist equal to the RTL | synthesized netlist proved equal | `make equiv` |
 
-Sign-off checks run so far: lock, design, bench and mutants pass (47 of 50
-mutants caught). The open items, each with its figure, are in
-`signoff/pending`.
+The block is one flat level with no hardened partition, so flat timing across
+a hierarchy does not apply. The sign-off run times the whole block flat.
 
 ## Layout of the repository
 
@@ -45,31 +52,31 @@ mutants caught). The open items, each with its figure, are in
 | `doc/` | the specification, the interface, unit interfaces, floorplan, design review and protocol models |
 | `rtl/` | SystemVerilog, one module per file; top module `pomelo` |
 | `models/` | simulation models of the three macros and the clock gate |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench (see `tb/README.rst`) |
 | `model/` | the reference model in Python and the Murphi protocol models |
 | `tests/` | generated cases (`tests/cases/`, with their generator) and the model's self-check |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | the layout flow: setup, floorplan, pins, power grid, scan swap, placement, checks |
+| `flow/` | the layout flow: setup, floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, GDS |
+| `checks/` | the project's own checks of the targets that the sign-off command does not measure |
 | `tools/` | everything that names a synthesis, layout, simulation or equivalence tool (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Use
 
-The project needs the installed `signoff` command, Verilator, OpenROAD, the
-ASAP7 platform of the installed flow, and the tools that `tools/README.rst`
-lists. `build/` is made by the flow and never committed.
+The project needs the installed `signoff` command, Verilator, OpenROAD,
+KLayout, the ASAP7 platform of the installed flow, and the tools that
+`tools/README.rst` lists. `build/` is made by the flow and never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, sign-off of lock, design, bench and mutants, synthesis and placement, the floorplan and scan check, and the early sign-off run on the placed DEF |
+| `make ci` | the test command: model self-check, sign-off of lock, design, bench, coverage and mutants, synthesis and placement, the floorplan and scan check, the early sign-off run on the placed DEF, and the equivalence proof |
 | `make -f tb/bench.mk bench` | builds the testbench and runs every bench run |
 | `make place` | synthesis, floorplan and placement, saving a database after each stage |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
+| `make checks` | the own checks; `make checks-bad` shows each failing on a bad input |
+| `make equiv` | proves the last netlist of the flow equal to the RTL |
 | `make image` | draws `doc/images/placed.png` |
 | `make model` | runs the two protocol models (outside CI, about 3 minutes) |
 | `make cases` | regenerates the test cases |
-| `make signoff` | a whole sign-off run on the current layout |
-
-The design is one flat level. Flat timing across a hierarchy does not apply,
-since there is no hardened partition.
+| `make signoff` | rebuilds the layout and runs the whole sign-off and the own checks |
