@@ -24,8 +24,16 @@ signoff-function:
 signoff-early: $(FLOW)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def -j 4 --out build/signoff/early
 
-signoff: $(FLOW)/place.odb
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/pomelo
+# The floorplan does not yet route without global-route overflow, so the sign-off build routes
+# as a trial from that overflow with bounded passes; its misses stand in signoff/pending.
+signoff: ROUTE_OVERFLOW := 1
+signoff: ROUTE_ITERATIONS := 6
+signoff: $(FLOW)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/pomelo; status=$$?; \
+	$(MAKE) checks CLOCK_DB=$(FLOW)/final.odb CLOCK_SPEF_SLOW=$(FLOW)/final.spef CLOCK_SPEF_FAST=$(FLOW)/final.spef \
+	    SLVT_LAYOUT=$(FLOW)/final.def SCAN_DB=$(FLOW)/final.odb SCAN_NETLIST=$(FLOW)/final.v \
+	    SCAN_LISTING=$(FLOW)/scan_chains.txt STAGES_NETLIST=$(FLOW)/synth/synth.v || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci: check-model signoff-function place check_floorplan signoff-early equiv

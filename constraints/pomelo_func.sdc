@@ -45,8 +45,10 @@ set_output_delay {*}$core -max 520 $spill_outputs
 set_output_delay {*}$core -min 0 $spill_outputs
 
 # TEST PORTS (clk, south edge)
-set test_inputs [get_ports {scan_en scan_in*}]
-set test_outputs [get_ports {scan_out*}]
+# Chain 8 holds the cfg_clk flops, so its two ports are constrained with the register port.
+set core_chains {0 1 2 3 4 5 6 7 9 10 11 12 13 14 15}
+set test_inputs [get_ports [concat scan_en [lmap chain $core_chains { string cat scan_in\[$chain\] }]]]
+set test_outputs [get_ports [lmap chain $core_chains { string cat scan_out\[$chain\] }]]
 set_load 4 $test_outputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $test_inputs
 set_input_delay {*}$core -max 380 $test_inputs
@@ -64,6 +66,14 @@ set_input_delay {*}$configuration -max 2500 $register_inputs
 set_input_delay {*}$configuration -min 0 $register_inputs
 set_output_delay {*}$configuration -max 2500 $register_outputs
 set_output_delay {*}$configuration -min 0 $register_outputs
+
+# TEST PORTS OF CHAIN 8 (cfg_clk, south edge)
+set_load 4 [get_ports {scan_out[8]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_in[8]}]
+set_input_delay {*}$configuration -max 380 [get_ports {scan_in[8]}]
+set_input_delay {*}$configuration -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$configuration -max 380 [get_ports {scan_out[8]}]
+set_output_delay {*}$configuration -min 0 [get_ports {scan_out[8]}]
 
 # RESETS (south edge)
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n cfg_rst_n}]

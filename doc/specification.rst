@@ -664,10 +664,28 @@ Registers without a reset are data registers behind a valid bit that has one.
 The floorplan stage moves the test enable of these gates onto ``scan_en``.
 
 Sixteen scan chains are stitched by location after the first global
-placement. The ``cfg_clk`` flops form a chain of their own, and the other
-fifteen are balanced in length, so no chain mixes the two clocks, whose
-arrival at the block is not related. No chain ends on a synchroniser's first
-stage. ``scan_en`` is buffered as a tree.
+placement. The ``cfg_clk`` flops form chain 8, whose pins are nearest the
+register port, and the other fifteen chains hold the ``clk`` flops, balanced
+to within one flop, so no chain mixes the two clocks, whose arrival at the
+block is not related. Each of those fifteen takes a slice of the die by x,
+climbs its west half from ``scan_in[k]`` and comes back down its east half to
+``scan_out[k]``. A synchroniser's first stage is always followed in its chain
+by its own second stage, so no chain ends on a first stage. ``scan_en`` is
+buffered as a tree.
+
+The kit's scan flop has only QN, and SI takes the QN of the flop before it
+without an inverter. The chain therefore inverts at every flop. With S(i) the
+value held by flop i, counted from 1 at ``scan_in``, one shift clock gives
+
+- S(1) = ``scan_in``, and S(i) = not S(i-1) for i > 1;
+- ``scan_out`` = not S(N), for a chain of N flops.
+
+A value v on ``scan_in`` therefore leaves ``scan_out`` N clocks later as v
+when N is even and as not v when N is odd. To load S(i) = x(i), the bit
+shifted in for flop i must be x(i) inverted i - 1 times. The flow writes the
+chains to ``build/flow/scan_chains.txt``, each as a line ``chain K N``
+followed by its N flop instance names in shift order, the first one next to
+``scan_in[K]``.
 
 Clock tree
 ^^^^^^^^^^

@@ -3,8 +3,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC := constraints/pomelo_func.sdc
 LAYOUT_SETUP := flow/setup.tcl
 LAYOUT_ENV = FLOW_OUT=$(abspath $(FLOW))
+PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place image check_floorplan
+.PHONY: synth floorplan place scan cts route eco gds image image_routed check_floorplan
 .PHONY: FORCE
 FORCE:
 
@@ -59,6 +60,81 @@ $(FLOW)/place.odb: $(FLOW)/place.inputs
 
 place: $(FLOW)/place.odb
 
+# SCAN CHAINS
+SCAN_FILES = $(FLOW)/place.odb $(LAYOUT_SETUP) flow/scan_stitch.tcl $(FUNC_SDC) tools/tools.mk
+
+$(FLOW)/scan.inputs: $(FLOW)/place.odb FORCE
+	$(call inputs,scan,$(PNR_RUN),$(SCAN_FILES))
+
+$(FLOW)/scan.odb: $(FLOW)/scan.inputs
+	$(LAYOUT_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR_RUN) flow/scan_stitch.tcl > $(FLOW)/scan.log 2>&1 \
+	    || { tail -20 $(FLOW)/scan.log; exit 1; }
+	grep '^SCAN' $(FLOW)/scan.log
+
+scan: $(FLOW)/scan.odb
+
+# CLOCK TREE AND TIMING REPAIR
+CTS_FILES = $(FLOW)/scan.odb $(LAYOUT_SETUP) flow/cts.tcl $(FUNC_SDC) tools/tools.mk
+
+$(FLOW)/cts.inputs: $(FLOW)/scan.odb FORCE
+	$(call inputs,cts,$(PNR_RUN),$(CTS_FILES))
+
+$(FLOW)/cts.odb: $(FLOW)/cts.inputs
+	$(LAYOUT_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR_RUN) flow/cts.tcl > $(FLOW)/cts.log 2>&1 \
+	    || { tail -20 $(FLOW)/cts.log; exit 1; }
+	grep '^CTS' $(FLOW)/cts.log
+	cat $(FLOW)/reports/cts_slack.rpt
+
+cts: $(FLOW)/cts.odb
+
+# ROUTING, ANTENNAS AND FILL
+ROUTE_FILES = $(FLOW)/cts.odb $(LAYOUT_SETUP) flow/route.tcl $(FUNC_SDC) tools/tools.mk
+
+# ROUTE_OVERFLOW=1 lets detailed routing start from global-route overflow, for a trial route whose
+# misses are listed; ROUTE_ITERATIONS bounds its passes.
+ROUTE_OVERFLOW ?= 0
+ROUTE_ITERATIONS ?= 0
+ROUTE_ENV = FLOW_ROUTE_OVERFLOW=$(ROUTE_OVERFLOW) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+
+$(FLOW)/route.inputs: $(FLOW)/cts.odb FORCE
+	$(call inputs,route,$(ROUTE_ENV) $(PNR_RUN),$(ROUTE_FILES))
+
+$(FLOW)/route.odb: $(FLOW)/route.inputs
+	$(LAYOUT_ENV) $(ROUTE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR_RUN) flow/route.tcl > $(FLOW)/route.log 2>&1 \
+	    || { tail -20 $(FLOW)/route.log; exit 1; }
+	grep '^ROUTE' $(FLOW)/route.log
+	cat $(FLOW)/reports/groute_slack.rpt
+
+route: $(FLOW)/route.odb
+
+# ECO ON THE ROUTED DESIGN
+ECO_FILES = $(FLOW)/route.odb $(LAYOUT_SETUP) flow/eco.tcl $(FUNC_SDC) tools/tools.mk
+
+$(FLOW)/eco.inputs: $(FLOW)/route.odb FORCE
+	$(call inputs,eco,$(ROUTE_ENV) $(PNR_RUN),$(ECO_FILES))
+
+$(FLOW)/final.odb: $(FLOW)/eco.inputs
+	$(LAYOUT_ENV) $(ROUTE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR_RUN) flow/eco.tcl > $(FLOW)/eco.log 2>&1 \
+	    || { tail -20 $(FLOW)/eco.log; exit 1; }
+	grep '^ECO' $(FLOW)/eco.log
+	cat $(FLOW)/reports/eco_before.rpt $(FLOW)/reports/eco_after.rpt
+
+eco: $(FLOW)/final.odb
+
+# GDS
+# The open layout viewer's Python merges the routed DEF with the cells' own layouts.
+GDS_FILES = $(FLOW)/final.odb flow/gds.py
+
+$(FLOW)/gds.inputs: $(FLOW)/final.odb FORCE
+	$(call inputs,gds,$(PYTHON_EXE),$(GDS_FILES))
+
+$(FLOW)/final.gds: $(FLOW)/gds.inputs
+	FLOW_DEF=$(FLOW)/final.def FLOW_GDS=$@ $(PYTHON_EXE) flow/gds.py > $(FLOW)/gds.log 2>&1 \
+	    || { tail -20 $(FLOW)/gds.log; exit 1; }
+	tail -1 $(FLOW)/gds.log
+
+gds: $(FLOW)/final.gds
+
 # PICTURE
 # The layout tools draw no picture, so the open timer's viewer draws the placed DEF off screen.
 IMAGE_FILES = $(FLOW)/place.odb flow/image.tcl
@@ -73,6 +149,18 @@ doc/images/placed.png: $(FLOW)/image.inputs
 	convert $(FLOW)/placed_full.png -resize 640x -colors 64 $@
 
 image: doc/images/placed.png
+
+ROUTED_IMAGE_FILES = $(FLOW)/final.odb flow/image.tcl
+
+$(FLOW)/image_routed.inputs: $(FLOW)/final.odb FORCE
+	$(call inputs,image_routed,openroad,$(ROUTED_IMAGE_FILES))
+
+$(FLOW)/routed.png: $(FLOW)/image_routed.inputs
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW)/final.def FLOW_IMAGE=$(FLOW)/routed_full.png \
+	    openroad -no_splash -exit flow/image.tcl > $(FLOW)/image_routed.log 2>&1 || { tail -20 $(FLOW)/image_routed.log; exit 1; }
+	convert $(FLOW)/routed_full.png -resize 800x $@
+
+image_routed: $(FLOW)/routed.png
 
 # FLOORPLAN AND SCAN CHECK
 check_floorplan: $(FLOW)/place.odb

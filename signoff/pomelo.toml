@@ -29,7 +29,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/place.def"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[allow]]
 what = "constant_output"

@@ -1,0 +1,145 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(FLOW_OUT)/scan.odb
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+
+# MEMORY CLOCK PINS OFF THE TREE
+# The tree builder would give the memories a macro tree of their own, clocked well before the
+# flops, so their clock pins leave the net now and join a leaf of the register tree later.
+set listing [open $::env(FLOW_OUT)/memory_clock_pins.txt]
+set memory_pins {}
+foreach name [split [string trim [read $listing]] \n] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 $slash-1]]
+    if {$inst eq "NULL"} { error "no memory [string range $name 0 $slash-1]" }
+    set iterm [$inst findITerm [string range $name $slash+1 end]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "memory clock pin $name is not connected" }
+    lappend memory_pins [list $iterm $net]
+    $iterm disconnect
+}
+close $listing
+if {[llength $memory_pins] != 60} { error "[llength $memory_pins] memory clock pins, not 60" }
+
+# CLOCK TREE
+# An LVT tree reached the flops in 365 to 400 ps at SS and an SLVT one in 311 to 342, so the tree
+# is SLVT below an LVT root buffer, which gave 331 to 366 ps.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40 -apply_ndr half
+
+# MEMORY CLOCK PINS ON THE REGISTER TREE
+# A memory clock pin loads as much as fifty flops, so each memory gets a buffer of its own beside
+# its pin edge. The buffer shares its input with the nearest leaf buffer below the memory's own
+# clock gate, which clocks the memory with the flops around it.
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+proc leaf_buffers {net} {
+    set found {}
+    set level [list $net]
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            set driver NULL
+            set flops 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+                set master [[$iterm getInst] getMaster]
+                if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                    lappend next [[[$iterm getInst] findITerm Y] getNet]
+                } elseif {[string match SDFH* [$master getName]]} {
+                    set flops 1
+                }
+            }
+            if {$flops && [string match BUF* [[$driver getMaster] getName]]} { lappend found $driver }
+        }
+        set level $next
+    }
+    return $found
+}
+set memories {}
+foreach pair $memory_pins {
+    lassign $pair iterm net
+    dict lappend memories [[$iterm getInst] getName] $pair
+}
+set db [ord::get_db]
+set count 0
+dict for {name pairs} $memories {
+    set memory [$block findInst $name]
+    lassign [lindex $pairs 0] iterm net
+    lassign [centre [$iterm getBBox]] pin_x pin_y
+    lassign [centre [$memory getBBox]] middle_x middle_y
+    set best NULL
+    set best_distance 1e12
+    foreach leaf [leaf_buffers $net] {
+        lassign [centre [$leaf getBBox]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} { error "no leaf buffer below [$net getName] for $name" }
+    set master [$db findMaster [expr {[llength $pairs] > 1 ? "BUFx12f_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]]
+    set buffer [odb::dbInst_create $block $master clkbuf_memory_$count]
+    incr count
+    set side [expr {$pin_x > $middle_x ? 1 : -1}]
+    set x [expr {$pin_x + $side * 1.6 * $unit - ($side < 0 ? [$master getWidth] : 0)}]
+    $buffer setLocation [expr {round($x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set output [odb::dbNet_create $block clknet_memory_[$buffer getName]]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach pair $pairs { [lindex $pair 0] connect $output }
+}
+puts "CTS $count memory clock buffers hang on the register tree"
+
+# PORT BUDGETS FROM THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set reports $::env(FLOW_OUT)/reports
+file mkdir $reports
+foreach scene {slow fast} { report_clock_latency -scenes $scene -digits 1 > $reports/cts_latency_tree_$scene.rpt }
+report_worst_slack -max -digits 1 > $reports/cts_slack_tree.rpt
+report_worst_slack -min -digits 1 >> $reports/cts_slack_tree.rpt
+
+# TIMING REPAIR
+# Hold is repaired at both corners with a margin of 10 ps, and the memories' inputs, whose
+# Liberty asks about 50 ps of hold, take most of the buffers.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin 10
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+foreach scene {slow fast} {
+    report_clock_latency -scenes $scene -digits 1 > $reports/cts_latency_$scene.rpt
+    report_clock_skew -scenes $scene -digits 1 >> $reports/cts_latency_$scene.rpt
+}
+report_worst_slack -max -digits 1 > $reports/cts_slack.rpt
+report_tns -max -digits 1 >> $reports/cts_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/cts_slack.rpt
+report_tns -min -digits 1 >> $reports/cts_slack.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format summary > $reports/cts_worst.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format summary >> $reports/cts_worst.rpt
+report_checks -path_delay max -group_path_count 2 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 1 > $reports/cts_paths.rpt
+report_design_area > $reports/cts_area.rpt
+
+write_db $::env(FLOW_OUT)/cts.odb
+write_def $::env(FLOW_OUT)/cts.def

@@ -1,0 +1,76 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(FLOW_OUT)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set reports $::env(FLOW_OUT)/reports
+file mkdir $reports
+
+# GLOBAL ROUTING
+# The first route serves the repair below and may end with overflow. The route that the detailed
+# router follows must not.
+set congestion $reports/route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/groute_slack.rpt
+report_tns -max -digits 1 >> $reports/groute_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/groute_slack.rpt
+report_tns -min -digits 1 >> $reports/groute_slack.rpt
+
+# REPAIR ON GLOBAL ROUTES
+# Long crossbar nets read far slower on their routes than on the placement estimate, so slew,
+# load and setup are repaired here before hold.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+file delete $congestion
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 >> $reports/groute_slack.rpt
+report_tns -max -digits 1 >> $reports/groute_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/groute_slack.rpt
+report_tns -min -digits 1 >> $reports/groute_slack.rpt
+
+set overflow 0
+if {[file exists $congestion]} {
+    set listing [open $congestion]
+    set overflow [regexp -all {violation type} [read $listing]]
+    close $listing
+}
+puts "ROUTE global route overflow on $overflow gcell edges"
+if {$overflow && $::env(FLOW_ROUTE_OVERFLOW) != 1} { error "global route ends with overflow" }
+
+# DETAILED ROUTING
+# Signals stay on M2 to M7, with M1 used only to reach cell pins. M8 and M9 carry power.
+# A route that starts from overflow is stopped after FLOW_ROUTE_ITERATIONS passes (0 for no
+# limit), since it leaves violations that further passes no longer remove.
+set iterations {}
+if {$::env(FLOW_ROUTE_ITERATIONS) > 0} { set iterations [list -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS)] }
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+    {*}$iterations
+
+# ANTENNAS
+# The kit's technology LEF holds no antenna rules and the library no diode, so the check finds
+# nothing on ASAP7. Bridges are left to the router should rules appear.
+set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+puts "ROUTE antenna violations $antennas"
+if {$antennas > 0} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+        {*}$iterations
+    puts "ROUTE antenna violations after repair [check_antennas -report_file $reports/route_antennas.rpt]"
+}
+
+# FILL
+# Only the plain fillers are used, because a decap cell placed after routing can break the
+# spacing to wires on M1.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+write_db $::env(FLOW_OUT)/route.odb
+write_def $::env(FLOW_OUT)/route.def
