@@ -101,14 +101,14 @@ Strips and channels
      - Width (um)
      - Holds
    * - lanes
-     - 45.0
+     - 30.0
      - the eight lanes, lane hub, streamer
    * - beta store
-     - 30.0
+     - 24.0
      - beta RAMs, pass control
    * - bank field
-     - 248.68
-     - four pairs of columns (4 x 2 x 16.72), four channels of 27.11, three back gaps of 2.16
+     - 229.39
+     - four pairs of columns (4 x 2 x 16.72), four channels of 22.25, three back gaps of 2.16
    * - spill
      - 10.85
      - spill unit beside the AXI pins
@@ -120,7 +120,14 @@ Strips and channels
      - clock entry and root
 
 The lane, beta and spill strips keep fixed widths, and the four pair channels share
-what is left of the width. The back gap between two pairs is two keep-outs, so no
+what is left of the width. The west strips are sized for the logic that they hold
+(lanes, hub, crossbar and streamer about 3,600 um2, pipes and pass control about
+3,700 um2 once placed) at about 60% over the core's height. At 45.0 and 30.0 um they
+were half empty, so the placer put cluster 0's logic there, behind its own column,
+and every one of its memory nets crossed the column on M6. Global routing then found
+a third of the die above what detailed routing can fill. With the strips at 30.0 and
+24.0 um the channels grow from 17.01 to 22.25 um, and that share fell to a fifth
+(runs record of the first routed trial). The back gap between two pairs is two keep-outs, so no
 row stands between the backs of two columns.
 
 Cut counts

@@ -80,7 +80,7 @@ detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_ro
 puts "ECO antenna violations [check_antennas -report_file $reports/eco_antennas.rpt]"
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -65,8 +65,8 @@ set beta_height [expr {[[[dict get $betas 0] getMaster] getHeight] / double($uni
 # 10.8 um, and the four pair channels share what is left. A channel must carry the link RAM
 # buses of both its columns past the token banks (278 nets) on about 28.5 vertical tracks a
 # micron, which with the keep-outs on both sides needs 12.0 um.
-set lane_strip 45.0
-set beta_strip 30.0
+set lane_strip 30.0
+set beta_strip 24.0
 set spill_strip 10.8
 set halo 1.08
 set channel_least 12.0

@@ -52,6 +52,7 @@ set iterations {}
 if {$::env(FLOW_ROUTE_ITERATIONS) > 0} { set iterations [list -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS)] }
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
     {*}$iterations
+write_db $::env(FLOW_OUT)/route_detailed.odb
 
 # ANTENNAS
 # The kit's technology LEF holds no antenna rules and the library no diode, so the check finds
@@ -66,9 +67,10 @@ if {$antennas > 0} {
 }
 
 # FILL
-# Only the plain fillers are used, because a decap cell placed after routing can break the
+# Only the plain fillers of each threshold are used, since a gap takes the implant of its
+# neighbours, and no decap, because a decap cell placed after routing can break the
 # spacing to wires on M1.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
