@@ -8,9 +8,14 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
-# The kit has one set of extraction rules, so one SPEF serves both corners.
+# The kit has one set of extraction rules, so one SPEF serves both corners. Extraction refuses
+# a layout that still has shorts, and the repair then works from route estimates instead.
 proc extract {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    if {[catch {extract_parasitics -ext_model_file $::platform/rcx_patterns.rules} message]} {
+        puts "ECO $name: extraction refused ($message), timing from route estimates"
+        if {[catch {estimate_parasitics -global_routing}]} { estimate_parasitics -placement }
+        return
+    }
     write_spef $::env(FLOW_OUT)/$name.spef
     read_spef $::env(FLOW_OUT)/$name.spef
 }
