@@ -160,7 +160,10 @@ $(FLOW)/routed.png: $(FLOW)/image_routed.inputs
 	    openroad -no_splash -exit flow/image.tcl > $(FLOW)/image_routed.log 2>&1 || { tail -20 $(FLOW)/image_routed.log; exit 1; }
 	convert $(FLOW)/routed_full.png -resize 800x $@
 
-image_routed: $(FLOW)/routed.png
+doc/images/routed.png: $(FLOW)/routed.png
+	convert $(FLOW)/routed_full.png -resize 640x -colors 64 $@
+
+image_routed: doc/images/routed.png
 
 # FLOORPLAN AND SCAN CHECK
 check_floorplan: $(FLOW)/place.odb

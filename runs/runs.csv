@@ -3,3 +3,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-23-placed-lead,place,0.0207,0.000,-0.0021,,,
 2026-12-23-clock-gating,place,0.0165,0.000,-0.0060,,,53820
 2026-12-23-area-rework,place,0.0408,0.000,-0.0048,,,44136
+2026-12-23-first-route,route+eco,-0.0852,-1.543,-0.1902,1,14122,
