@@ -48,7 +48,7 @@ its commit message.
 | gate-level bench | passes on the synthesized and the final netlist | same |
 | coverage 90% of lines and branches | 100% of 1,685 lines, 99.75% of 814 branches | `signoff run --only coverage`, a9b1bcc |
 | mutants | 47 of 50 caught, three survivors listed | `signoff run --only mutants`, a9b1bcc |
-| netlist equal to the RTL | synthesized netlist proved equal | `make equiv` |
+| netlist equal to the RTL | the final netlist of the trial route and the synthesized netlist proved equal to the RTL (scan_en held at 0, scan_out off) | `make equiv EQUIV_NETLIST=build/flow/final.v`, ed5eca7; CI proves the synthesized one |
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply. The sign-off run times the whole block flat.
