@@ -94,15 +94,18 @@ Whole sign-off run
 ``make signoff`` at commit ed5eca7 (RTL of 2d955da), ``signoff run
 signoff/pomelo.toml -j 4 --out build/signoff/pomelo``, both modes, corners SS,
 TT and FF with the command's own extraction. The lines below were read from
-the run's log while its last groups (routing, clocks, sdc, constrained,
-exceptions, goals, faults, record) were still running, so no verdict line is
-quoted here.
+the run's log. We stopped the run after 6,200 s, with routing, exceptions,
+goals, faults and record still running, so it gave no verdict line and wrote
+no report.json, and the own checks that make signoff runs after it did not run
+on this layout.
 
 ::
 
-    PASS  lock, size, design, bench (16 of 16), coverage (3 of 3), mutants (2 of 2)
+    PASS  lock, size, design, bench (16 of 16), coverage (3 of 3), mutants (2 of 2),
+          sdc (21 of 21), constrained (19 of 19)
     PASS  gatesim 24 of 25, equiv 6 of 7, placement 4 of 5, macros 15 of 16,
-          grid 7 of 8, power 4 of 5, ir 2 of 3, parasitics 3 of 4, corners 11 of 12
+          grid 7 of 8, power 4 of 5, ir 2 of 3, parasitics 3 of 4, corners 11 of 12,
+          clocks 16 of 17
           (each of these misses is only a pending row under which nothing fails)
     OPEN  rtl          yosys exited with -9 (killed for want of memory)
     OPEN  structure    9 constant outputs (axi_awaddr[8:0]) and 14 unread inputs not listed
