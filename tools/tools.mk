@@ -9,6 +9,9 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 SYNTH_RUN = $(SYNTH) tools/synth.tcl -top pomelo -platform $(ASAP7) -threads $(THREADS)
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+# Detailed routing scales with threads, so the routing and ECO stages may take more.
+ROUTE_THREADS ?= $(THREADS)
+PNR_ROUTE_RUN = $(PNR) -exit -no_splash -threads $(ROUTE_THREADS)
 SIM_RUN = $(SIM) sim
 EQUIV_RUN = $(EQUIV) --config
 
