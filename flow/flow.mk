@@ -97,10 +97,10 @@ ROUTE_ITERATIONS ?= 0
 ROUTE_ENV = FLOW_ROUTE_OVERFLOW=$(ROUTE_OVERFLOW) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 $(FLOW)/route.inputs: $(FLOW)/cts.odb FORCE
-	$(call inputs,route,$(ROUTE_ENV) $(PNR_RUN),$(ROUTE_FILES))
+	$(call inputs,route,$(ROUTE_ENV) $(PNR_ROUTE_RUN),$(ROUTE_FILES))
 
 $(FLOW)/route.odb: $(FLOW)/route.inputs
-	$(LAYOUT_ENV) $(ROUTE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR_RUN) flow/route.tcl > $(FLOW)/route.log 2>&1 \
+	$(LAYOUT_ENV) $(ROUTE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR_ROUTE_RUN) flow/route.tcl > $(FLOW)/route.log 2>&1 \
 	    || { tail -20 $(FLOW)/route.log; exit 1; }
 	grep '^ROUTE' $(FLOW)/route.log
 	cat $(FLOW)/reports/groute_slack.rpt
@@ -111,10 +111,10 @@ route: $(FLOW)/route.odb
 ECO_FILES = $(FLOW)/route.odb $(LAYOUT_SETUP) flow/eco.tcl $(FUNC_SDC) tools/tools.mk
 
 $(FLOW)/eco.inputs: $(FLOW)/route.odb FORCE
-	$(call inputs,eco,$(ROUTE_ENV) $(PNR_RUN),$(ECO_FILES))
+	$(call inputs,eco,$(ROUTE_ENV) $(PNR_ROUTE_RUN),$(ECO_FILES))
 
 $(FLOW)/final.odb: $(FLOW)/eco.inputs
-	$(LAYOUT_ENV) $(ROUTE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR_RUN) flow/eco.tcl > $(FLOW)/eco.log 2>&1 \
+	$(LAYOUT_ENV) $(ROUTE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR_ROUTE_RUN) flow/eco.tcl > $(FLOW)/eco.log 2>&1 \
 	    || { tail -20 $(FLOW)/eco.log; exit 1; }
 	grep '^ECO' $(FLOW)/eco.log
 	cat $(FLOW)/reports/eco_before.rpt $(FLOW)/reports/eco_after.rpt
