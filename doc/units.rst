@@ -39,10 +39,12 @@ outputs are valid in cycle 5, so the lane takes the outcome into its request
 entries at edge 5.
 
 The out station keeps ``os_valid``, ``os_kind``, ``os_id`` and ``os_row`` per
-bank. The request word is kept once per requester, in a register that a lane
-or pipe loads whenever its request is valid (``lane_req_valid``,
-``pipe_req_valid``), and ``os_word`` is chosen from these by ``os_id`` in
-cycle 2. A pipe's word carries bits 25:0 only, and the other bits reach the
+bank. The request word is kept per requester and per pair of clusters (banks
+``4p`` to ``4p + 3``, whose stations share a channel), in registers that a
+lane or pipe loads whenever its request is valid (``lane_req_valid``,
+``pipe_req_valid``), and ``os_word`` is chosen from the pair's copies by
+``os_id`` in cycle 2. A lane's word thus has four copies, one beside each pair
+of clusters, and no wire in cycle 2 spans the bank field. A pipe's word carries bits 25:0 only, and the other bits reach the
 station as 0. There is one return station per requester: the status alone for
 a lane, and the result word for each scan engine and each pipe.
 ``stream_rsp_valid`` stays per bank, while ``stream_rsp_data`` is per scan

@@ -61,11 +61,14 @@ module token_xbar
   end
 
   // OUT STATIONS
-  // The fields that address the bank are kept per bank. The request word is kept once per
-  // requester, loaded whenever its request is valid, and the bank's word is chosen by the
-  // registered requester id in cycle 2, in time for the station's stage 2 register. A pipe's
-  // word carries only bits 25:0, the head and tail of a list write.
-  logic [LANES-1:0][63:0] lane_word;
+  // The fields that address the bank are kept per bank. The request word is kept per requester
+  // and per pair of clusters (banks 4p to 4p+3, which share a channel), loaded whenever its
+  // request is valid, and the bank's word is chosen by the registered requester id in cycle 2,
+  // in time for the station's stage 2 register. A lane's word thus has a copy beside each pair
+  // of clusters, so that no wire in cycle 2 spans the bank field. A pipe serves one pair only,
+  // and its word carries only bits 25:0, the head and tail of a list write.
+  localparam int PAIRS = BANKS / 4;
+  logic [PAIRS-1:0][LANES-1:0][63:0] lane_word;
   logic [PIPES-1:0][25:0] pipe_word;
 
   always_ff @(posedge clk) begin
@@ -87,9 +90,11 @@ module token_xbar
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      if (lane_req_valid[i]) begin
-        lane_word[i] <= lane_req_word[i];
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (lane_req_valid[i]) begin
+          lane_word[p][i] <= lane_req_word[i];
+        end
       end
     end
     for (int p = 0; p < PIPES; p++) begin
@@ -103,7 +108,7 @@ module token_xbar
     for (int b = 0; b < BANKS; b++) begin
       os_word[b] = {38'd0, {26{os_id[b] == ID_PIPE}} & pipe_word[b / 4]};
       for (int i = 0; i < LANES; i++) begin
-        os_word[b] = os_word[b] | ({64{os_id[b] == 4'(i)}} & lane_word[i]);
+        os_word[b] = os_word[b] | ({64{os_id[b] == 4'(i)}} & lane_word[b / 4][i]);
       end
     end
   end
