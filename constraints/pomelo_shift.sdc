@@ -75,3 +75,15 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n cfg_rst_n}
 # The bound keeps their wires short, and hold has no meaning there.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# CLOCK CROSSINGS
+# The register handshake crosses between the two clocks through synchronisers, with address,
+# data and error held stable while it does. No chain passes from one domain to the other and
+# every flop takes its scan input in this mode, so these words are not captured while shifting.
+# A bound keeps them short as in the functional mode, and hold between the domains, whose trees
+# differ in latency by design, has no meaning here.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+# The acknowledge, error and read data cross back the same way.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
