@@ -1,0 +1,15 @@
+# ECO repair of the routed design with laypnr's own routed-timing repair, which extracts,
+# repairs, routes the touched nets and extracts again in rounds, and takes back a round that
+# loses. The flow's eco.tcl sources this file in place of its plain repair; the ends are the
+# same: slew and load, setup, then hold with 3 ps in hand, on the layers M2 to M7.
+proc eco_repair {} {
+    remove_fillers
+    repair_routed_timing \
+        -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+        -setup_margin 0 -hold_margin 3 \
+        -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::reports/eco_drc.rpt]
+    # Markers that the rounds leave are mended, and the wiring is checked for opens by metal.
+    puts "ECO router markers left [finish_route]"
+    puts "ECO wiring faults [check_wiring]"
+    fill
+}
