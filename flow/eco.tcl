@@ -55,39 +55,59 @@ proc net_pins {} {
     }
     return $pins
 }
-set before [net_pins]
 
 # REPAIR
-# Slew and load first, then setup, then hold at both corners with a small margin.
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin 3
-detailed_placement
-check_placement -verbose
-
-set touched 0
-dict for {name terms} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+# The plain repair below uses the timer's and router's common commands: slew and load first, then
+# setup, then hold at both corners with a small margin. Cells that the repair leaves alone are
+# locked while the new ones are legalised, so that only nets whose pins changed lose their wires.
+# A tool-specific hook (FLOW_ECO_HOOK) may define eco_repair anew, with the same ends.
+proc eco_repair {} {
+    set before [net_pins]
+    remove_fillers
+    global_route -start_incremental
+    set unchanged {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { lappend unchanged $inst }
     }
-}
-puts "ECO $touched nets lose their wires"
-global_route -end_incremental
-set iterations {}
-if {$::env(FLOW_ROUTE_ITERATIONS) > 0} { set iterations [list -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS)] }
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
-    {*}$iterations
-puts "ECO antenna violations [check_antennas -report_file $reports/eco_antennas.rpt]"
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
+    repair_timing -hold -hold_margin 3
+    foreach inst $unchanged {
+        if {![catch {$inst getName}] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst $unchanged {
+        if {![catch {$inst getName}] && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    check_placement -verbose
 
-# FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
+    set touched 0
+    dict for {name terms} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+        set net [$::block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+    puts "ECO $touched nets lose their wires"
+    global_route -end_incremental
+    set iterations {}
+    if {$::env(FLOW_ROUTE_ITERATIONS) > 0} { set iterations [list -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS)] }
+    detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+        {*}$iterations
+    fill
+}
+
+proc fill {} {
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    global_connect
+    check_placement -verbose
+}
+
+if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} { source $::env(FLOW_ECO_HOOK) }
+eco_repair
+puts "ECO antenna violations [check_antennas -report_file $reports/eco_antennas.rpt]"
 
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $::env(FLOW_OUT)/final.odb

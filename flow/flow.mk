@@ -108,13 +108,17 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 route: $(FLOW)/route.odb
 
 # ECO ON THE ROUTED DESIGN
-ECO_FILES = $(FLOW)/route.odb $(LAYOUT_SETUP) flow/eco.tcl $(FUNC_SDC) tools/tools.mk
+# A tool may bring its own routed-timing repair as a hook in tools/hooks, which eco.tcl sources
+# in place of its plain repair.
+ECO_HOOK ?= $(wildcard tools/hooks/eco.tcl)
+ECO_ENV = FLOW_ECO_HOOK=$(ECO_HOOK)
+ECO_FILES = $(FLOW)/route.odb $(LAYOUT_SETUP) flow/eco.tcl $(FUNC_SDC) tools/tools.mk $(ECO_HOOK)
 
 $(FLOW)/eco.inputs: $(FLOW)/route.odb FORCE
-	$(call inputs,eco,$(ROUTE_ENV) $(PNR_ROUTE_RUN),$(ECO_FILES))
+	$(call inputs,eco,$(ROUTE_ENV) $(ECO_ENV) $(PNR_ROUTE_RUN),$(ECO_FILES))
 
 $(FLOW)/final.odb: $(FLOW)/eco.inputs
-	$(LAYOUT_ENV) $(ROUTE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR_ROUTE_RUN) flow/eco.tcl > $(FLOW)/eco.log 2>&1 \
+	$(LAYOUT_ENV) $(ROUTE_ENV) $(ECO_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR_ROUTE_RUN) flow/eco.tcl > $(FLOW)/eco.log 2>&1 \
 	    || { tail -20 $(FLOW)/eco.log; exit 1; }
 	grep '^ECO' $(FLOW)/eco.log
 	cat $(FLOW)/reports/eco_before.rpt $(FLOW)/reports/eco_after.rpt
