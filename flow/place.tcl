@@ -19,6 +19,12 @@ set listing [open $::env(FLOW_OUT)/memory_clock_pins.txt w]
 puts $listing [join $memory_clock_pins \n]
 close $listing
 
+# PORT BUFFERS
+# Every digital port meets a buffer of its own before any logic, so its load and slew are the
+# buffer's and stay as the chip sees them. The clocks are left to the tree, and scan_en, held by
+# case analysis here, gets its buffer tree in the repair below.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 # The density leaves the channels room for the hold buffers that the memory inputs will need.
 global_placement -timing_driven -routability_driven -density 0.62
