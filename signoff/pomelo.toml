@@ -36,3 +36,61 @@ gds = "build/flow/final.gds"
 what = "constant_output"
 names = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot", "axi_wstrb"]
 reason = "fixed fields of single-ID 16-beat INCR bursts with every byte written"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]", "axi_awaddr[8]"]
+reason = "every spill burst is 16 beats of 32 bytes, so burst addresses in the ring are 512-byte aligned"
+
+[[allow]]
+what = "unread_input"
+names = ["arc_data[1]", "arc_data[97]", "arc_data[193]", "arc_data[289]", "arc_data[385]", "arc_data[481]", "arc_data[577]", "arc_data[673]"]
+reason = "bit 1 of each lane's arc word is reserved and 0 (interface, arc word)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid"]
+reason = "the spill unit issues every burst on ID 0, so the response ID carries nothing (interface, AXI write port)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, and bits 1:0 are ignored (interface, register port)"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.req_x", "u_regs.ack_x"]
+reason = "four-phase register handshake: the request toggles into clk and the acknowledge back into cfg_clk through two-register synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its two-register synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_rst_cfg.u_sync.stage1"]
+modes = ["func"]
+reason = "the register port's reset is asserted asynchronously and released through its synchroniser on cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_in_reset"]
+modes = ["func"]
+reason = "the core's reset state enters the register port only through its synchroniser on cfg_clk, so that no request starts while the core is held"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.we_x", "u_cfg.wdata_x", "u_cfg.addr_x"]
+to = ["u_regs.held_we", "u_regs.held_wdata", "u_regs.held_addr"]
+reason = "write flag, address and data are held stable from before the request toggles until the acknowledge returns, and clk takes them only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_x", "u_regs.err_x"]
+to = ["u_cfg.cfg_rdata", "u_cfg.cfg_err"]
+reason = "read data and error are held stable from before the acknowledge toggles, and cfg_clk takes them only on the synchronised acknowledge"
