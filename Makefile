@@ -24,10 +24,8 @@ signoff-function:
 signoff-early: $(FLOW)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def -j 4 --out build/signoff/early
 
-# The floorplan does not yet route without global-route overflow, so the sign-off build routes
-# as a trial from that overflow with bounded passes; its misses stand in signoff/pending.
-signoff: ROUTE_OVERFLOW := 1
-signoff: ROUTE_ITERATIONS := 6
+# The sign-off build routes from a global route without overflow, with no bound on the router's
+# passes, and stops if overflow is left.
 signoff: $(FLOW)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/pomelo; status=$$?; \
 	$(MAKE) checks CLOCK_DB=$(FLOW)/final.odb CLOCK_SPEF_SLOW=$(FLOW)/final.spef CLOCK_SPEF_FAST=$(FLOW)/final.spef \

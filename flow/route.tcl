@@ -46,12 +46,33 @@ if {$overflow && $::env(FLOW_ROUTE_OVERFLOW) != 1} { error "global route ends wi
 
 # DETAILED ROUTING
 # Signals stay on M2 to M7, with M1 used only to reach cell pins. M8 and M9 carry power.
-# A route that starts from overflow is stopped after FLOW_ROUTE_ITERATIONS passes (0 for no
-# limit), since it leaves violations that further passes no longer remove.
-set iterations {}
-if {$::env(FLOW_ROUTE_ITERATIONS) > 0} { set iterations [list -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS)] }
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
-    {*}$iterations
+# The router ends a call once its count of violations falls too slowly, and a further call goes
+# on from the wires that stand, so calls are repeated while each removes at least a tenth of
+# what is left, up to eight. A trial route that starts from overflow instead makes one call of
+# FLOW_ROUTE_ITERATIONS passes.
+proc drc_count {file} {
+    if {![file exists $file]} { return 0 }
+    set listing [open $file]
+    set count [regexp -all {violation type} [read $listing]]
+    close $listing
+    return $count
+}
+set route_drc $reports/route_drc.rpt
+if {$::env(FLOW_ROUTE_ITERATIONS) > 0} {
+    detailed_route -output_drc $route_drc -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+        -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS)
+    puts "ROUTE detailed route, trial of $::env(FLOW_ROUTE_ITERATIONS) passes: [drc_count $route_drc] violations"
+} else {
+    set last -1
+    for {set call 1} {$call <= 8} {incr call} {
+        file delete $route_drc
+        detailed_route -output_drc $route_drc -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+        set count [drc_count $route_drc]
+        puts "ROUTE detailed route call $call: $count violations"
+        if {$count == 0 || ($last >= 0 && $count > 0.9 * $last)} break
+        set last $count
+    }
+}
 write_db $::env(FLOW_OUT)/route_detailed.odb
 
 # ANTENNAS
@@ -61,8 +82,7 @@ set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 puts "ROUTE antenna violations $antennas"
 if {$antennas > 0} {
     repair_antennas -jumper_only
-    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
-        {*}$iterations
+    detailed_route -output_drc $route_drc -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
     puts "ROUTE antenna violations after repair [check_antennas -report_file $reports/route_antennas.rpt]"
 }
 
