@@ -78,9 +78,15 @@ must face logic and signals cross the memories on M5 to M7.
 A bank column holds, from the south, link RAM 0, token bank 0, link RAM 1, token
 bank 1 and link RAM 2, abutted, 3 x 42.0 + 2 x 33.6 = 193.2 um tall. Each token bank
 then lies between two link RAMs, so both stations of a cluster sit beside their own
-bank and reach the three link RAMs over at most one RAM's height. The token banks'
-pin edges line up with the link RAMs', which leaves a pocket of 8.36 x 33.6 um behind
-each bank. The pockets have rows and take cluster logic.
+bank and reach the three link RAMs over at most one RAM's height. The link RAMs
+share the column's pin edge, and each token bank stands back from it by 8.208 um
+(19 steps of 0.432 um, so that its pins keep the grid of the vertical tracks).
+The room of 8.2 x 33.6 um beside each bank thus lies in front of its pins and
+opens onto the channel, where it takes the bank's station. With the banks'
+pins on the column's edge, that room lay behind the banks instead: the placer
+filled it, and the west strip behind cluster 0, with cluster logic, whose
+memory nets then crossed the column on M6, the only free horizontal layer over
+a memory, and the router could not clear M6 over clusters 0 and 2.
 
 Cluster 2P is the west column of pair P, mirrored (MY) so that its pins face east,
 and cluster 2P+1 is the east column, unmirrored (R0), with its pins facing west. The
@@ -156,8 +162,8 @@ Across a bank column (a vertical cut, crossed by east-west nets over the macros)
   and grants add about 64, and the four pipes' buses to the beta RAMs west of the
   field add at most 4 x 74 = 296, so the cut west of pair 0 carries about 1,384.
 - Only M6 runs east-west over a memory: 193.2 / 0.064 = 3,019 tracks, of which the
-  M6 straps take 11.8%, which leaves 2,662 and 1,597 at 60%.
-- 1,384 of 1,597 is 87%. The crossbar fits over the columns without help from the
+  M6 straps take 5.9% at their pitch of 10.8 um, which leaves 2,841 and 1,705 at 60%.
+- 1,384 of 1,705 is 81%. The crossbar fits over the columns without help from the
   south and north strips, which offer M2, M4 and M6 as well.
 
 At the pin edges:
@@ -230,7 +236,7 @@ Power grid
    * - M6
      - straps
      - 0.288
-     - 5.4
+     - 10.8
    * - M7
      - straps
      - 0.544
@@ -243,6 +249,10 @@ Power grid
      - straps, the block's supply pins
      - 1.6
      - 21.6
+
+The M6 straps stood at 5.4 um at first. On the same placement, the router's first
+call left 4,462 violations with them, almost all on M6 over clusters 0 and 2, and
+1,236 with the straps at 10.8 um (runs record of the routed design).
 
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um,
 because the default arrays break the via spacing rules of the kit. A cell is at most

@@ -46,8 +46,11 @@ puts [format "CHECK die %.2f x %.2f um, starting utilisation %.2f%%, placed %.2f
 
 # MACRO COLUMNS AND ORIENTATION
 # Cluster 2P is mirrored with its pins facing east and cluster 2P+1 faces west, and each column
-# holds link RAM 0, token bank 0, link RAM 1, token bank 1 and link RAM 2 from the south, abutted,
-# with one pin edge. The beta RAMs stand in one mirrored column west of the bank field.
+# holds link RAM 0, token bank 0, link RAM 1, token bank 1 and link RAM 2 from the south, abutted.
+# The link RAMs share the column's pin edge, and each token bank's pins stand 8.208 um back from
+# it (19 steps of 0.432 um), so that the room in front of them opens onto the channel. The beta
+# RAMs stand in one mirrored column west of the bank field.
+set bank_back 8.208
 set halo 1.08
 set channel_least 12.0
 set macros {}
@@ -80,6 +83,7 @@ for {set cluster 0} {$cluster < 8} {incr cluster} {
             miss "cluster $cluster $slot is [$inst getOrient], not $orientation"
         }
         set edge [expr {$orientation eq "MY" ? $x1 : $x0}]
+        if {[string match bank* $slot]} { set edge [expr {$orientation eq "MY" ? $edge + $bank_back : $edge - $bank_back}] }
         if {[dict exists $pin_edges $cluster] && abs($edge - [dict get $pin_edges $cluster]) > 0.1} {
             miss [format "cluster %d %s has its pins at x %.3f, off the column's %.3f" \
                 $cluster $slot $edge [dict get $pin_edges $cluster]]

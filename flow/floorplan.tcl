@@ -101,7 +101,11 @@ for {set pair 0} {$pair < 4} {incr pair} {
                 set width $bank_width
                 set height $bank_height
             }
-            set x [expr {$orientation eq "MY" ? $pin_edge - $width : $pin_edge}]
+            # A token bank stands back from the column's pin edge by about its own width, so
+            # the room beside it opens onto the channel in front of its pins. The set-back is
+            # a whole number of 0.432 um, on which the pins keep the vertical tracks' grid.
+            set back [expr {$kind eq "link" ? 0.0 : floor(($link_width - $width) / 0.432) * 0.432}]
+            set x [expr {$orientation eq "MY" ? $pin_edge - $back - $width : $pin_edge + $back}]
             place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $y] \
                 -orientation $orientation -exact
             set y [expr {$y + $height}]
