@@ -6,8 +6,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 follow the rows. M5 and M6 straps feed the rails and the memories' M4 pins,
-# M7 carries them to the M8 and M9 mesh, whose M9 straps are the block's supply pins. M6 is the
-# only horizontal layer free over a memory, so its straps stand at 10.8 um, twice the M5 pitch.
+# M7 carries them to the M8 and M9 mesh, whose M9 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
