@@ -76,8 +76,11 @@ Every memory has its pins on its left edge on M4 and blocks M1 to M4, so a pin e
 must face logic and signals cross the memories on M5 to M7.
 
 A bank column holds, from the south, link RAM 0, token bank 0, link RAM 1, token
-bank 1 and link RAM 2, abutted, 3 x 42.0 + 2 x 33.6 = 193.2 um tall. Each token bank
-then lies between two link RAMs, so both stations of a cluster sit beside their own
+bank 1 and link RAM 2, 2.16 um apart, 3 x 42.0 + 2 x 33.6 + 4 x 2.16 = 201.84 um
+tall. Abutted, a memory's lowest pins lay too near the obstruction of the one
+below, which the router could not mend, and the gaps also carry M2 and M4 across
+the column. Each token bank then lies between two link RAMs, so both stations of
+a cluster sit beside their own
 bank and reach the three link RAMs over at most one RAM's height. The link RAMs
 share the column's pin edge, and each token bank stands back from it by 8.208 um
 (19 steps of 0.432 um, so that its pins keep the grid of the vertical tracks).
@@ -86,7 +89,9 @@ opens onto the channel, where it takes the bank's station. With the banks'
 pins on the column's edge, that room lay behind the banks instead: the placer
 filled it, and the west strip behind cluster 0, with cluster logic, whose
 memory nets then crossed the column on M6, the only free horizontal layer over
-a memory, and the router could not clear M6 over clusters 0 and 2.
+a memory, and the router could not clear M6 over clusters 0 and 2. Global
+routing also takes 30% off M6 over every memory, since the detailed router fills
+it less than global routing counts on.
 
 Cluster 2P is the west column of pair P, mirrored (MY) so that its pins face east,
 and cluster 2P+1 is the east column, unmirrored (R0), with its pins facing west. The
@@ -280,7 +285,7 @@ OpenROAD and fails on any miss of:
 
 - a die of 1.2 to 1 within 1%, a starting utilisation of 56% within 0.5 points, and a
   placed utilisation under 75%;
-- the ten columns: orientation, order, abutment and one pin edge in each, pairs
+- the ten columns: orientation, order, gaps of 2.16 um and one pin edge in each, pairs
   facing each other across at least 12.0 um, and the beta column west of the field;
 - no cell inside a keep-out and no memory overlapping another;
 - every port on its edge, clk within 2% of the north centre, and every bus in index

@@ -46,7 +46,7 @@ puts [format "CHECK die %.2f x %.2f um, starting utilisation %.2f%%, placed %.2f
 
 # MACRO COLUMNS AND ORIENTATION
 # Cluster 2P is mirrored with its pins facing east and cluster 2P+1 faces west, and each column
-# holds link RAM 0, token bank 0, link RAM 1, token bank 1 and link RAM 2 from the south, abutted.
+# holds link RAM 0, token bank 0, link RAM 1, token bank 1 and link RAM 2 from the south, 2.16 um apart.
 # The link RAMs share the column's pin edge, and each token bank's pins stand 8.208 um back from
 # it (19 steps of 0.432 um), so that the room in front of them opens onto the channel. The beta
 # RAMs stand in one mirrored column west of the bank field.
@@ -89,8 +89,8 @@ for {set cluster 0} {$cluster < 8} {incr cluster} {
                 $cluster $slot $edge [dict get $pin_edges $cluster]]
         }
         if {![dict exists $pin_edges $cluster]} { dict set pin_edges $cluster $edge }
-        if {$below ne "" && abs($y0 - $below) > 0.01} {
-            miss [format "cluster %d %s starts at y %.3f, not on the macro below at %.3f" $cluster $slot $y0 $below]
+        if {$below ne "" && abs($y0 - $below - 2.16) > 0.01} {
+            miss [format "cluster %d %s starts at y %.3f, not 2.16 um above the macro below at %.3f" $cluster $slot $y0 $below]
         }
         set below $y1
     }

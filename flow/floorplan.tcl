@@ -71,7 +71,10 @@ set spill_strip 10.8
 set halo 1.08
 set channel_least 12.0
 set back_gap [expr {2 * $halo}]
-set column_height [expr {3 * $link_height + 2 * $bank_height}]
+# Stacked memories stand 2.16 um apart (8 rows, 45 M4 tracks), since a memory's lowest pins
+# lie too near the obstruction of one abutted below it, and the gaps carry M2 and M4 across.
+set stack_gap 2.16
+set column_height [expr {3 * $link_height + 2 * $bank_height + 4 * $stack_gap}]
 set field_west [expr {$margin + $lane_strip + $beta_strip}]
 set field_east [expr {$margin + $core_width - $spill_strip}]
 set channel [expr {floor(($field_east - $field_west - 8 * $link_width - 3 * $back_gap) / 4 / $site_width) * $site_width}]
@@ -108,7 +111,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
             set x [expr {$orientation eq "MY" ? $pin_edge - $back - $width : $pin_edge + $back}]
             place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $y] \
                 -orientation $orientation -exact
-            set y [expr {$y + $height}]
+            set y [expr {$y + $height + $stack_gap}]
         }
     }
 }
@@ -116,11 +119,11 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # BETA STORE
 # The four beta RAMs stand in one column at the west side of their strip, mirrored so that their
 # pins face pass control and the pipes to the east.
-set y [snap [expr {$column_south + ($column_height - 4 * $beta_height) / 2}] 0.048]
+set y [snap [expr {$column_south + ($column_height - 4 * $beta_height - 3 * $stack_gap) / 2}] 0.048]
 for {set index 0} {$index < 4} {incr index} {
     place_macro -macro_name [[dict get $betas $index] getName] \
         -location [list [snap [expr {$margin + $lane_strip}] $site_width] $y] -orientation MY -exact
-    set y [expr {$y + $beta_height}]
+    set y [expr {$y + $beta_height + $stack_gap}]
 }
 
 # ROWS, KEEP-OUTS AND TAPS
