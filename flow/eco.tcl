@@ -22,7 +22,8 @@ proc extract {name} {
 proc report_slack {file} {
     set out [open $file w]
     foreach scene {slow fast} {
-        puts $out "$scene setup [sta::format_time [sta::worst_slack_cmd max] 1] hold [sta::format_time [sta::worst_slack_cmd min] 1]"
+        set found [sta::find_scene $scene]
+        puts $out "$scene setup [sta::format_time [sta::worst_slack_scene $found max] 1] hold [sta::format_time [sta::worst_slack_scene $found min] 1]"
     }
     close $out
     report_worst_slack -max -digits 1 >> $file
