@@ -13,8 +13,10 @@ proc eco_repair {} {
             message]} {
         puts "ECO routed-timing repair stopped: $message"
     }
-    # Markers that the rounds leave are mended, and the wiring is checked for opens by metal.
+    # Markers that the rounds leave are mended, the wiring is checked for opens by metal, and
+    # the router counts what is left into its report, which stays even if no round routed.
     puts "ECO router markers left [finish_route]"
     puts "ECO wiring faults [check_wiring]"
+    detailed_route -check_only -output_drc $::reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
     fill
 }
