@@ -24,8 +24,15 @@ CLOCK_SPEF_FAST ?= $(or $(call newest,$(LAYOUT_DIR)/*fast*.spef),$(call newest,$
 CLOCK_SDC ?= constraints/pomelo_func.sdc
 SCAN_CYCLES ?= 4000
 RESET_FILES ?= $(CHECK_RTL) $(CHECK_MODELS)
+# The routed gate reads the products of the ECO stage, its last router report and the pending list.
+GATE_DB ?= $(LAYOUT_DIR)/final.odb
+GATE_SPEF ?= $(LAYOUT_DIR)/final.spef
+GATE_DRC ?= $(LAYOUT_DIR)/reports/eco_drc.rpt
+GATE_SDC ?= constraints/pomelo_func.sdc
+GATE_PENDING ?= signoff/pending
 
-.PHONY: checks checks-bad check_reset_x check_clock_tree check_slvt check_stages check_scan_shift check_scan_chains
+.PHONY: checks checks-bad check_reset_x check_clock_tree check_slvt check_stages check_scan_shift check_scan_chains \
+    check_route_gate
 
 checks:
 	@status=0; \
@@ -93,6 +100,15 @@ check_scan_shift: $(CHECK_DIR)/cells/cells.v $(SCAN_NETLIST)
 # SCAN CHAINS
 check_scan_chains: $(SCAN_NETLIST)
 	@python3 checks/scan_chains.py "$(SCAN_NETLIST)" "$(SCAN_LISTING)"
+
+# ROUTED LAYOUT GATE
+check_route_gate:
+	@mkdir -p $(CHECK_DIR)/gate
+	@FLOW_OUT=$(abspath $(CHECK_DIR)/gate) GATE_DB=$(GATE_DB) GATE_SPEF=$(GATE_SPEF) GATE_DRC=$(GATE_DRC) GATE_SDC=$(GATE_SDC) \
+	    timeout 1500 $(CHECK_PNR) checks/route_gate.tcl > $(CHECK_DIR)/gate/route_gate.log 2>&1; \
+	status=$$?; \
+	grep '^MISS' $(CHECK_DIR)/gate/route_gate.log; \
+	python3 checks/route_gate.py $(CHECK_DIR)/gate/route_gate.log --pending $(GATE_PENDING) --status $$status
 
 # BAD INPUTS
 # Each check runs once on a doctored input and must fail there.
