@@ -37,7 +37,7 @@ def read_log(path, problems):
         item = words[1] if len(words) > 1 else ""
         if item in COUNTS and words[2:] == ["missing"]:
             key, value, parsed = item, None, True
-            problems.append("no report for %s" % item)
+            problems.append("no usable report for %s" % item)
         elif item in COUNTS or item in NOTES:
             key, value = item, words[2:]
             parsed = len(value) == 1 and value[0].isdigit()

@@ -19,14 +19,19 @@ proc stop {text} {
 }
 
 # ROUTER VIOLATIONS
-# A missing report is no proof of a clean route, so it is named and the count is left out.
-if {[file readable $router_report]} {
+# A missing report is no proof of a clean route, so it is named and the count is left out. The
+# stage writes its database after the router's last report, and a newer report is one that a
+# later router call is still writing, whose count would be too low.
+if {![file readable $router_report]} {
+    puts "MISS router_drc no report $router_report"
+    gate router_drc missing
+} elseif {[file exists $layout_db] && [file mtime $router_report] > [file mtime $layout_db]} {
+    puts "MISS router_drc $router_report is newer than $layout_db"
+    gate router_drc missing
+} else {
     set listing [open $router_report]
     gate router_drc [regexp -all {violation type} [read $listing]]
     close $listing
-} else {
-    puts "MISS router_drc no report $router_report"
-    gate router_drc missing
 }
 
 # DATABASE
