@@ -24,8 +24,15 @@ CLOCK_SPEF_FAST ?= $(or $(call newest,$(LAYOUT_DIR)/*fast*.spef),$(call newest,$
 CLOCK_SDC ?= constraints/pomelo_func.sdc
 SCAN_CYCLES ?= 4000
 RESET_FILES ?= $(CHECK_RTL) $(CHECK_MODELS)
+# The routed gate reads the products of the ECO stage, its last router report and the pending list.
+GATE_DB ?= $(LAYOUT_DIR)/final.odb
+GATE_SPEF ?= $(LAYOUT_DIR)/final.spef
+GATE_DRC ?= $(LAYOUT_DIR)/reports/eco_drc.rpt
+GATE_SDC ?= constraints/pomelo_func.sdc
+GATE_PENDING ?= signoff/pending
 
-.PHONY: checks checks-bad check_reset_x check_clock_tree check_slvt check_stages check_scan_shift check_scan_chains
+.PHONY: checks checks-bad check_reset_x check_clock_tree check_slvt check_stages check_scan_shift check_scan_chains \
+    check_route_gate
 
 checks:
 	@status=0; \
@@ -94,6 +101,15 @@ check_scan_shift: $(CHECK_DIR)/cells/cells.v $(SCAN_NETLIST)
 check_scan_chains: $(SCAN_NETLIST)
 	@python3 checks/scan_chains.py "$(SCAN_NETLIST)" "$(SCAN_LISTING)"
 
+# ROUTED LAYOUT GATE
+check_route_gate:
+	@mkdir -p $(CHECK_DIR)/gate
+	@FLOW_OUT=$(abspath $(CHECK_DIR)/gate) GATE_DB=$(GATE_DB) GATE_SPEF=$(GATE_SPEF) GATE_DRC=$(GATE_DRC) GATE_SDC=$(GATE_SDC) \
+	    timeout 1500 $(CHECK_PNR) checks/route_gate.tcl > $(CHECK_DIR)/gate/route_gate.log 2>&1; \
+	status=$$?; \
+	grep '^MISS' $(CHECK_DIR)/gate/route_gate.log; \
+	python3 checks/route_gate.py $(CHECK_DIR)/gate/route_gate.log --pending $(GATE_PENDING) --status $$status
+
 # BAD INPUTS
 # Each check runs once on a doctored input and must fail there.
 BAD_DIR := $(CHECK_DIR)/bad
@@ -119,4 +135,21 @@ checks-bad:
 	@sed '0,/\.SI(/s/\.SI([^)]*)/.SI(scan_in[3])/' "$(SCAN_NETLIST)" > $(BAD_DIR)/scan.v
 	@! $(MAKE) --no-print-directory -f checks/checks.mk check_scan_shift CHECK_DIR=$(BAD_DIR) SCAN_NETLIST=$(BAD_DIR)/scan.v
 	@! python3 checks/scan_chains.py $(BAD_DIR)/scan.v "$(SCAN_LISTING)"
+	@echo "route gate: a load on a port that does not exist, and a pending list without the sdc row"
+	@{ cat $(GATE_SDC); echo 'set_load 4 [get_ports cfg_spare]'; } > $(BAD_DIR)/gate.sdc
+	@grep -v '^pomelo:sdc ' $(GATE_PENDING) > $(BAD_DIR)/pending
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_route_gate CHECK_DIR=$(BAD_DIR) \
+	    GATE_SDC=$(BAD_DIR)/gate.sdc GATE_PENDING=$(BAD_DIR)/pending | tee $(BAD_DIR)/gate.txt
+	@grep -q '^CHECK route_gate FAIL not covered: unmatched 1 (pomelo:sdc' $(BAD_DIR)/gate.txt
+	@echo "route gate: its log without the unrouted line"
+	@grep -v '^GATE unrouted ' $(BAD_DIR)/gate/route_gate.log > $(BAD_DIR)/gate_cut.log
+	@python3 checks/route_gate.py $(BAD_DIR)/gate_cut.log --pending $(BAD_DIR)/pending | tee $(BAD_DIR)/gate_cut.txt
+	@grep -q '^CHECK route_gate FAIL no GATE line for unrouted;' $(BAD_DIR)/gate_cut.txt
+	@echo "route gate: a macro unfixed onto its neighbour, a cell off VDD and a net without its wire, and a pending list without the routing row"
+	@GATE_DB=$(GATE_DB) BAD_DB=$(BAD_DIR)/route.odb $(CHECK_PNR) checks/bad_route.tcl 2>&1 | grep '^BAD'
+	@grep -v '^pomelo:routing ' $(GATE_PENDING) > $(BAD_DIR)/pending_routing
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_route_gate CHECK_DIR=$(BAD_DIR)/layout \
+	    GATE_DB=$(BAD_DIR)/route.odb GATE_PENDING=$(BAD_DIR)/pending_routing | tee $(BAD_DIR)/gate_layout.txt
+	@grep -Eq '^CHECK route_gate FAIL .*not covered:.*macros [0-9]+ \(pomelo:macros not pending\); supplies [0-9]+ \(pomelo:grid not pending\); unrouted [0-9]+' \
+	    $(BAD_DIR)/gate_layout.txt
 	@echo "every check failed on its bad input"
