@@ -7,7 +7,7 @@ include tb/bench.mk
 
 SIGNOFF_CONFIG := signoff/pomelo.toml
 
-.PHONY: cases check-model signoff-function signoff-early ci signoff
+.PHONY: cases check-model signoff-function signoff-early ci signoff check-route-gate
 
 # REFERENCE MODEL AND CASES
 cases:
@@ -24,14 +24,22 @@ signoff-function:
 signoff-early: $(FLOW)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def -j 4 --out build/signoff/early
 
-# The sign-off build routes from a global route without overflow, with no bound on the router's
-# passes, and stops if overflow is left.
+# Four jobs ran the whole run out of memory once, so it runs at three. SIGNOFF_RECORD=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_RECORD ?=
 signoff: $(FLOW)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/pomelo; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/pomelo; status=$$?; \
 	$(MAKE) checks CLOCK_DB=$(FLOW)/final.odb CLOCK_SPEF_SLOW=$(FLOW)/final.spef CLOCK_SPEF_FAST=$(FLOW)/final.spef \
 	    SLVT_LAYOUT=$(FLOW)/final.def SCAN_DB=$(FLOW)/final.odb SCAN_NETLIST=$(FLOW)/final.v \
 	    SCAN_LISTING=$(FLOW)/scan_chains.txt STAGES_NETLIST=$(FLOW)/synth/synth.v || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: check-model signoff-function place check_floorplan signoff-early equiv
+# The flow runs through the ECO stage; the routed gate then holds the final layout to the pending
+# list, and equivalence is proved on the final netlist.
+ci: EQUIV_NETLIST := $(FLOW)/final.v
+ci: check-model signoff-function $(FLOW)/final.odb check_floorplan signoff-early check-route-gate equiv
+
+check-route-gate: $(FLOW)/final.odb
+	$(MAKE) -f checks/checks.mk check_route_gate

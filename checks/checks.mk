@@ -36,7 +36,7 @@ GATE_PENDING ?= signoff/pending
 
 checks:
 	@status=0; \
-	for check in check_reset_x check_clock_tree check_slvt check_stages check_scan_shift check_scan_chains; do \
+	for check in check_reset_x check_clock_tree check_slvt check_stages check_scan_shift check_scan_chains check_route_gate; do \
 	  $(MAKE) --no-print-directory -f checks/checks.mk $$check || status=1; \
 	done; \
 	exit $$status
