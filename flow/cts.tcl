@@ -28,7 +28,7 @@ if {[llength $memory_pins] != 60} { error "[llength $memory_pins] memory clock p
 # is SLVT below an LVT root buffer, which gave 331 to 366 ps.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40 -apply_ndr half
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 20 -apply_ndr half
 
 # MEMORY CLOCK PINS ON THE REGISTER TREE
 # A memory clock pin loads as much as fifty flops, so each memory gets a buffer of its own beside
@@ -66,23 +66,77 @@ foreach pair $memory_pins {
     dict lappend memories [[$iterm getInst] getName] $pair
 }
 set db [ord::get_db]
+
+# TAPS BY ARRIVAL
+# The nearest leaf left the memories at the far east 50 ps behind those at the west, so each
+# memory's buffer takes its input from the tree net whose arrival lies nearest the middle of the
+# tree's second level, among the inputs of the leaf buffers within 40 um of its clock pin and
+# the inputs of their drivers.
+estimate_parasitics -placement
+set arrivals {}
+proc net_arrival {net} {
+    global arrivals
+    set name [$net getName]
+    if {[dict exists $arrivals $name]} { return [dict get $arrivals $name] }
+    set arrival ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        sta::redirect_string_begin
+        report_arrival -scene slow -digits 1 [sta::find_pin [$iterm getName]]
+        set report [sta::redirect_string_end]
+        regexp {\(clk \^\) r\s+(-?[\d.]+):(-?[\d.]+)} $report -> low arrival
+    }
+    dict set arrivals $name $arrival
+    return $arrival
+}
+proc upper_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[regexp {^BUF} [[$driver getMaster] getName]]} { return [[$driver findITerm A] getNet] }
+    }
+    return NULL
+}
+set candidates {}
+set upper_arrivals {}
+dict for {name pairs} $memories {
+    lassign [lindex $pairs 0] iterm net
+    lassign [centre [$iterm getBBox]] pin_x pin_y
+    set found {}
+    set nearest_distance 1e12
+    foreach leaf [leaf_buffers $net] {
+        lassign [centre [$leaf getBBox]] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $unit}]
+        set feed [[$leaf findITerm A] getNet]
+        set upper [upper_net $feed]
+        if {$distance < $nearest_distance} { set nearest_distance $distance; set nearest [list $feed $upper] }
+        if {$distance > 40} continue
+        lappend found $feed
+        if {$upper ne "NULL"} { lappend found $upper; lappend upper_arrivals [net_arrival $upper] }
+    }
+    if {![info exists nearest]} { error "no leaf buffer below [$net getName] for $name" }
+    if {![llength $found]} { set found [lsearch -all -inline -not $nearest NULL] }
+    dict set candidates $name [lsort -unique $found]
+    unset nearest
+}
+set upper_arrivals [lsort -real [lsearch -all -inline -not $upper_arrivals {}]]
+set target [expr {[lindex $upper_arrivals [expr {[llength $upper_arrivals] / 2}]] + 8.0}]
+puts [format "CTS memory taps aim at %.1f ps on the placement estimate" $target]
+
 set count 0
 dict for {name pairs} $memories {
     set memory [$block findInst $name]
     lassign [lindex $pairs 0] iterm net
     lassign [centre [$iterm getBBox]] pin_x pin_y
     lassign [centre [$memory getBBox]] middle_x middle_y
-    set best NULL
-    set best_distance 1e12
-    foreach leaf [leaf_buffers $net] {
-        lassign [centre [$leaf getBBox]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
+    set feed NULL
+    set best 1e12
+    foreach candidate [dict get $candidates $name] {
+        set arrival [net_arrival $candidate]
+        if {$arrival eq ""} continue
+        if {abs($arrival - $target) < $best} { set best [expr {abs($arrival - $target)}]; set feed $candidate }
     }
-    if {$best eq "NULL"} { error "no leaf buffer below [$net getName] for $name" }
+    if {$feed eq "NULL"} { error "no tree net with an arrival near $name" }
     set master [$db findMaster [expr {[llength $pairs] > 1 ? "BUFx12f_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]]
     set buffer [odb::dbInst_create $block $master clkbuf_memory_$count]
     incr count
@@ -90,13 +144,38 @@ dict for {name pairs} $memories {
     set x [expr {$pin_x + $side * 1.6 * $unit - ($side < 0 ? [$master getWidth] : 0)}]
     $buffer setLocation [expr {round($x)}] [expr {round($pin_y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     set output [odb::dbNet_create $block clknet_memory_[$buffer getName]]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     foreach pair $pairs { [lindex $pair 0] connect $output }
 }
 puts "CTS $count memory clock buffers hang on the register tree"
+
+# ROOT DELAY
+# The routed SLVT tree reached the flops in 284 to 333 ps at SS, under the 320 ps that the
+# neighbouring blocks are balanced to, so a buffer between the clock port and the root delays the
+# whole tree alike. Three LVT ones gave 55 ps, and one SLVT one is to give about 15.
+set port_net [[$block findBTerm clk] getNet]
+set port_sinks [$port_net getITerms]
+lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] root_x root_y
+set feed $port_net
+set master [$db findMaster BUFx12f_ASAP7_75t_SL]
+for {set index 0} {$index < 1} {incr index} {
+    set buffer [odb::dbInst_create $block $master clkbuf_root_delay_$index]
+    $buffer setLocation [expr {round($root_x - 2 * $unit)}] [expr {round($root_y - (8 + 2 * $index) * $unit)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $block clknet_root_delay_$index]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+}
+foreach iterm $port_sinks {
+    $iterm disconnect
+    $iterm connect $feed
+}
+detailed_placement
+puts "CTS [llength $port_sinks] clock root pins behind a delay buffer"
 
 # PORT BUDGETS FROM THE TREE
 set ::clock_tree_built 1
