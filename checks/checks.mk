@@ -27,7 +27,7 @@ RESET_FILES ?= $(CHECK_RTL) $(CHECK_MODELS)
 # The routed gate reads the products of the ECO stage, its last router report and the pending list.
 GATE_DB ?= $(LAYOUT_DIR)/final.odb
 GATE_SPEF ?= $(LAYOUT_DIR)/final.spef
-GATE_DRC ?= $(LAYOUT_DIR)/reports/eco_drc.rpt
+GATE_DRC ?= $(LAYOUT_DIR)/reports/final_drc.rpt
 GATE_SDC ?= constraints/pomelo_func.sdc
 GATE_PENDING ?= signoff/pending
 

@@ -111,11 +111,11 @@ eco_repair
 puts "ECO antenna violations [check_antennas -report_file $reports/eco_antennas.rpt]"
 
 # The database and the DEF are written before extraction, which drops the router's patches.
-write_db $::env(FLOW_OUT)/final.odb
-write_def $::env(FLOW_OUT)/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FLOW_OUT)/final.v
+write_db $::env(FLOW_OUT)/eco.odb
+write_def $::env(FLOW_OUT)/eco.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FLOW_OUT)/eco.v
 
-extract final
+extract eco
 report_slack $reports/eco_after.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -format summary > $reports/eco_after_paths.rpt

@@ -5,7 +5,7 @@ LAYOUT_SETUP := flow/setup.tcl
 LAYOUT_ENV = FLOW_OUT=$(abspath $(FLOW))
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place scan cts route eco gds image image_routed check_floorplan
+.PHONY: synth floorplan place scan cts route eco slew gds image image_routed check_floorplan
 .PHONY: FORCE
 FORCE:
 
@@ -118,13 +118,36 @@ ECO_FILES = $(FLOW)/route.odb $(LAYOUT_SETUP) flow/eco.tcl $(FUNC_SDC) tools/too
 $(FLOW)/eco.inputs: $(FLOW)/route.odb FORCE
 	$(call inputs,eco,$(ROUTE_ENV) $(ECO_ENV) $(PNR_ROUTE_RUN),$(ECO_FILES))
 
-$(FLOW)/final.odb: $(FLOW)/eco.inputs
+$(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	$(LAYOUT_ENV) $(ROUTE_ENV) $(ECO_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR_ROUTE_RUN) flow/eco.tcl > $(FLOW)/eco.log 2>&1 \
 	    || { tail -20 $(FLOW)/eco.log; exit 1; }
 	grep '^ECO' $(FLOW)/eco.log
 	cat $(FLOW)/reports/eco_before.rpt $(FLOW)/reports/eco_after.rpt
 
-eco: $(FLOW)/final.odb
+eco: $(FLOW)/eco.odb
+
+# SLEW BY THE OPEN TIMER
+# The layout tool's timer read some slews on the routed layout at a quarter of what the open timer
+# and sign-off read, so the open timer lists the pins over their limit, their drivers are made
+# stronger and routed again, and the open timer reads the final layout once more.
+SLEW_RUN = openroad -no_splash -exit -threads $(ROUTE_THREADS)
+SLEW_FILES = $(FLOW)/eco.odb $(LAYOUT_SETUP) flow/slew_report.tcl flow/slew_fix.tcl $(FUNC_SDC) tools/tools.mk
+slew_report = FLOW_HOME=$(FLOW_HOME) SLEW_DEF=$(FLOW)/$(1).def SLEW_SPEF=$(FLOW)/$(1).spef SLEW_SDC=$(FUNC_SDC) \
+    SLEW_LIST=$(FLOW)/slew_$(1).txt $(SLEW_RUN) flow/slew_report.tcl > $(FLOW)/slew_$(1).log 2>&1 \
+    || { tail -20 $(FLOW)/slew_$(1).log; exit 1; }; grep '^SLEW' $(FLOW)/slew_$(1).log
+
+$(FLOW)/slew.inputs: $(FLOW)/eco.odb FORCE
+	$(call inputs,slew,$(SLEW_RUN) $(PNR_ROUTE_RUN),$(SLEW_FILES))
+
+$(FLOW)/final.odb: $(FLOW)/slew.inputs
+	$(call slew_report,eco)
+	$(LAYOUT_ENV) FLOW_SDC=$(FUNC_SDC) FLOW_SLEW_LIST=$(FLOW)/slew_eco.txt $(PNR_ROUTE_RUN) flow/slew_fix.tcl \
+	    > $(FLOW)/slew.log 2>&1 || { tail -20 $(FLOW)/slew.log; exit 1; }
+	grep '^SLEW' $(FLOW)/slew.log
+	$(call slew_report,final)
+	cat $(FLOW)/reports/final_slack.rpt
+
+slew: $(FLOW)/final.odb
 
 # GDS
 # The open layout viewer's Python merges the routed DEF with the cells' own layouts.
