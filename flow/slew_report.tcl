@@ -39,4 +39,6 @@ foreach line [split $report \n] {
     incr count
 }
 close $listing
+set violated [regexp -all {\(VIOLATED\)} $report]
+if {$violated != $count} { error "read $count of the $violated pins over their slew limit" }
 puts "SLEW $count pins over their limit at SS"
