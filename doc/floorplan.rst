@@ -118,16 +118,16 @@ Strips and channels
      - 24.0
      - beta RAMs, pass control
    * - bank field
-     - 229.39
-     - four pairs of columns (4 x 2 x 16.72), four channels of 22.25, three back gaps of 2.16
+     - 231.28
+     - four pairs of columns (4 x 2 x 16.72), four channels of 22.73, three back gaps of 2.16
    * - spill
-     - 10.85
+     - 10.80
      - spill unit beside the AXI pins
    * - south (height)
-     - 56.16
+     - 30.24
      - registers, crossing logic, reset synchronisers, frame control
    * - north (height)
-     - 28.74
+     - 13.89
      - clock entry and root
 
 The lane, beta and spill strips keep fixed widths, and the four pair channels share
