@@ -10,45 +10,47 @@ is instanced sixteen times on the chip.
 
 ![routed layout](doc/images/routed.png)
 
-The routed trial: four mirrored pairs of macro columns (three link RAMs and two
-token banks each) around their channels, the beta RAMs in a column to the west
-of them, and the lanes along the west edge. The placed design is in
-`doc/images/placed.png`.
+The routed design: four mirrored pairs of macro columns (three link RAMs and
+two token banks each, 2.16 um apart, the banks set back from the pin edge)
+around their channels, the beta RAMs in a column to the west of them, and the
+lanes along the west edge. The placed design is in `doc/images/placed.png`.
 
 ## Status
 
-The design is **not signed off**. Every open item, with its figure, is in
-`signoff/pending`. The first whole sign-off run (record in
-`runs/2026-12-23-first-route.rst`) ran on a trial route that starts from one
-edge of global-route overflow and stops after six router passes, so routing,
-DRC, LVS and extraction are open, and the figures of that layout are those of
-a dirty route. CI runs the flow through placement only; routing joins it once
-it routes clean.
+The design is **not signed off**, and no whole sign-off run has yet given a
+verdict: the sign-off process ran out of memory during the RTL proof in each
+whole run. A run of every other check on the routed layout is recorded in
+`runs/2026-12-24-signoff.rst`, and every open item, with its figure, is in
+`signoff/pending`. The route is clean, LVS passes, setup and hold are met in
+both modes at every corner, and slew passes. The open items are the static IR
+drop (4.31% against 3%), the RTL proof, the size (1.37 times the plan), three
+mutant survivors and the global-route overflow against a derated M6. The records
+of the routing, clock tree and slew work are in `runs/2026-12-23-clean-route.rst`.
 
-RTL freeze is declared at commit 2d955da, the last commit that changed `rtl/`.
-At 56% starting utilisation and 1.2 wide to 1 tall, the core is
-294.19 x 244.35 um and the die 298.51 x 248.67 um (74,230 um2). After freeze an
-RTL change needs a reason from a report, a review or a failing test, named in
-its commit message.
+RTL freeze was declared at commit 2d955da. Since then one RTL change was made,
+with its reason in the commit message: the crossbar keeps a copy of each lane's
+request word beside each pair of clusters (a0af448), for the setup misses of the
+first whole run. At 56% starting utilisation and 1.2 wide to 1 tall, the core of
+that RTL is 296.08 x 245.97 um and the die 300.40 x 250.29 um (75,187 um2).
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| about 80,000 cells (LANES = 8) | 107,636 cells, 30,015 registers at synthesis (open); 98,201 at LANES = 4 | `make synth`, `runs/2026-12-23-area-rework.rst`, 2d955da |
-| 952 ps setup at SS | -85.2 ps on the trial route, 50 endpoints (open); +29.4 ps after placement with ideal clocks; memories from a typical view (estimate) | whole sign-off run, `runs/2026-12-23-first-route.rst`, ed5eca7 |
-| hold at SS and FF | met in func at every corner; -190.2 ps in shift on 44 register-port crossing endpoints (open) | same |
-| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) | bench run `workload`, a9b1bcc |
+| about 80,000 cells (LANES = 8) | 109,607 cells, 31,551 registers at synthesis (open) | `make synth`, a0af448 |
+| 952 ps setup at SS | met in both modes at every corner; worst clk path +31.8 ps at SS | sign-off run of every check but the RTL proof, `runs/2026-12-24-signoff.rst`, 89e54ae |
+| hold at SS and FF | met in both modes at every corner; worst clk path +7.2 ps at FF | same |
+| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) | bench run `workload`, a0af448 |
 | at least 90% during a pass | 100.00% (`FIGURE backward_throughput_pct`) | same |
 | 5-cycle access, one-cycle hazard check | 128 lane-to-bank paths of exactly 5 register stages; bench assertions hold in every run | `make check_stages`, bench |
-| SLVT at most 35% | 9.4% after placement | `make place`, 2d955da |
-| 1.2 x 1 outline from 56% | 298.51 x 248.67 um, 56.02% starting, 61.12% placed | `make check_floorplan`, 2d955da with the strips of ed5eca7 |
-| no control output unknown after reset | none in 2,087 clk cycles from an all-unknown start | `make check_reset_x`, 2d955da |
-| insertion 320 to 380 ps, skew 60 ps | first tree 312.7 to 405.8 ps, 74.8 ps of skew, placement parasitics (open) | `make check_clock_tree` on the first tree |
-| IR drop 3% | passes | whole sign-off run, ed5eca7 |
-| routing M1 to M7, DRC, LVS | trial route from 1 overflow edge, 14,122 router violations after the ECO stage, 614 shorts (open) | same |
-| gate-level bench | passes on the synthesized and the final netlist | same |
+| SLVT at most 35% | 9.1% of the final layout's cells | `make check_slvt` in `make signoff`, 89e54ae |
+| 1.2 x 1 outline from 56% | 300.40 x 250.29 um, 56.00% starting, 61.30% placed | `make check_floorplan`, 6d078ca |
+| no control output unknown after reset | none in 2,087 clk and 400 cfg_clk cycles after reset | `make check_reset_x` in `make signoff`, 89e54ae |
+| insertion 320 to 380 ps, skew 60 ps | 322.9 to 379.4 ps at SS (skew 44.3), 200.8 to 245.1 ps at FF (skew 37.8), 60 memory clock pins | `make check_clock_tree` on the final layout, 6d078ca |
+| IR drop 3% | 4.31% on VDD, 4.07% on VSS (open), with the M6 straps at 10.8 um | sign-off run on the layout of 6d078ca |
+| routing M1 to M7, DRC, LVS | router ends with no violation, LVS passes; global routing ends with overflow against M6 derated by 30% over the memories (open) | `make route`, sign-off run of 89e54ae |
+| gate-level bench | see the run record | same |
 | coverage 90% of lines and branches | 100% of 1,685 lines, 99.75% of 814 branches | `signoff run --only coverage`, a9b1bcc |
-| mutants | 47 of 50 caught, three survivors listed | `signoff run --only mutants`, a9b1bcc |
-| netlist equal to the RTL | the final netlist of the trial route and the synthesized netlist proved equal to the RTL (scan_en held at 0, scan_out off) | `make equiv EQUIV_NETLIST=build/flow/final.v`, ed5eca7; CI proves the synthesized one |
+| mutants | 47 of 50 caught, three survivors listed | `signoff run --only mutants`, a0af448 |
+| netlist equal to the RTL | final netlist proved equal to the synthesized netlist by the sign-off run, and to the RTL by `make equiv` (scan_en held at 0, scan_out off) | sign-off run of 89e54ae; `make equiv EQUIV_NETLIST=build/flow/final.v` on f1e1a38, which CI repeats |
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply. The sign-off run times the whole block flat.
@@ -78,14 +80,28 @@ KLayout, the ASAP7 platform of the installed flow, and the tools that
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, sign-off of lock, design, bench, coverage and mutants, synthesis and placement, the floorplan and scan check, the early sign-off run on the placed DEF, and the equivalence proof |
+| `make ci` | the test command: model self-check, sign-off of lock, design, bench, coverage and mutants, the layout flow through routing, the ECO and slew stages, the floorplan and scan check, the early sign-off run on the placed DEF, the routed gate against the pending list, and the equivalence proof of the final netlist |
 | `make -f tb/bench.mk bench` | builds the testbench and runs every bench run |
 | `make place` | synthesis, floorplan and placement, saving a database after each stage |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks; `make checks-bad` shows each failing on a bad input |
 | `make equiv` | proves the last netlist of the flow equal to the RTL |
 | `make image`, `make image_routed` | draw `doc/images/placed.png` and `doc/images/routed.png` |
-| `make gds` | the flow from synthesis through scan, clock tree, routing and ECO to the merged GDS |
+| `make gds` | the flow from synthesis through scan, clock tree, routing, the ECO and slew stages to the merged GDS |
 | `make model` | runs the two protocol models (outside CI, about 3 minutes) |
 | `make cases` | regenerates the test cases |
-| `make signoff` | rebuilds the layout and runs the whole sign-off and the own checks |
+| `make signoff` | rebuilds the layout and runs the whole sign-off (three jobs; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) and the own checks, the routed gate among them |
+
+## Own checks
+
+The sign-off command does not measure these targets, so `checks/` holds our own
+checks, and `make checks-bad` shows each of them failing on a doctored input.
+
+| Check | What it holds |
+|---|---|
+| `check_reset_x` | a four-state simulation from an all-unknown start, in which no control output stays unknown after reset |
+| `check_clock_tree` | clock arrival at every flop and memory clock pin between 320 and 380 ps at SS and skew at most 60 ps at both corners, on the extracted final layout, with all 60 memory clock pins found |
+| `check_slvt` | the SLVT share of the final layout's cells at most 35% |
+| `check_stages` | exactly five register stages from each lane's request register to each bank's compare register |
+| `check_scan_shift`, `check_scan_chains` | a pattern shifted through every chain of the final netlist, and the chains' order against the flow's listing |
+| `check_route_gate` | the final layout against the pending list: unconstrained endpoints, constraints that match nothing, macro faults, supply pins off VDD or VSS, unrouted nets, router violations and negative slack each fail unless the row of the sign-off check that judges them is pending |
