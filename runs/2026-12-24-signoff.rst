@@ -41,7 +41,10 @@ partial, it gives no sign-off verdict. Its lines, as read from its log::
 
     PASS  lock, size, structure, design, bench (16 of 16), coverage (3 of 3), grid (7 of 7),
           equiv (6 of 6), lvs (7 of 7), electrical (13 of 13), parasitics, slack (36 of 36),
-          corners (11 of 11), crossings (8 of 8), placement (4 of 4), power (4 of 4)
+          corners (11 of 11), crossings (8 of 8), placement (4 of 4), power (4 of 4),
+          macros (15 of 15), gatesim (24 of 24)
+    OPEN  ir  fail drop/VDD: 4.3094 % (at most 3), 30.2 mV at g_cluster[6].u_cluster.g_bank[1].u_bank.u_macro
+              fail drop/VSS: 4.0689 % (at most 3), 28.5 mV at the same memory
     N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
 
 The worst clk paths of its timing reports are +31.8 ps of setup at SS and
@@ -49,12 +52,20 @@ The worst clk paths of its timing reports are +31.8 ps of setup at SS and
 
 Compared with the run on the layout before the slew stage (6d078ca), slew now
 passes (157 pins over the limit before, in both modes at SS, and 4 at TT), and
-the static drop is the one figure that fails:
-
-OPEN
+the static drop is the one figure that fails. The first whole run, with the M6
+straps at 5.4 um, passed it; at 10.8 um, which the memory columns need to route,
+the drop at the token banks of the east clusters is 4.31%. Wider M5 straps over
+the memories, which cross them on the free vertical layer, are the next step.
 
 What was not run
 ----------------
 
 - The RTL proof, for the reason above. It stays open in ``signoff/pending``.
+- We stopped this run after 84 minutes, at 03:05, to land the session. Routing,
+  DRC, clocks, sdc, constrained, exceptions, mutants, goals, faults, levels and
+  record had not reported, so ``runs/signoff.csv`` was not written. The run on the
+  layout before the slew stage had not reached them either. In the first whole
+  run (ed5eca7) clocks, sdc and constrained passed, and the routed gate finds no
+  router violation on this layout, but sign-off's own routing and DRC checks
+  have not judged it.
 - No run of this session gave a whole-run verdict.

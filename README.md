@@ -19,10 +19,12 @@ lanes along the west edge. The placed design is in `doc/images/placed.png`.
 
 The design is **not signed off**, and no whole sign-off run has yet given a
 verdict: the sign-off process ran out of memory during the RTL proof in each
-whole run. A run of every other check on the routed layout is recorded in
+whole run. A run of every other check on the routed layout, stopped before routing, DRC,
+clocks, SDC, exceptions and record had reported, is recorded in
 `runs/2026-12-24-signoff.rst`, and every open item, with its figure, is in
-`signoff/pending`. The route is clean, LVS passes, setup and hold are met in
-both modes at every corner, and slew passes. The open items are the static IR
+`signoff/pending`. The router ends with no violation, LVS passes, setup and hold are met in
+both modes at every corner, slew and gate-level simulation pass, and the static
+drop fails. The open items are the static IR
 drop (4.31% against 3%), the RTL proof, the size (1.37 times the plan), three
 mutant survivors and the global-route overflow against a derated M6. The records
 of the routing, clock tree and slew work are in `runs/2026-12-23-clean-route.rst`.
@@ -47,7 +49,7 @@ that RTL is 296.08 x 245.97 um and the die 300.40 x 250.29 um (75,187 um2).
 | insertion 320 to 380 ps, skew 60 ps | 322.9 to 379.4 ps at SS (skew 44.3), 200.8 to 245.1 ps at FF (skew 37.8), 60 memory clock pins | `make check_clock_tree` on the final layout, 6d078ca |
 | IR drop 3% | 4.31% on VDD, 4.07% on VSS (open), with the M6 straps at 10.8 um | sign-off run on the layout of 6d078ca |
 | routing M1 to M7, DRC, LVS | router ends with no violation, LVS passes; global routing ends with overflow against M6 derated by 30% over the memories (open) | `make route`, sign-off run of 89e54ae |
-| gate-level bench | see the run record | same |
+| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | sign-off run of 89e54ae |
 | coverage 90% of lines and branches | 100% of 1,685 lines, 99.75% of 814 branches | `signoff run --only coverage`, a9b1bcc |
 | mutants | 47 of 50 caught, three survivors listed | `signoff run --only mutants`, a0af448 |
 | netlist equal to the RTL | final netlist proved equal to the synthesized netlist by the sign-off run, and to the RTL by `make equiv` (scan_en held at 0, scan_out off) | sign-off run of 89e54ae; `make equiv EQUIV_NETLIST=build/flow/final.v` on f1e1a38, which CI repeats |
