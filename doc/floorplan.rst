@@ -238,6 +238,10 @@ Power grid
      - straps, also across the memories' M4 supply bars
      - 0.12
      - 5.4
+   * - M5 over each token bank
+     - straps of the bank's own grid, tied to its M4 bars and to the M6 straps
+     - 0.12
+     - 2.16
    * - M6
      - straps
      - 0.288
@@ -249,11 +253,11 @@ Power grid
    * - M8
      - straps
      - 1.6
-     - 21.6
+     - 10.8
    * - M9
      - straps, the block's supply pins
      - 1.6
-     - 21.6
+     - 10.8
 
 The M6 straps stood at 5.4 um at first. On the same placement, the router's first
 call left 4,462 violations with them, almost all on M6 over clusters 0 and 2, and
@@ -263,8 +267,24 @@ The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um,
 because the default arrays break the via spacing rules of the kit. A cell is at most
 2.7 um of rail from an M5 strap. The memories draw 24 x 3.0 + 16 x 2.2 + 4 x 1.8 =
 114.4 mW at full load, and each link RAM (4.3 mA at 0.7 V) is fed by three pairs of
-M5 straps across its 56 M4 supply bars. The static drop is left to sign-off's power
-check on the routed design, which has not been run yet.
+M5 straps across its 56 M4 supply bars. The static drop is judged by sign-off's IR check
+on the routed design (runs record of the sign-off run).
+
+With the M6 straps at 10.8 um, a token bank (8.36 um wide) had only one or two M5
+straps over it, and its drop reached 4.31% on VDD in sign-off. Sign-off also counts
+the memories' Liberty power, so it takes 7.6 mW for a token bank, 5.76 mW for a link
+RAM and 4.76 mW for a beta RAM. Two changes to the grid cut that drop. Each was
+first measured in an open OpenROAD drop analysis of the floorplan, with the memories'
+powers alone and sources over the M9 pins:
+
+- the M8 and M9 straps at 10.8 um, not 21.6 um: they carry no signals, so this costs
+  no routing track;
+- a grid of each token bank's own, with M5 straps every 2.16 um over it.
+
+The M5 and M6 straps elsewhere stay as they were, since the columns route on them.
+
+That analysis gave 31.5 mV for the old grid (sign-off read 30.2 mV with every cell's
+power), 26.2 mV with only the M8 and M9 change, and 17.2 mV with both.
 
 Scan and routing layers
 -----------------------
