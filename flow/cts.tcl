@@ -152,6 +152,31 @@ dict for {name pairs} $memories {
 }
 puts "CTS $count memory clock buffers hang on the register tree"
 
+# TREE DRIVERS UNDER THE MEMORY BUFFERS
+# A memory buffer loads the tree net that it hangs on, which the tree builder did not see. Four of
+# them on one BUFx6f net made its branch 15 ps later than the rest of the tree, so each driver of
+# such a net is upsized to a BUFx12f, or a BUFx16f under three or more memory buffers.
+set feeds {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_memory_* [$inst getName]]} continue
+    dict incr feeds [[[$inst findITerm A] getNet] getName]
+}
+set upsized 0
+dict for {name memory_loads} $feeds {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set size [expr {$memory_loads >= 3 ? "BUFx16f_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}]
+        set current [[$driver getMaster] getName]
+        if {![regexp {^BUFx(\d+)} $current -> drive]} continue
+        if {$drive >= [regexp -inline {\d+} $size]} continue
+        $driver swapMaster [$db findMaster $size]
+        incr upsized
+    }
+}
+puts "CTS $upsized tree drivers upsized under memory buffers"
+
 # ROOT DELAY
 # The routed SLVT tree reached the flops in 284 to 333 ps at SS, under the 320 ps that the
 # neighbouring blocks are balanced to, so a buffer between the clock port and the root delays the
