@@ -286,6 +286,28 @@ The M5 and M6 straps elsewhere stay as they were, since the columns route on the
 That analysis gave 31.5 mV for the old grid (sign-off read 30.2 mV with every cell's
 power), 26.2 mV with only the M8 and M9 change, and 17.2 mV with both.
 
+Clock tree
+----------
+
+The tree is built from the north-centre pin as an SLVT tree below an LVT root buffer, with the
+60 memory clock pins off the net. Each memory then gets a buffer beside its pin edge, fed from
+the tree net, among those near it, whose estimated arrival lies nearest the middle of the
+tree's second level. A buffer between the clock port and the root delays the whole tree by
+about 18 ps, since the routed SLVT tree alone came out under 320 ps.
+
+Two steps hold the routed arrivals between 320 and 380 ps at SS:
+
+- The memory buffers load the tree nets they hang on, which the tree builder did not see. With
+  the power grid of the token banks, four of them fell on one BUFx6f net of cluster 6, whose
+  flops and memories then arrived at up to 393.5 ps (our own check on that layout). So each
+  driver of such a net is upsized to a BUFx12f, or a BUFx16f under three or more memory
+  buffers: 18 drivers in the layout of the run record, whose latest arrival fell to 374.7 ps.
+- The flops right behind some clock gates of the pass control and the spill then arrived from
+  316.8 ps. After the slew stage's last extraction, each clock cell that drives a flop or memory
+  clock pin arriving before 324 ps, and none after 374 ps, takes the next slower threshold
+  voltage of the same cell, twice at most. The footprint stays, so no wire changes: 176 cells,
+  and the arrivals at SS became 323.5 to 374.7 ps.
+
 Scan and routing layers
 -----------------------
 

@@ -111,6 +111,76 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FLOW_OUT)/final.v
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $::env(FLOW_OUT)/final.spef
 read_spef $::env(FLOW_OUT)/final.spef
+
+# CLOCK ARRIVAL WINDOW
+# The tree is to reach every flop and memory clock pin between 320 and 380 ps at SS, nominal. The
+# flops right behind some clock gates came out a few ps early, so each clock cell that drives a
+# register or memory clock pin arriving before 324 ps, with no pin of its own after 374 ps, takes
+# the next slower threshold voltage of the same cell (SLVT to LVT to RVT), twice at most. That keeps
+# its footprint, so no wire changes.
+set earliest 324.0
+set latest 374.0
+unset_timing_derate
+proc clock_sinks {} {
+    set drivers {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} { set names {clk rclk wclk} } elseif {[regexp {^(DFF|SDF)} [$master getName]]} { set names {CLK} } else { continue }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni $names} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { dict lappend drivers [[$other getInst] getName] [$iterm getName] }
+            }
+        }
+    }
+    return $drivers
+}
+proc arrival_range {pins} {
+    set low 1e9
+    set high -1e9
+    foreach name $pins {
+        sta::redirect_string_begin
+        report_arrival -scene slow -digits 1 [sta::find_pin $name]
+        set report [sta::redirect_string_end]
+        if {![regexp {\(clk \^\) r\s+(-?[\d.]+):(-?[\d.]+)} $report -> pin_low pin_high]} continue
+        set low [expr {min($low, $pin_low)}]
+        set high [expr {max($high, $pin_high)}]
+    }
+    list $low $high
+}
+set slower {_SL _L _L _R}
+set clock_drivers [clock_sinks]
+set candidates [dict keys $clock_drivers]
+set swapped 0
+for {set round 1} {$round <= 2} {incr round} {
+    set next {}
+    foreach name $candidates {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.+_ASAP7_75t)(_SL|_L)$} $master -> stem flavor]} continue
+        lassign [arrival_range [dict get $clock_drivers $name]] low high
+        if {$low >= $earliest || $high > $latest} continue
+        set target [$db findMaster $stem[dict get $slower $flavor]]
+        if {$target eq "NULL"} continue
+        puts [format "CLOCK %s %s -> %s (%.1f to %.1f ps)" $name $master [$target getName] $low $high]
+        $inst swapMaster $target
+        incr swapped
+        lappend next $name
+    }
+    set candidates $next
+}
+lassign [arrival_range [concat {*}[dict values $clock_drivers]]] low high
+puts [format "CLOCK %d clock cells made slower, sinks at %.1f to %.1f ps at SS" $swapped $low $high]
+if {$swapped} {
+    write_db $::env(FLOW_OUT)/final.odb
+    write_def $::env(FLOW_OUT)/final.def
+    write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FLOW_OUT)/final.v
+}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 set out [open $reports/final_slack.rpt w]
 foreach scene {slow fast} {
     set found [sta::find_scene $scene]
