@@ -24,9 +24,10 @@ signoff-function:
 signoff-early: $(FLOW)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def -j 4 --out build/signoff/early
 
-# Four jobs ran the whole run out of memory once, so it runs at three. SIGNOFF_RECORD=--record
-# writes the run's figures to runs/signoff.csv.
-SIGNOFF_JOBS ?= 3
+# The RTL proof alone peaks at about 22 GB, and at three and four jobs the whole run ran out of
+# memory beside it, so it runs at two. SIGNOFF_RECORD=--record writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_JOBS ?= 2
 SIGNOFF_RECORD ?=
 signoff: $(FLOW)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/pomelo; status=$$?; \
