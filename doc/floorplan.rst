@@ -284,7 +284,9 @@ powers alone and sources over the M9 pins:
 The M5 and M6 straps elsewhere stay as they were, since the columns route on them.
 
 That analysis gave 31.5 mV for the old grid (sign-off read 30.2 mV with every cell's
-power), 26.2 mV with only the M8 and M9 change, and 17.2 mV with both.
+power), 26.2 mV with only the M8 and M9 change, and 17.2 mV with both. Sign-off's IR check on
+the routed layout then read 2.36% (16.5 mV) on VDD and 1.92% (13.4 mV) on VSS
+(runs record of the token bank grid).
 
 Clock tree
 ----------
