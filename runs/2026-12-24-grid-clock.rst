@@ -171,18 +171,27 @@ Its timing reports give the worst clk paths of the functional mode as +34.3 ps
 of setup at SS and +8.5 ps of hold at FF, and the static drop as 2.36% (16.5 mV)
 on VDD and 1.92% (13.4 mV) on VSS.
 
-This attempt had run for 3 hours 3 minutes and every check above had passed. Five
-checks had not reported yet: drc (115 of its 162 windows done), routing (its tiles
-still running), mutants, goals and record. levels and faults had not reported
-either. It was stopped when this work was handed in, so it gave no verdict and
-wrote neither ``report.json`` nor ``runs/signoff.csv``. The own checks that
-``make signoff`` runs after the sign-off command had passed on this layout
-after the first attempt (above).
+The run ended after 3 hours 15 minutes with the verdict line::
 
-What was not run or not finished
---------------------------------
+    PASS  routing      6 of 6 items passed, 10987 s
+    PASS  drc          3 of 3 items passed, 11567 s
+            note: the deck ran on 162 of the die's 806 windows; --seed draws others
+            note: 127311 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 11670 s
+            note: survivors 1 and 92 (rtl/backward_pipe.sv) and 14 (rtl/free_list.sv)
+    PASS  goals        2 of 2 items passed
+    N/A   levels (no hardened block), faults (no [[fault]] listed),
+          record (24 figures written to runs/signoff.csv, not compared)
+    SIGNOFF PASS pomelo: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- A whole run to its verdict. At two jobs with swap it needs more than three
-  hours on this machine. DRC and routing had most of their work left.
-- DRC of this layout. The last DRC verdict is from the first whole run, on the
-  bounded trial route.
+``runs/signoff.csv`` is generated: this run's ``--record`` wrote it. The own checks
+that ``make signoff`` ran after the sign-off command all passed again, with the
+figures listed above.
+
+What was not run
+----------------
+
+- DRC ran on 162 of the die's 806 windows, the sign-off command's own sample.
+- The project's own pending rows stay: the cell count, three mutant survivors
+  and the global-route overflow against the derated M6. The sign-off command
+  does not judge them.

@@ -17,18 +17,16 @@ lanes along the west edge. The placed design is in `doc/images/placed.png`.
 
 ## Status
 
-The design is **not signed off**, and no whole sign-off run has yet given a
-verdict. The last whole run, on the layout of c13b3d9, passed every check that
-reported, the RTL proof among them. It was stopped at hand-in after 3 hours 3
-minutes, before DRC, routing, mutants, goals, levels, faults and record had
-reported. Every open item, with its figure, is in `signoff/pending`: the size (1.37 times the plan), three mutant
-survivors, the global-route overflow against a derated M6, and the record
-that no whole run has written yet. The router ends
-with no violation, LVS passes, setup and hold are met in both modes at every
-corner, and the static drop is 2.36%. The whole run is recorded in
-`runs/2026-12-24-grid-clock.rst`, with the power grid and clock changes that
-came before it; the routing, clock tree and slew work before that are in
-`runs/2026-12-23-clean-route.rst`.
+The whole sign-off run on the layout of c13b3d9 ends with **SIGNOFF PASS**
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable). It is recorded in `runs/2026-12-24-grid-clock.rst`, with the power
+grid and clock changes that came before it, and its figures are in
+`runs/signoff.csv`. The routing, clock tree and slew work before that are in
+`runs/2026-12-23-clean-route.rst`. `signoff/pending` keeps three of the
+project's own items, which the command does not judge: the size (1.37 times
+the plan), three mutant survivors, and global-route overflow against a derated
+M6 (the router ends clean). DRC ran on the command's sample of 162 of the die's
+806 windows.
 
 A whole run needs more memory than the 47 GB of the machine it ran on: at two
 jobs the sign-off process held about 27 GB while the RTL proof's reader, which
@@ -44,7 +42,7 @@ that RTL is 296.08 x 245.97 um and the die 300.40 x 250.29 um (75,187 um2).
 | Target | Measured | Run, commit |
 |---|---|---|
 | about 80,000 cells (LANES = 8) | 109,607 cells, 31,551 registers at synthesis (open) | `make synth`, a0af448 |
-| 952 ps setup at SS | met in both modes at every corner; worst clk path +34.3 ps at SS | whole sign-off run stopped before its verdict, `runs/2026-12-24-grid-clock.rst`, c13b3d9 |
+| 952 ps setup at SS | met in both modes at every corner; worst clk path +34.3 ps at SS | whole sign-off run, `runs/2026-12-24-grid-clock.rst`, c13b3d9 |
 | hold at SS and FF | met in both modes at every corner; worst clk path +8.5 ps at FF | same |
 | throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) | bench run `workload`, a0af448 |
 | at least 90% during a pass | 100.00% (`FIGURE backward_throughput_pct`) | same |
@@ -53,12 +51,12 @@ that RTL is 296.08 x 245.97 um and the die 300.40 x 250.29 um (75,187 um2).
 | 1.2 x 1 outline from 56% | 300.40 x 250.29 um, 56.00% starting, 61.29% placed | `make check_floorplan`, c13b3d9 |
 | no control output unknown after reset | none in 2,087 clk and 400 cfg_clk cycles after reset | `make check_reset_x` in `make signoff`, c13b3d9 |
 | insertion 320 to 380 ps, skew 60 ps | 323.5 to 374.7 ps at SS (skew 38.5), 207.3 to 249.6 ps at FF (skew 35.4), 60 memory clock pins | `make check_clock_tree` in `make signoff`, c13b3d9 |
-| IR drop 3% | 2.36% on VDD, 1.92% on VSS | whole sign-off run of c13b3d9 (stopped before its verdict) |
-| routing M1 to M7, DRC, LVS | router ends with no violation, LVS passes, DRC not yet reported on this layout; global routing ends with overflow on 1,724 gcell edges of M6 derated by 30% over the memories (open) | `make route`, whole sign-off run of c13b3d9 (stopped before its verdict) |
-| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | whole sign-off run of c13b3d9 (stopped before its verdict) |
+| IR drop 3% | 2.36% on VDD, 1.92% on VSS | whole sign-off run of c13b3d9 |
+| routing M1 to M7, DRC, LVS | router ends with no violation, LVS passes, DRC passes (162 of 806 windows sampled); global routing ends with overflow on 1,724 gcell edges of M6 derated by 30% over the memories (open) | `make route`, whole sign-off run of c13b3d9 |
+| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | whole sign-off run of c13b3d9 |
 | coverage 90% of lines and branches | 100% of 1,685 lines, 99.75% of 814 branches | `signoff run --only coverage`, a9b1bcc |
-| mutants | 47 of 50 caught, three survivors listed | `signoff run --only mutants`, a0af448 |
-| netlist equal to the RTL | final netlist proved equal to the synthesized netlist and to the RTL by the whole sign-off run, stopped before its verdict (18 of 99,489 RTL compare points rest on random cycles), and to the RTL by `make equiv` (scan_en held at 0, scan_out off) | whole sign-off run of c13b3d9; `make equiv EQUIV_NETLIST=build/flow/final.v` on c13b3d9, which CI repeats |
+| mutants | 47 of 50 caught, three survivors listed | whole sign-off run of c13b3d9 |
+| netlist equal to the RTL | final netlist proved equal to the synthesized netlist and to the RTL by the whole sign-off run (18 of 99,489 RTL compare points rest on random cycles), and to the RTL by `make equiv` (scan_en held at 0, scan_out off) | whole sign-off run of c13b3d9; `make equiv EQUIV_NETLIST=build/flow/final.v` on c13b3d9, which CI repeats |
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply. The sign-off run times the whole block flat.
