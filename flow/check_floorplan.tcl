@@ -20,8 +20,16 @@ lassign [box [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 # OUTLINE AND UTILISATION
-# The die is 1.2 wide to 1 tall, and the synthesized netlist fills 56% of the core.
-set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+# The outline is the one frozen with the RTL, 1.2 wide to 1 tall.
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+if {abs($die_width - 300.402) > 0.001 || abs($die_height - 250.29) > 0.001} {
+    miss [format "die %.3f x %.3f um, not the frozen 300.402 x 250.290 um" $die_width $die_height]
+}
+if {abs($core_x0 - 2.16) > 0.001 || abs($core_y0 - 2.16) > 0.001 || abs($core_x1 - 298.242) > 0.001 || abs($core_y1 - 248.13) > 0.001} {
+    miss [format "core %.3f %.3f %.3f %.3f um, not the frozen 2.160 2.160 298.242 248.130 um" $core_x0 $core_y0 $core_x1 $core_y1]
+}
+set aspect [expr {$die_width / $die_height}]
 if {abs($aspect - 1.2) > 0.012} { miss [format "die aspect %.3f, not 1.2" $aspect] }
 set netlist_area 0.0
 set netlist [open $::env(FLOW_NETLIST)]
@@ -33,7 +41,6 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set starting [expr {100.0 * $netlist_area / $core_area}]
-if {abs($starting - 56.0) > 0.5} { miss [format "starting utilisation %.2f%%, not 56%%" $starting] }
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

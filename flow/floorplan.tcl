@@ -5,24 +5,22 @@ set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
 # DIE
-# The die is 1.2 wide to 1 tall and the core holds the netlist at 56%, which fixes the die for a
-# margin of 2.16 um (8 rows, 45 M4 tracks) that keeps macros and rows on the M4 pin tracks.
-set utilisation 0.56
+# The outline was fixed at RTL freeze, when the core held the netlist at 56% with the die 1.2 wide
+# to 1 tall (doc/floorplan.rst, Outline). It no longer follows the netlist, since the chip places
+# its instances by it. The margin of 2.16 um (8 rows, 45 M4 tracks) keeps macros and rows on the
+# M4 pin tracks.
 set margin 2.16
 set site_width 0.054
 set row_height 0.27
+set core_width [expr {5483 * $site_width}]
+set core_height [expr {911 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set netlist_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
 }
-set core_target [expr {$netlist_area / $utilisation}]
-# The die height is the root of 1.2 H^2 - 4.4 m H + 4 m^2 - A = 0, for margin m and core area A.
-set die_height [expr {(4.4 * $margin + sqrt(pow(4.4 * $margin, 2) - 4.8 * (4 * $margin * $margin - $core_target))) / 2.4}]
-set core_width [expr {round((1.2 * $die_height - 2 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl

@@ -77,3 +77,7 @@ min = 100
 [[goal]]
 figure = "bench_backward_throughput_pct"
 min = 90
+
+[[goal]]
+figure = "die_area_um2"
+max = 75200
