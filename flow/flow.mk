@@ -90,10 +90,9 @@ cts: $(FLOW)/cts.odb
 # ROUTING, ANTENNAS AND FILL
 ROUTE_FILES = $(FLOW)/cts.odb $(LAYOUT_SETUP) flow/route.tcl $(FUNC_SDC) tools/tools.mk
 
-# ROUTE_OVERFLOW=1 lets detailed routing start from global-route overflow. Global routing takes
-# 30% off M6 over the memories and ends with overflow against that share, while the router's
-# calls end clean, so it is the default. ROUTE_ITERATIONS bounds the passes of a trial route.
-ROUTE_OVERFLOW ?= 1
+# ROUTE_OVERFLOW=1 lets detailed routing start from global-route overflow, for trials only.
+# ROUTE_ITERATIONS bounds the passes of a trial route.
+ROUTE_OVERFLOW ?= 0
 ROUTE_ITERATIONS ?= 0
 ROUTE_ENV = FLOW_ROUTE_OVERFLOW=$(ROUTE_OVERFLOW) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 

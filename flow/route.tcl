@@ -8,15 +8,8 @@ set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
 # GLOBAL ROUTING
-# Over a memory M6 is the only horizontal layer, and the detailed router fills it less than
-# global routing counts on, so global routing takes 30% off it there.
-set unit [[ord::get_db_block] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}] \
-        [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]] -layer M6 -adjustment 0.3
-}
+# Global routing keeps its full capacity over the memories. The supply straps and the memories'
+# obstructions on M1 to M4 are already counted as blockages.
 # The first route serves the repair below and may end with overflow. The route that the detailed
 # router follows must not.
 set congestion $reports/route_congestion.rpt
