@@ -3,7 +3,7 @@ Pomelo-WFST specification
 
 Pomelo is one flat block on ASAP7 that decodes speech frames against a WFST
 and writes a pruned lattice to host memory. It runs at 952 ps at the SS corner
-(0.63 V, 100 C), holds about 80,000 cells and 44 SRAM macros, and is instanced
+(0.63 V, 100 C), holds about 110,000 cells and 44 SRAM macros, and is instanced
 sixteen times on the chip. There is one sign-off level, the top module
 ``pomelo``, and no hardened partition, so flat timing across a hierarchy does
 not apply: the whole block is timed flat by the sign-off run itself. The ports, word formats and registers
@@ -77,6 +77,72 @@ acknowledged.
 
 ``LANES`` sets the lane count, the arc port width and the hub's lane inputs.
 The memories do not change with it.
+
+Size
+----
+
+The plan estimated about 80,000 cells before any trial synthesis. ``make synth``
+of the frozen RTL (a0af448) gives 109,607 cells with 31,551 registers, and this
+is the planned size from now on. The eight clusters hold more than half of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Cells
+     - Registers
+   * - cluster
+     - 8
+     - 57,039
+     - 12,336
+   * - backward pipe
+     - 4
+     - 10,740
+     - 3,192
+   * - lane
+     - 8
+     - 9,897
+     - 4,448
+   * - token crossbar
+     - 1
+     - 6,988
+     - 2,692
+   * - spill
+     - 1
+     - 6,890
+     - 3,083
+   * - pass control
+     - 1
+     - 3,871
+     - 3,292
+   * - streamer and frame control
+     - 1
+     - 4,098
+     - 1,411
+   * - beta store
+     - 1
+     - 2,496
+     - 423
+   * - registers, lane hub and resets
+     - 1
+     - 1,961
+     - 660
+   * - top level (lane word copies, link count, glue)
+     - 1
+     - 5,627
+     - 14
+   * - total
+     -
+     - 109,607
+     - 31,551
+
+The clusters dominate because each one holds two token banks with their
+stations, a link bank of three RAMs with a free list each, the threading and
+the compaction queue. None of that scales with ``LANES``. At ``LANES`` = 4 the same RTL
+synthesizes to 98,201 cells, only 10% fewer, while the block's arc rate halves
+and the arc interface no longer has the eight lanes of the function.
+``LANES`` therefore stays at 8.
 
 Memories
 --------
@@ -723,5 +789,6 @@ Budgets and targets
      - our own script
    * - 5-cycle access to every bank, one-cycle hazard check
      - bench assertions and our own script
-   * - 1.2 x 1 outline at 56% starting utilisation
-     - our own script, then a die area goal
+   * - 1.2 x 1 outline at 56% starting utilisation, frozen with the RTL at a
+       die of 300.40 x 250.29 um
+     - our own script, and a die area goal of at most 75,200 um2 in sign-off
