@@ -31,7 +31,7 @@ GATE_DRC ?= $(LAYOUT_DIR)/reports/final_drc.rpt
 GATE_SDC ?= constraints/pomelo_func.sdc
 GATE_PENDING ?= signoff/pending
 
-.PHONY: checks checks-bad check_reset_x check_clock_tree check_slvt check_stages check_scan_shift check_scan_chains \
+.PHONY: checks checks-bad checks-bad-clock check_reset_x check_clock_tree check_slvt check_stages check_scan_shift check_scan_chains \
     check_route_gate
 
 checks:
@@ -57,7 +57,8 @@ check_clock_tree:
 	status=$$?; \
 	grep '^MISS\|^CHECK' $(CHECK_DIR)/clock/clock_tree.log; \
 	grep -q '^CHECK clock_tree' $(CHECK_DIR)/clock/clock_tree.log || echo "CHECK clock_tree FAIL no result, see $(CHECK_DIR)/clock/clock_tree.log"; \
-	[ $$status -eq 0 ] && grep -q '^CHECK clock_tree PASS' $(CHECK_DIR)/clock/clock_tree.log
+	[ $$status -eq 0 ] && grep -q '^CHECK clock_tree PASS' $(CHECK_DIR)/clock/clock_tree.log \
+	    && ! grep -q '^CHECK clock_tree FAIL' $(CHECK_DIR)/clock/clock_tree.log
 
 # SLVT SHARE
 check_slvt:
@@ -120,9 +121,7 @@ checks-bad:
 	@sed "0,/out_valid <= 1'b0;/{/out_valid <= 1'b0;/d}" rtl/out_buffer.sv > $(BAD_DIR)/out_buffer.sv
 	@! $(MAKE) --no-print-directory -f checks/checks.mk check_reset_x CHECK_DIR=$(BAD_DIR) \
 	    RESET_FILES="$(subst rtl/out_buffer.sv,$(BAD_DIR)/out_buffer.sv,$(RESET_FILES))"
-	@echo "clock tree: one memory clock pin disconnected in $(CLOCK_DB)"
-	@CLOCK_DB=$(CLOCK_DB) BAD_DB=$(BAD_DIR)/clock.odb $(CHECK_PNR) checks/bad_clock.tcl 2>&1 | grep '^BAD'
-	@! $(MAKE) --no-print-directory -f checks/checks.mk check_clock_tree CHECK_DIR=$(BAD_DIR) CLOCK_DB=$(BAD_DIR)/clock.odb
+	@$(MAKE) --no-print-directory -f checks/checks.mk checks-bad-clock
 	@echo "SLVT: every RVT and LVT cell of $(SLVT_LAYOUT) renamed to SLVT"
 	@sed -E 's/(_ASAP7_75t)_(R|L) /\1_SL /' "$(SLVT_LAYOUT)" > $(BAD_DIR)/slvt.def
 	@! python3 checks/slvt_share.py $(BAD_DIR)/slvt.def
@@ -153,3 +152,23 @@ checks-bad:
 	@grep -Eq '^CHECK route_gate FAIL .*not covered:.*macros [0-9]+ \(pomelo:macros not pending\); supplies [0-9]+ \(pomelo:grid not pending\); unrouted [0-9]+' \
 	    $(BAD_DIR)/gate_layout.txt
 	@echo "every check failed on its bad input"
+
+checks-bad-clock:
+	@mkdir -p $(BAD_DIR)
+	@echo "clock tree: one memory clock pin disconnected in $(CLOCK_DB)"
+	@CLOCK_DB=$(CLOCK_DB) BAD_DB=$(BAD_DIR)/clock.odb $(CHECK_PNR) checks/bad_clock.tcl 2>&1 | grep '^BAD'
+	@! $(MAKE) --no-print-directory -f checks/checks.mk check_clock_tree CHECK_DIR=$(BAD_DIR) CLOCK_DB=$(BAD_DIR)/clock.odb
+	@echo "clock tree: cfg_clk given 300 ps of source latency in $(CLOCK_SDC)"
+	@{ cat $(CLOCK_SDC); echo 'set_clock_latency -source 300 [get_clocks cfg_clk]'; } > $(BAD_DIR)/clock_late.sdc
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_clock_tree CHECK_DIR=$(BAD_DIR)/late \
+	    CLOCK_SDC=$(BAD_DIR)/clock_late.sdc | tee $(BAD_DIR)/clock_late.txt
+	@grep -q '^CHECK clock_tree PASS clk ' $(BAD_DIR)/clock_late.txt
+	@grep -q '^CHECK clock_tree FAIL cfg_clk ' $(BAD_DIR)/clock_late.txt
+	@echo "clock tree: the clock pin of one cfg_clk flop disconnected in $(CLOCK_DB)"
+	@CLOCK_DB=$(CLOCK_DB) BAD_DB=$(BAD_DIR)/cfg_clock.odb $(CHECK_PNR) checks/bad_cfg_clock.tcl > $(BAD_DIR)/cfg_clock.log 2>&1; \
+	status=$$?; \
+	grep '^BAD\|^no flop' $(BAD_DIR)/cfg_clock.log; \
+	exit $$status
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_clock_tree CHECK_DIR=$(BAD_DIR)/unclocked \
+	    CLOCK_DB=$(BAD_DIR)/cfg_clock.odb | tee $(BAD_DIR)/unclocked.txt
+	@grep -Eq '^MISS [0-9]+ of [0-9]+ flops reached by a clock at SS' $(BAD_DIR)/unclocked.txt
