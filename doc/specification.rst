@@ -756,14 +756,23 @@ followed by its N flop instance names in shift order, the first one next to
 Clock tree
 ^^^^^^^^^^
 
-One tree from the north-centre pin feeds every flop and all 60 SRAM clock
-pins. The SRAM clock pins hang on the register tree. Every arrival at SS lies
-between 320 and 380 ps and the skew is at most 60 ps at every corner, because
-the neighbours are balanced to 380 ps and port budgets count from the mean
-arrival: a tree that is much earlier would give hold misses at the token
-output and lose setup on the arc inputs in every instance. Our own script
-measures both bounds from the routed database and fails outside them or on
-fewer than 60 SRAM clock pins.
+The ``clk`` tree from the north-centre pin feeds every core flop and all 60
+SRAM clock pins, which hang on the register tree. The ``cfg_clk`` tree from the
+south pin feeds the flops of the configuration side, which form chain 8. In
+each tree every arrival is at most 380 ps and the skew is at most 60 ps, at SS
+and at FF.
+
+A ``clk`` arrival at SS is also at least 320 ps, because the neighbours are
+balanced to 380 ps and port budgets count from the mean arrival: a tree that
+is much earlier would give hold misses at the token output and lose setup on
+the arc inputs in every instance. The lower bound does not apply to
+``cfg_clk``. The register port and chain 8 are timed against the mean
+``cfg_clk`` arrival of the block, and both crossings are bounded without clock
+latency, so no budget depends on how early the ``cfg_clk`` tree is.
+
+Our own script measures these bounds for each clock from the routed database.
+It fails outside them, on fewer than 60 SRAM clock pins on ``clk``, and when
+the flops reached by the two clocks are not every flop of the layout.
 
 Budgets and targets
 -------------------
@@ -782,8 +791,8 @@ Budgets and targets
    * - throughput 100% of offered arcs without bank conflicts, at least 90%
        during a pass
      - sign-off goals on the bench figures
-   * - clock arrival 320 to 380 ps, skew at most 60 ps, at every flop and all
-       60 SRAM clock pins
+   * - clock arrival at most 380 ps (``clk`` from 320 ps at SS), skew at most
+       60 ps within each clock, at every flop and all 60 SRAM clock pins
      - our own script
    * - SLVT at most 35% of cells
      - our own script

@@ -106,7 +106,7 @@ checks, and `make checks-bad` shows each of them failing on a doctored input.
 | Check | What it holds |
 |---|---|
 | `check_reset_x` | a four-state simulation from an all-unknown start, in which no control output stays unknown after reset |
-| `check_clock_tree` | clock arrival at every flop and memory clock pin between 320 and 380 ps at SS and skew at most 60 ps at both corners, on the extracted final layout, with all 60 memory clock pins found |
+| `check_clock_tree` | clock arrival at every flop and memory clock pin at most 380 ps and skew within each of `clk` and `cfg_clk` at most 60 ps, at SS and FF, with `clk` arrivals at SS from 320 ps, on the extracted final layout; all 60 memory clock pins on `clk`, and every flop reached by exactly one of the two clocks |
 | `check_slvt` | the SLVT share of the final layout's cells at most 35% |
 | `check_stages` | exactly five register stages from each lane's request register to each bank's compare register |
 | `check_scan_shift`, `check_scan_chains` | a pattern shifted through every chain of the final netlist, and the chains' order against the flow's listing |
