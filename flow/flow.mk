@@ -5,7 +5,7 @@ LAYOUT_SETUP := flow/setup.tcl
 LAYOUT_ENV = FLOW_OUT=$(abspath $(FLOW))
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place scan cts route eco slew gds image image_routed check_floorplan
+.PHONY: synth floorplan place scan cts route eco slew gds image image_routed check_floorplan congestion_maps
 .PHONY: FORCE
 FORCE:
 
@@ -195,3 +195,17 @@ image_routed: doc/images/routed.png
 # FLOORPLAN AND SCAN CHECK
 check_floorplan: $(FLOW)/place.odb
 	FLOW_DEF=$(FLOW)/place.def FLOW_NETLIST=$(FLOW)/synth/synth.v openroad -no_splash -exit flow/check_floorplan.tcl
+
+# CONGESTION MAPS
+# The first global route of the clock-tree database, with the old 30% cut of M6 over the memories
+# and with full capacity, drawn as M6 demand per gcell for the route record.
+congestion_maps: $(FLOW)/cts.odb
+	@for cut in 0.3 0; do \
+	  mkdir -p $(FLOW)/congestion/cut$$cut; \
+	  $(LAYOUT_ENV) FLOW_SDC=$(FUNC_SDC) CONGESTION_M6_CUT=$$cut CONGESTION_OUT=$(FLOW)/congestion/cut$$cut \
+	      $(PNR_RUN) flow/congestion_trial.tcl > $(FLOW)/congestion/cut$$cut/trial.log 2>&1 \
+	      || { tail -20 $(FLOW)/congestion/cut$$cut/trial.log; exit 1; }; \
+	  grep '^CONGESTION\|GRT-0096' -A10 $(FLOW)/congestion/cut$$cut/trial.log | grep '^CONGESTION\|^M6'; \
+	  python3 flow/congestion_map.py $(FLOW)/congestion/cut$$cut/route.guide $(FLOW)/cts.def \
+	      $(FLOW)/congestion/m6_cut$$cut.png || exit 1; \
+	done
