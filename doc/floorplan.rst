@@ -13,37 +13,40 @@ and instance name, and ``flow/check_floorplan.tcl`` holds the placed design to i
 Outline
 -------
 
-The core holds the synthesized netlist (cells and memories, by their LEF sizes) at
-56%, and the die is 1.2 wide to 1 tall. A margin of m = 2.16 um between core and
-die keeps the macros and rows on the M4 pin tracks (2.16 um is 8 rows of 0.27 um and
-45 tracks of 0.048 um). With A the netlist area, the die height H solves
+The outline was fixed at RTL freeze and no longer follows the netlist, since
+the chip places sixteen instances by it. It was derived once from the frozen
+netlist: the core held the synthesized cells and memories (by their LEF sizes)
+at 56%, with the die 1.2 wide to 1 tall. A margin of m = 2.16 um between core
+and die keeps the macros and rows on the M4 pin tracks (2.16 um is 8 rows of
+0.27 um and 45 tracks of 0.048 um). With A the netlist area, the die height H
+solves
 
     (1.2 H - 2 m) (H - 2 m) = A / 0.56
 
-and the core is then rounded to whole sites and rows.
+and the core was then rounded to whole sites and rows.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Planned
-     - First RTL
+     - Frozen (RTL of a0af448)
    * - netlist area
      - 36,750 um2
-     - 52,088 um2 (29,336 of cells)
+     - 40,784 um2
    * - core
      - about 276 x 230 um
-     - 334.53 x 278.10 um
+     - 296.08 x 245.97 um (5,483 sites by 911 rows)
    * - die
      - about 280 x 234 um
-     - 338.85 x 282.42 um
+     - 300.40 x 250.29 um (75,187 um2)
    * - starting utilisation
      - 56%
-     - 55.99%
+     - 56.00%
 
-The first RTL has twice the planned cell area (206,351 cells against about 80,000),
-so the die follows it. The layout below is the same at either size. Only the pair
-channels and the strips south and north of the bank field take up the difference.
+``flow/floorplan.tcl`` sets these figures directly, and the floorplan check
+holds the die and core to them and to 1.2 : 1. Sign-off holds the die area to
+at most 75,200 um2.
 
 Memories
 --------
@@ -90,8 +93,9 @@ pins on the column's edge, that room lay behind the banks instead: the placer
 filled it, and the west strip behind cluster 0, with cluster logic, whose
 memory nets then crossed the column on M6, the only free horizontal layer over
 a memory, and the router could not clear M6 over clusters 0 and 2. Global
-routing also takes 30% off M6 over every memory, since the detailed router fills
-it less than global routing counts on.
+routing keeps the full M6 capacity over the memories and ends with no
+overflow. Demand there peaks over cluster 0's column, at about 7 of the 8.9
+tracks of a gcell, and the router takes it in two calls.
 
 Cluster 2P is the west column of pair P, mirrored (MY) so that its pins face east,
 and cluster 2P+1 is the east column, unmirrored (R0), with its pins facing west. The
