@@ -115,12 +115,12 @@ def cluster_of(state, seed):
     return model.slot_of(state, seed)[0] // 2
 
 
-def peak_residency(result, seed):
+def peak_residency(result, seed, pass_gate=0):
     last = len(result.frames) - 1
     pass_end = {}
     for first, end, final in model.window_bounds(last):
         for number in range(first, end + 1):
-            pass_end[number] = last if final else end + PASS_FRAMES
+            pass_end[number] = last if final else end + (pass_gate or PASS_FRAMES)
     peak = 0
     for now in range(1, last + 1):
         resident = defaultdict(int)
@@ -177,7 +177,7 @@ def figures(spec, result):
         "passes": len(result.windows),
         "load": created / (model.BANKS * model.ROWS),
         "requests_per_insert": probe_figures(result, spec.graph.seed, random.Random(spec.name)),
-        "peak_cluster_links": peak_residency(result, spec.graph.seed),
+        "peak_cluster_links": peak_residency(result, spec.graph.seed, spec.extra.get(15, 0)),
         "lane_peak": lane_figures(spec, result),
         "capped_frames": sum(1 for frame in frames if capped(frame, spec.settings)),
     }
@@ -206,7 +206,8 @@ def verify(spec, result):
         for arc in arcs:
             assert arc.destination < model.STATES and arc.input_label < model.LABELS
     if spec.compare_lattice:
-        assert peak_residency(result, seed) <= CLUSTER_LINKS, f"{spec.name}: link store can overflow"
+        assert peak_residency(result, seed, spec.extra.get(15, 0)) <= CLUSTER_LINKS, \
+            f"{spec.name}: link store can overflow"
     for check in spec.checks:
         check(result)
 
@@ -236,7 +237,8 @@ def write_case(spec, root):
     labels = ["last frame", "lane policy", "bench seed", "DROPPED_ARCS", "LOST_LINKS", "emitted tokens",
               "spilled links", "PASSES", "compare lattice", "frames built by a burst", "arcs a lane in a burst",
               "first frame with probe lanes", "last frame with probe lanes",
-              "probe lanes of the first four frames, a byte each", "probe lanes of the next four frames"]
+              "probe lanes of the first four frames, a byte each", "probe lanes of the next four frames",
+              "frame of each window whose arcs wait for the passes before it"]
     comments = [spec.purpose,
                 f"{numbers['frames']} frames, {numbers['emitted_per_frame']:.1f} emitted and "
                 f"{numbers['created_per_frame']:.1f} created tokens a frame, "
@@ -246,7 +248,8 @@ def write_case(spec, root):
                 f"(probe rate {numbers['requests_per_insert'] - 1:.3f} re-issues per insert)",
                 f"cap below the frame beam in {numbers['capped_frames']} frames, busiest lane "
                 f"{numbers['lane_peak']:.2f} of the mean, at most {numbers['peak_cluster_links']} links in one "
-                f"cluster with a pass of {PASS_FRAMES} frames"]
+                + (f"cluster with each pass ended by frame {spec.extra[15]} of the next window" if spec.extra.get(15)
+                   else f"cluster with a pass of {PASS_FRAMES} frames")]
     write("params.hex", [f"{value:08X}" + (f" // {labels[index]}" if index < 9 or index in spec.extra else "")
                          for index, value in enumerate(params)], comments)
 
@@ -781,12 +784,107 @@ def holds():
                         "best cost beside best + 1 and best + 2 in every other frame")
 
 
+# Links freed by a pass given out again in the same utterance. Each of the
+# first three windows holds a dead chain of REUSE_DEAD links a cluster, which
+# its pass frees first, while the second frame of the next window gives every
+# cluster REUSE_DENSE links, so that the free lists take frees and head reads
+# together. From frame REUSE_GATE of each window on, the arcs wait for the
+# passes before it (word 15 of params.hex). The last window then fills each
+# cluster to REUSE_MARGIN links below its size, one bank a cluster, so that a
+# link is lost only once every RAM of the cluster is empty. Seven freed links
+# can wait in each push buffer, so a margin of 22 loses none, and three words
+# of eight links missing from one free list always show.
+REUSE_PASSES = 3
+REUSE_GATE = 2
+REUSE_MARGIN = 22
+REUSE_DEAD = 228
+REUSE_DENSE = 228
+REUSE_DENSE_TOKENS = 2       # a bank, besides the carrier
+
+
+def reuse():
+    graph = Graph("reuse", 0x1B2D3E4)
+    last = model.WINDOW * (REUSE_PASSES + 1) - 1
+    fill_from = model.WINDOW * REUSE_PASSES + REUSE_GATE
+    start = graph.state()
+    layers = {0: [start]}
+    dead_layers = defaultdict(list)
+    degrees = {}
+
+    def spread(states, links):
+        for cluster in range(8):
+            own = [state for state in states if cluster_of(state, graph.seed) == cluster]
+            for index, state in enumerate(own):
+                degrees[state] = links // len(own) + (index < links % len(own))
+
+    # one carrier a bank, and the dense frames
+    for frame in range(1, fill_from):
+        layers[frame] = [graph.state([frame], bank=bank) for bank in range(model.BANKS)]
+        degrees.update((state, 1) for state in layers[frame])
+    for frame in range(model.WINDOW + 1, fill_from, model.WINDOW):
+        layers[frame] += [graph.state([frame], bank=bank) for bank in range(model.BANKS)
+                          for _ in range(REUSE_DENSE_TOKENS)]
+        spread(layers[frame], REUSE_DENSE)
+
+    # dead tokens from the third frame of each window
+    for window in range(REUSE_PASSES):
+        frames = [frame for frame in range(max(1, model.WINDOW * window), model.WINDOW * (window + 1))
+                  if frame % model.WINDOW >= REUSE_GATE]
+        for frame in frames:
+            dead_layers[frame] = [graph.state([frame], bank=bank) for bank in range(model.BANKS)]
+        spread([state for frame in frames for state in dead_layers[frame]], REUSE_DEAD)
+
+    # fill of the last window on the even banks
+    fill_frames = range(fill_from, last + 1)
+    for frame in fill_frames:
+        layers[frame] = [graph.state([frame], bank=bank) for bank in range(0, model.BANKS, 2) for _ in range(8)]
+    resident = defaultdict(int)
+    for frame in range(model.WINDOW * REUSE_PASSES, fill_from):
+        for state in layers[frame]:
+            resident[cluster_of(state, graph.seed)] += degrees[state]
+    for cluster in range(8):
+        own = [state for frame in fill_frames for state in layers[frame] if cluster_of(state, graph.seed) == cluster]
+        links = CLUSTER_LINKS - REUSE_MARGIN - resident[cluster]
+        for index, state in enumerate(own):
+            degrees[state] = links // len(own) + (index < links % len(own))
+
+    # Carriers cost nothing and the rest of a frame stays within 12 of them,
+    # so that live compaction frees no link of a frame built during a pass.
+    for frame in range(1, last + 1):
+        sources = layers[frame - 1]
+        for index, destination in enumerate(layers[frame]):
+            for link in range(degrees[destination]):
+                cost = graph.random.randint(0, 12) if degrees[destination] > 1 else 0
+                graph.arc(sources[(index + link) % len(sources)], destination, cost, 0)
+        for index, destination in enumerate(dead_layers[frame]):
+            for link in range(degrees[destination]):
+                graph.arc(sources[(index + link) % len(sources)], destination, graph.random.randint(300, 400), 0)
+    settings = model.Settings(start_state=start, hash_seed=graph.seed, lane_beam=0x800, frame_beam=0x40,
+                              lattice_beam=0x40, token_cap=0, cap_shift=4)
+
+    def check(result):
+        for frame in result.frames[model.WINDOW:]:
+            if frame.number % model.WINDOW < REUSE_GATE:
+                assert all(link.cost - frame.tokens[link.destination] <= settings.lattice_beam
+                           for link in frame.links)
+        window = defaultdict(int)
+        for frame in result.frames[model.WINDOW * REUSE_PASSES:]:
+            assert len(frame.emitted) == len(frame.tokens)
+            for link in frame.links:
+                window[cluster_of(link.destination, graph.seed)] += 1
+        assert set(window.values()) == {CLUSTER_LINKS - REUSE_MARGIN}
+
+    return Spec("reuse", graph, settings, last, POLICY_BANK, 0xA00A, checks=[check], extra={15: REUSE_GATE},
+                purpose=f"dead chains of {REUSE_DEAD} links a cluster freed while {REUSE_DENSE} are inserted, "
+                        f"three times, then every cluster filled to {CLUSTER_LINKS - REUSE_MARGIN} links")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
-    builders = [workload, conflicts, overflow, cap, review_r1, review_pass, review_beams, burst, holds]
+    builders = [workload, conflicts, overflow, cap, review_r1, review_pass, review_beams, burst, holds, reuse]
     for builder in builders:
         if arguments.cases and builder.__name__ not in arguments.cases:
             continue
