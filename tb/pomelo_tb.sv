@@ -207,6 +207,8 @@ module pomelo_tb;
   bit          release_arcs       = 0;
   bit          release_pending    = 0;
   int          free_check_frame   = -1;
+  int          pass_gate          = 0;   // word 15 of params.hex
+  bit          store_hold         = 0;
 
   int unsigned port_words   [2];
   bit          marker_taken [2];
@@ -227,6 +229,7 @@ module pomelo_tb;
   int unsigned     burst_stretch[0:FRAME_CAPACITY-1];
   int unsigned     stretch      = 0;
   longint unsigned arcs_linked  = 0;
+  int unsigned     frame_links  [0:FRAME_CAPACITY-1];
 
   // counters at START
   logic [31:0] start_arcs;
@@ -383,8 +386,10 @@ module pomelo_tb;
         default: lane = $urandom_range(LANES - 1);
       endcase
       lane_queue[lane].push_back(word);
-      if (saturating_add(cost, arc[43:28], score) <= lane_beam)
+      if (saturating_add(cost, arc[43:28], score) <= lane_beam) begin
         inserts_building[int'(arc[63:44])]++;
+        frame_links[frame + 1]++;
+      end
     end
   endfunction
 
@@ -400,6 +405,9 @@ module pomelo_tb;
     port_words   = '{0, 0};
     marker_taken = '{0, 0};
     current_frame++;
+    if (pass_gate > 0 && current_frame >= 16
+        && (current_frame % 16 == pass_gate - 1 || current_frame == last_frame))
+      store_hold = 1;
     if (arcs_after_readout) begin
       if (current_frame == free_check_frame)
         release_pending = 1;
@@ -566,7 +574,48 @@ module pomelo_tb;
       end
     end
     for (int j = 0; j < 2; j++)
-      tok_ready[j] <= !tok_hold && !stall(tok_stall_pct) && !(hold_active && held_port == j);
+      tok_ready[j] <= !tok_hold && !store_hold && !stall(tok_stall_pct) && !(hold_active && held_port == j);
+  end
+
+  // LINK STORE REFILL
+  // With word 15 of params.hex set to k, the token ports are held at the start
+  // of the readout of frame 16w + k - 1 until PASSES counts the passes of the
+  // w windows before it, so that frame 16w + k and those after it are built
+  // from the links that the passes returned. They are held again at the start
+  // of the last frame's readout, once the frame is built, while FREE_LINKS is
+  // read: it must then count out exactly the links of the last window.
+  initial forever begin
+    logic [31:0]     value;
+    longint unsigned limit;
+    longint unsigned since;
+    int unsigned     resident;
+    wait (store_hold);
+    since = cycle;
+    limit = cycle + 200_000;
+    if (current_frame == last_frame) begin
+      while (!(tok_valid[0] && int'(tok_data[61:46]) == last_frame)
+             && !(tok_valid[1] && int'(tok_data[125:110]) == last_frame) && utterance_active && cycle < limit)
+        @(posedge clk);
+      host.read(REG_FREE_LINKS, value);
+      resident = 0;
+      for (int f = last_frame / 16 * 16; f <= last_frame; f++)
+        resident += frame_links[f];
+      check(value == LINKS_TOTAL - resident,
+            $sformatf("FREE_LINKS %0d with frame %0d built, expected %0d for the %0d links of frames %0d to %0d",
+                      value, last_frame, LINKS_TOTAL - resident, resident, last_frame / 16 * 16, last_frame));
+      note($sformatf("FREE_LINKS %0d with the %0d links of frames %0d to %0d in the store", value, resident,
+                     last_frame / 16 * 16, last_frame));
+    end else begin
+      do
+        host.read(REG_PASSES, value);
+      while (value - start_passes < current_frame / 16 && utterance_active && cycle < limit);
+      check(value - start_passes >= current_frame / 16,
+            $sformatf("PASSES advanced by %0d while frame %0d was held, expected %0d", value - start_passes,
+                      current_frame + 1, current_frame / 16));
+      note($sformatf("token ports held %0d cycles at frame %0d for the passes before it", cycle - since,
+                     current_frame));
+    end
+    store_hold = 0;
   end
 
   // FINISH
@@ -1022,6 +1071,7 @@ module pomelo_tb;
       frame_emitted[f] = 0;
       marker_count[f]  = 0;
       burst_stretch[f] = 0;
+      frame_links[f]   = 0;
       for (int i = 0; i < LANES; i++)
         lane_stalls[f][i] = 0;
       for (int s = 0; s < 1024; s++)
@@ -1040,6 +1090,7 @@ module pomelo_tb;
     arcs_linked        = 0;
     release_arcs       = 0;
     release_pending    = 0;
+    store_hold         = 0;
     probe_requests     = 0;
     probe_inserts      = 0;
     rotate_lane        = 0;
@@ -1075,6 +1126,7 @@ module pomelo_tb;
     lane_policy      = case_params[1];
     full_run         = !finish_at_start;
     last_frame       = finish_at_start ? 1 : int'(case_params[0]);
+    pass_gate        = finish_at_start ? 0 : int'(case_params[15]);
     finish_requested = finish_at_start;
     finish_acked     = finish_at_start;
     ring_drain       = 0;
