@@ -3,6 +3,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include checks/checks.mk
 include tb/bench.mk
+include tb/proof/proof.mk
 -include model/protocol/model.mk
 
 SIGNOFF_CONFIG := signoff/pomelo.toml
