@@ -55,7 +55,7 @@ that RTL is 296.08 x 245.97 um and the die 300.40 x 250.29 um (75,187 um2).
 | routing M1 to M7, DRC, LVS | router ends with no violation, LVS passes, DRC passes (162 of 806 windows sampled); global routing ends with overflow on 1,724 gcell edges of M6 derated by 30% over the memories (open) | `make route`, whole sign-off run of c13b3d9 |
 | gate-level bench | passes on the synthesized and the final netlist (24 of 24) | whole sign-off run of c13b3d9 |
 | coverage 90% of lines and branches | 100% of 1,685 lines, 99.75% of 814 branches | `signoff run --only coverage`, a9b1bcc |
-| mutants | 47 of 50 caught, three survivors listed | whole sign-off run of c13b3d9 |
+| mutants | 47 of 50 caught, three survivors listed; the `reuse` case catches a 48th on that run's mutated netlist, and the other two are proved equivalent | whole sign-off run of c13b3d9; the bench on that run's mutated netlist, `make prove-backward` |
 | netlist equal to the RTL | final netlist proved equal to the synthesized netlist and to the RTL by the whole sign-off run (18 of 99,489 RTL compare points rest on random cycles), and to the RTL by `make equiv` (scan_en held at 0, scan_out off) | whole sign-off run of c13b3d9; `make equiv EQUIV_NETLIST=build/flow/final.v` on c13b3d9, which CI repeats |
 
 The block is one flat level with no hardened partition, so flat timing across
@@ -95,6 +95,7 @@ KLayout, the ASAP7 platform of the installed flow, and the tools that
 | `make image`, `make image_routed` | draw `doc/images/placed.png` and `doc/images/routed.png` |
 | `make gds` | the flow from synthesis through scan, clock tree, routing, the ECO and slew stages to the merged GDS |
 | `make model` | runs the two protocol models (outside CI, about 3 minutes) |
+| `make prove-backward` | proves the two surviving mutants of the backward pipe equivalent to it (outside CI, about 2 minutes at `-j 4`) |
 | `make cases` | regenerates the test cases |
 | `make signoff` | rebuilds the layout and runs the whole sign-off (two jobs; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) and the own checks, the routed gate among them |
 
