@@ -196,3 +196,4 @@ image_routed: doc/images/routed.png
 # FLOORPLAN AND SCAN CHECK
 check_floorplan: $(FLOW)/place.odb
 	FLOW_DEF=$(FLOW)/place.def FLOW_NETLIST=$(FLOW)/synth/synth.v openroad -no_splash -exit flow/check_floorplan.tcl
+include flow/views.mk
