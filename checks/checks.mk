@@ -153,3 +153,72 @@ checks-bad:
 	@grep -Eq '^CHECK route_gate FAIL .*not covered:.*macros [0-9]+ \(pomelo:macros not pending\); supplies [0-9]+ \(pomelo:grid not pending\); unrouted [0-9]+' \
 	    $(BAD_DIR)/gate_layout.txt
 	@echo "every check failed on its bad input"
+
+# HAND-OFF VIEWS
+# Ports of the abstract, the netlist, the SDC and each corner's Liberty; the Liberty's arcs against
+# the flat block at a 30 ps slew at every port; and a chip-side instance of the block from its LEF
+# and Liberty alone, with neighbour registers on the port budgets.
+VIEWS_DIR ?= build/views
+VIEWS_CHECK_DIR ?= $(CHECK_DIR)/views
+VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/pomelo.lef
+VIEWS_CHECK_NETLIST ?= $(VIEWS_DIR)/pomelo.v
+VIEWS_CHECK_LIB_SS ?= $(VIEWS_DIR)/pomelo_SS.lib
+VIEWS_CHECK_LIB_FF ?= $(VIEWS_DIR)/pomelo_FF.lib
+VIEWS_CHECK_SLEW := 30
+VIEWS_CHECK_STA = timeout 1500 sta -no_splash -exit -threads $(CHECK_THREADS)
+VIEWS_CHECK_OPENROAD = timeout 600 openroad -no_splash -exit -threads $(CHECK_THREADS)
+
+.PHONY: check_views check_views_bad
+
+check_views:
+	@out=$(VIEWS_CHECK_DIR); rm -rf $$out; mkdir -p $$out; \
+	grep -v '^\s*set_driving_cell' $(VIEWS_DIR)/pomelo_model.sdc > $$out/flat.sdc; \
+	for corner in SS FF; do \
+	  { VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_CHECK_NETLIST) VIEWS_SDC=$$out/flat.sdc \
+	      VIEWS_SPEF=$(VIEWS_DIR)/pomelo_$$corner.spef VIEWS_SLEW=$(VIEWS_CHECK_SLEW) VIEWS_OUT=$$out/flat_$$corner.txt \
+	      $(VIEWS_CHECK_STA) checks/views_flat.tcl > $$out/flat_$$corner.log 2>&1; echo $$? > $$out/flat_$$corner.status; } & \
+	done; \
+	for mode in func shift model; do \
+	  { VIEWS_NETLIST=$(VIEWS_CHECK_NETLIST) VIEWS_SDC=$(VIEWS_DIR)/pomelo_$$mode.sdc VIEWS_OUT=$$out/$$mode.sdc \
+	      $(VIEWS_CHECK_STA) checks/views_sdc.tcl > $$out/$$mode.sdc.log 2>&1; echo $$? > $$out/$$mode.sdc.status; } & \
+	done; \
+	wait; \
+	for corner in SS FF; do \
+	  [ $$corner = SS ] && library=$(VIEWS_CHECK_LIB_SS) || library=$(VIEWS_CHECK_LIB_FF); \
+	  { python3 checks/views_chip.py $(VIEWS_CHECK_LEF) $$library $$out/func.sdc $$out/chip_$$corner.v \
+	      $$out/chip_$$corner.tcl $$out/chip_$$corner.sdf && \
+	    VIEWS_CORNER=$$corner VIEWS_LEF=$(VIEWS_CHECK_LEF) VIEWS_LIBERTY=$$library VIEWS_CHIP=$$out/chip_$$corner.v \
+	      VIEWS_CHIP_SDC=$$out/chip_$$corner.tcl VIEWS_CHIP_SDF=$$out/chip_$$corner.sdf VIEWS_OUT=$$out/chip_$$corner.txt \
+	      $(VIEWS_CHECK_OPENROAD) checks/views_chip.tcl; } > $$out/chip_$$corner.log 2>&1; \
+	  echo $$? > $$out/chip_$$corner.status; \
+	done; \
+	python3 checks/views_check.py --lef $(VIEWS_CHECK_LEF) --netlist $(VIEWS_CHECK_NETLIST) --interface doc/interface.rst \
+	    --liberty SS=$(VIEWS_CHECK_LIB_SS) --liberty FF=$(VIEWS_CHECK_LIB_FF) \
+	    --sdc func=$$out/func.sdc --sdc shift=$$out/shift.sdc --sdc model=$$out/model.sdc \
+	    --flat SS=$$out/flat_SS.txt --flat FF=$$out/flat_FF.txt --chip SS=$$out/chip_SS.txt --chip FF=$$out/chip_FF.txt \
+	    $$(for run in flat_SS flat_FF func.sdc shift.sdc model.sdc chip_SS chip_FF; do \
+	        echo "--session $$out/$$run.log=$$(cat $$out/$$run.status 2>/dev/null || echo none)"; done) \
+	    > $$out/result.txt; status=$$?; cat $$out/result.txt; exit $$status
+
+# Each part of the views check fails once on a doctored view.
+VIEWS_BAD_DIR := $(CHECK_DIR)/views_bad
+
+check_views_bad:
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@echo "views, ports: arc_valid[0] moved from the west edge to the east edge of the LEF"
+	@python3 checks/views_bad.py move_pin $(VIEWS_DIR)/pomelo.lef $(VIEWS_BAD_DIR)/moved.lef 'arc_valid[0]'
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_views VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/lef \
+	    VIEWS_CHECK_LEF=$(VIEWS_BAD_DIR)/moved.lef | grep '^CHECK views_ports FAIL'
+	@echo "views, ports: port cfg_we renamed to cfg_write in the netlist"
+	@sed '1,/;/s/\bcfg_we\b/cfg_write/; 0,/^ input cfg_we;/s/^ input cfg_we;/ input cfg_write;/' $(VIEWS_DIR)/pomelo.v > $(VIEWS_BAD_DIR)/renamed.v
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_views VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/netlist \
+	    VIEWS_CHECK_NETLIST=$(VIEWS_BAD_DIR)/renamed.v | grep '^CHECK views_ports FAIL'
+	@echo "views, timing: the SS setup arc of arc_valid[3] shifted by 20 ps"
+	@python3 checks/views_bad.py shift_arc $(VIEWS_DIR)/pomelo_SS.lib $(VIEWS_BAD_DIR)/shifted_SS.lib 'arc_valid[3]' setup_rising 20
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_views VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/arc \
+	    VIEWS_CHECK_LIB_SS=$(VIEWS_BAD_DIR)/shifted_SS.lib | grep '^CHECK views_timing FAIL'
+	@echo "views, instance: the FF clock insertion of clk given 150 ps late"
+	@python3 checks/views_bad.py shift_insertion $(VIEWS_DIR)/pomelo_FF.lib $(VIEWS_BAD_DIR)/late_FF.lib clk 150
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_views VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/insertion \
+	    VIEWS_CHECK_LIB_FF=$(VIEWS_BAD_DIR)/late_FF.lib | grep '^CHECK views_instance FAIL'
+	@echo "every part of the views check failed on its bad input"
