@@ -92,6 +92,7 @@ KLayout, the ASAP7 platform of the installed flow, and the tools that
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks; `make checks-bad` shows each failing on a bad input |
 | `make equiv` | proves the last netlist of the flow equal to the RTL |
+| `make -j3 views` | the hand-off views of the final layout in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist with its scan chains, SPEF and both modes' SDC (about 20 minutes at three jobs) |
 | `make image`, `make image_routed` | draw `doc/images/placed.png` and `doc/images/routed.png` |
 | `make gds` | the flow from synthesis through scan, clock tree, routing, the ECO and slew stages to the merged GDS |
 | `make model` | runs the two protocol models (outside CI, about 3 minutes) |
@@ -110,4 +111,5 @@ checks, and `make checks-bad` shows each of them failing on a doctored input.
 | `check_slvt` | the SLVT share of the final layout's cells at most 35% |
 | `check_stages` | exactly five register stages from each lane's request register to each bank's compare register |
 | `check_scan_shift`, `check_scan_chains` | a pattern shifted through every chain of the final netlist, and the chains' order against the flow's listing |
+| `check_views` | the hand-off views: ports alike in the LEF, netlist, SDC and Liberty, pins on their edges in bus order, the Liberty's arcs within 5 ps of the flat block at SS and FF, and a chip-side instance meeting the port budgets; `make check_views_bad` shows each part failing |
 | `check_route_gate` | the final layout against the pending list: unconstrained endpoints, constraints that match nothing, macro faults, supply pins off VDD or VSS, unrouted nets, router violations and negative slack each fail unless the row of the sign-off check that judges them is pending |
