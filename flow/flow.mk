@@ -209,3 +209,5 @@ congestion_maps: $(FLOW)/cts.odb
 	  python3 flow/congestion_map.py $(FLOW)/congestion/cut$$cut/route.guide $(FLOW)/cts.def \
 	      $(FLOW)/congestion/m6_cut$$cut.png || exit 1; \
 	done
+
+include flow/views.mk
