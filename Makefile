@@ -35,6 +35,8 @@ signoff: $(FLOW)/final.gds
 	$(MAKE) checks CLOCK_DB=$(FLOW)/final.odb CLOCK_SPEF_SLOW=$(FLOW)/final.spef CLOCK_SPEF_FAST=$(FLOW)/final.spef \
 	    SLVT_LAYOUT=$(FLOW)/final.def SCAN_DB=$(FLOW)/final.odb SCAN_NETLIST=$(FLOW)/final.v \
 	    SCAN_LISTING=$(FLOW)/scan_chains.txt STAGES_NETLIST=$(FLOW)/synth/synth.v || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) -f checks/checks.mk check_views || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
