@@ -157,3 +157,99 @@ that the README of dea0c10 quoted (+20.7 ps setup, -2.1 ps hold with ideal
 clocks) on the first RTL. It is renamed ``2026-12-23-placed-first-rtl-repeat``;
 ``runs/2026-12-23-placed-first-rtl.rst`` covers its RTL and flow. Its log was
 not kept, so the row has no area.
+
+DRC beyond the sample
+---------------------
+
+The deck of the whole run judges a sample of 162 of the die's 806 windows.
+On the final layout of 65a22a6 we ran ``signoff run signoff/pomelo.toml --only
+drc --seed N -j 3`` for seeds 2 to 5, each with its own ``--out``. Every run
+passed its three items with no marker in a judged rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows
+     - Time
+     - Markers in rules not judged
+   * - 2
+     - 162
+     - 2,344 s
+     - 130,032 in 14 rules
+   * - 3
+     - 162
+     - 2,353 s
+     - 127,751 in 16 rules
+   * - 4
+     - 162
+     - 2,074 s
+     - 126,920 in 15 rules
+   * - 5
+     - 162
+     - 2,134 s
+     - 127,316 in 14 rules
+
+``flow/drc_windows.py`` reads each run's window GDS and writes
+``runs/drc_windows.csv`` (generated), with each window's place on the 31 x 26
+grid of the die. The four seeds together covered 424 of the 806 windows, and
+with the whole run's own sample 462. The other 344 windows were judged by no
+run.
+
+Markers in the 16 rules below were not judged in any run, since the command
+finds them in stock blocks too: GATE.ACTIVE.S.4, GATE.S.1, LIG.LISD.S.7,
+LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1 and the six
+V*.M*.AUX.2 rules from V2 to V7. No marker lay in a judged rule, so nothing
+was fixed.
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record`` ran at e6438db, whose
+layout is that of 65a22a6, from 14:59 to 16:58. Beside it ran the DRC samples
+above, the first build of the hand-off views and a mutant run of our own. The
+machine swapped up to 28 GB while the RTL proof's reader was running, and that
+reader had not finished after the command's 15 minutes::
+
+    ERROR rtl          0 of 1 items passed, 1012 s
+            error run: read_slang: yosys had not finished after 15 minutes
+    SIGNOFF FAIL pomelo (not signed off): 27 passed; failed: rtl; not applicable:
+            frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed. Some lines of its report::
+
+    PASS  slack        36 of 36 items passed
+            setup/func/SS 0.02594 ns, g_cluster[4]...u_links.g_ram[0].u_ram.u_macro/rd_out[28]
+                          to g_pipe[2].u_pipe.compact_state[2]
+            hold/func/FF  0.007248 ns, arc_data[23] to g_lane[0].u_lane.u_skid.spare_data[22]
+    PASS  ir           drop/VDD 2.3574 %, drop/VSS 1.917 % (at most 3)
+    PASS  routing      0 of 141264 signal nets open, 0 violations, 0 shorts
+    PASS  drc          3 of 3 items passed; 162 of 806 windows
+    PASS  goals        die_area_um2 75188 (at most 75200)
+    PASS  clocks       port skew 7.4 ps at SS, clock slew 33.7 ps at TT
+    PASS  power        308.1 mW at TT on the workload (278.9 mW of it in the memories)
+    PASS  mutants      28 of 30 and 19 of 20 caught; survivors 1, 14 and 92
+
+The mutant check also left its survivors untried for equivalence, for the same
+15-minute limit. It drew the three survivors of the earlier run again; this run
+did not yet have the ``reuse`` case, which catches survivor 14 on the earlier
+run's mutated netlist.
+
+``runs/signoff.csv`` is generated: this run's ``--record`` wrote it. The own
+checks that ``make signoff`` runs after it passed reset_x, clock_tree (both
+clocks), slvt_share 9.3%, access_stages, scan_shift and scan_chains. The
+routed gate failed there::
+
+    MISS router_drc build/flow/reports/final_drc.rpt is newer than build/flow/final.odb
+    CHECK route_gate FAIL no usable report for router_drc; ...
+
+During the run we had set the dates of the flow's products back by hand, so
+that a stray rebuild would not rewrite the files that the run was reading, and
+that put the final database's date before its router report. With the date
+restored, ``make -f checks/checks.mk check_route_gate`` passed on the same
+files::
+
+    CHECK route_gate PASS unconstrained 0, unmatched 0, macros 0, supplies 0, unrouted 0,
+    router_drc 0, setup_ns 0.0090/0.1969 (slow/fast), hold_ns 0.0190/0.0059 (slow/fast); ...
+
+The recipe of this run did not yet build the hand-off views.

@@ -10,16 +10,16 @@ pomelo,bench_conflict_tokens_per_frame,52.8
 pomelo,bench_cycles,16765
 pomelo,bench_hold_probe_stall_cycles,0
 pomelo,bench_throughput_pct,100
-pomelo,cell_area_um2,22775.8
+pomelo,cell_area_um2,22703.6
 pomelo,core_area_um2,72827.3
 pomelo,die_area_um2,75187.6
 pomelo,excepted_endpoints,324
 pomelo,exceptions,16
-pomelo,hold_slack_ns,0.008508
+pomelo,hold_slack_ns,0.007248
 pomelo,max_delays_ns,2.952
 pomelo,period_ns,0.952
-pomelo,power_mw,308.283
-pomelo,setup_slack_ns,0.034277
+pomelo,power_mw,308.083
+pomelo,setup_slack_ns,0.02594
 pomelo,synth_cells,109563
 pomelo,timed_endpoints,140694
-pomelo,wire_length_um,1.77303e+06
+pomelo,wire_length_um,1.71952e+06

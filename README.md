@@ -17,46 +17,53 @@ lanes along the west edge. The placed design is in `doc/images/placed.png`.
 
 ## Status
 
-The whole sign-off run on the layout of c13b3d9 ends with **SIGNOFF PASS**
-(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable). It is recorded in `runs/2026-12-24-grid-clock.rst`, with the power
-grid and clock changes that came before it, and its figures are in
-`runs/signoff.csv`. The routing, clock tree and slew work before that are in
-`runs/2026-12-23-clean-route.rst`. `signoff/pending` keeps three of the
-project's own items, which the command does not judge: the size (1.37 times
-the plan), three mutant survivors, and global-route overflow against a derated
-M6 (the router ends clean). DRC ran on the command's sample of 162 of the die's
-806 windows.
+The whole sign-off run on the layout of 65a22a6 (run at e6438db, whose layout
+is the same) ended with **SIGNOFF FAIL**: 27 checks passed and the RTL proof
+could not run. Its reader of the RTL had not finished after the command's
+15 minutes, because the machine was swapping under our own runs beside it (DRC
+samples, the hand-off views and a mutant run). ``signoff run --only rtl`` alone
+on the same commit is recorded in `runs/2026-12-24-closure.rst`. The block is
+therefore not signed off by a whole run of its final layout. The run's
+figures are in `runs/signoff.csv`; the earlier whole run of c13b3d9, which
+passed, is in `runs/2026-12-24-grid-clock.rst`.
 
-A whole run needs more memory than the 47 GB of the machine it ran on: at two
-jobs the sign-off process held about 27 GB while the RTL proof's reader, which
-peaks at 22 GB alone, was still growing, and the kernel stopped it once. The run recorded here had a
-40 GB swap file beside the memory, and used about 10 GB of it.
+`signoff/pending` keeps one of the project's own items, the mutant
+survivors, which the command does not judge. DRC ran on the command's sample of
+162 of the die's 806 windows in the whole run, and on four further samples
+that together covered 424 windows.
+
+A whole run needs more memory than the machine's 47 GB: the RTL proof's reader
+alone peaks at about 22 GB, and the sign-off process holds up to 28 GB beside
+it. The machine had 56 GB of swap files beside its memory for the run recorded
+here (four jobs), and used up to 28 GB of them. At two jobs and with nothing
+else running, the earlier whole run used about 10 GB of a 40 GB swap file.
 
 RTL freeze was declared at commit 2d955da. Since then one RTL change was made,
 with its reason in the commit message: the crossbar keeps a copy of each lane's
 request word beside each pair of clusters (a0af448), for the setup misses of the
-first whole run. At 56% starting utilisation and 1.2 wide to 1 tall, the core of
-that RTL is 296.08 x 245.97 um and the die 300.40 x 250.29 um (75,187 um2).
+first whole run. The outline was fixed from that RTL at 56% starting
+utilisation and 1.2 wide to 1 tall: the core is 296.08 x 245.97 um and the die
+300.40 x 250.29 um (75,187 um2), which the floorplan stage sets and the
+floorplan check holds.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| about 80,000 cells (LANES = 8) | 109,607 cells, 31,551 registers at synthesis (open) | `make synth`, a0af448 |
-| 952 ps setup at SS | met in both modes at every corner; worst clk path +34.3 ps at SS | whole sign-off run, `runs/2026-12-24-grid-clock.rst`, c13b3d9 |
-| hold at SS and FF | met in both modes at every corner; worst clk path +8.5 ps at FF | same |
-| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) | bench run `workload`, a0af448 |
+| 109,607 cells (LANES = 8), corrected from the estimate of 80,000 | 109,607 cells, 31,551 registers at synthesis; the eight clusters hold 57,039 of them, since their token banks, link stores and threading do not scale with the lanes, so LANES = 4 would give 98,201 cells for half the arc rate | `make synth`, a0af448; the specification, Size |
+| 952 ps setup at SS | met in both modes at every corner; worst clk path +25.9 ps at SS | whole sign-off run, `runs/2026-12-24-closure.rst`, 65a22a6 |
+| hold at SS and FF | met in both modes at every corner; worst +7.2 ps at FF | same |
+| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) | bench run `workload` in the whole run of 65a22a6 |
 | at least 90% during a pass | 100.00% (`FIGURE backward_throughput_pct`) | same |
 | 5-cycle access, one-cycle hazard check | 128 lane-to-bank paths of exactly 5 register stages; bench assertions hold in every run | `make check_stages`, bench |
-| SLVT at most 35% | 9.7% of the final layout's cells | `make check_slvt` in `make signoff`, c13b3d9 |
-| 1.2 x 1 outline from 56% | 300.40 x 250.29 um, 56.00% starting, 61.29% placed | `make check_floorplan`, c13b3d9 |
-| no control output unknown after reset | none in 2,087 clk and 400 cfg_clk cycles after reset | `make check_reset_x` in `make signoff`, c13b3d9 |
-| insertion 320 to 380 ps, skew 60 ps | 323.5 to 374.7 ps at SS (skew 38.5), 207.3 to 249.6 ps at FF (skew 35.4), 60 memory clock pins | `make check_clock_tree` in `make signoff`, c13b3d9 |
-| IR drop 3% | 2.36% on VDD, 1.92% on VSS | whole sign-off run of c13b3d9 |
-| routing M1 to M7, DRC, LVS | router ends with no violation, LVS passes, DRC passes (162 of 806 windows sampled); global routing ends with overflow on 1,724 gcell edges of M6 derated by 30% over the memories (open) | `make route`, whole sign-off run of c13b3d9 |
-| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | whole sign-off run of c13b3d9 |
-| coverage 90% of lines and branches | 100% of 1,685 lines, 99.75% of 814 branches | `signoff run --only coverage`, a9b1bcc |
-| mutants | 47 of 50 caught, three survivors listed; the `reuse` case catches a 48th on that run's mutated netlist, and the other two are proved equivalent | whole sign-off run of c13b3d9; the bench on that run's mutated netlist, `make prove-backward` |
-| netlist equal to the RTL | final netlist proved equal to the synthesized netlist and to the RTL by the whole sign-off run (18 of 99,489 RTL compare points rest on random cycles), and to the RTL by `make equiv` (scan_en held at 0, scan_out off) | whole sign-off run of c13b3d9; `make equiv EQUIV_NETLIST=build/flow/final.v` on c13b3d9, which CI repeats |
+| SLVT at most 35% | 9.3% of the final layout's cells | `make check_slvt` in `make signoff`, 65a22a6 |
+| 1.2 x 1 outline from 56%, die area at most 75,200 um2 | 300.40 x 250.29 um (75,188 um2 in sign-off), 56.00% starting, 61.29% placed | `make check_floorplan` and the whole run's goal, 65a22a6 |
+| no control output unknown after reset | none in 2,087 clk and 400 cfg_clk cycles after reset | `make check_reset_x` in `make signoff`, 65a22a6 |
+| clock arrival at most 380 ps (clk from 320 ps at SS), skew 60 ps within each clock | clk 323.3 to 374.4 ps at SS (skew 38.8) and 205.4 to 250.4 ps at FF (skew 36.6), 60 memory clock pins; cfg_clk 87.0 to 95.7 ps at SS and 53.0 to 57.6 ps at FF | `make check_clock_tree`, 65a22a6 |
+| IR drop 3% | 2.36% on VDD, 1.92% on VSS | whole sign-off run of 65a22a6 |
+| routing M1 to M7, DRC, LVS | global routing ends with no overflow, the router with no violation, LVS passes, DRC passes on 162 sampled windows and on four further samples (424 of 806 windows together) | `make route`, whole sign-off run and `signoff run --only drc --seed 2` to `5`, 65a22a6 |
+| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | whole sign-off run of 65a22a6 |
+| coverage 90% of lines and branches | 100% of 1,686 lines, 99.75% of 814 branches | whole sign-off run of 65a22a6 |
+| mutants | 47 of 50 caught, three survivors listed; the `reuse` case catches a 48th on that run's mutated netlist, and the other two are proved equivalent | whole sign-off runs of c13b3d9 and 65a22a6; the bench on that run's mutated netlist, `make prove-backward` |
+| netlist equal to the RTL | final netlist proved equal to the synthesized netlist by the whole run; the RTL proof errored there (see above) | whole sign-off run of 65a22a6 |
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply. The sign-off run times the whole block flat.
@@ -98,7 +105,8 @@ KLayout, the ASAP7 platform of the installed flow, and the tools that
 | `make model` | runs the two protocol models (outside CI, about 3 minutes) |
 | `make prove-backward` | proves the two surviving mutants of the backward pipe equivalent to it (outside CI, about 2 minutes at `-j 4`) |
 | `make cases` | regenerates the test cases |
-| `make signoff` | rebuilds the layout and runs the whole sign-off (two jobs; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) and the own checks, the routed gate among them |
+| `make signoff` | rebuilds the layout and runs the whole sign-off (two jobs; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`), the own checks, the routed gate among them, and then `make views` and `check_views`; it needs about 50 GB of memory and swap together (see Status) |
+| `make congestion_maps` | repeats the first global route with the old M6 cut and with full capacity, and draws both maps of M6 demand |
 
 ## Own checks
 
