@@ -106,8 +106,8 @@ Clock
 edge. The insertion figures below come from the own clock check on the
 extracted final layout. The Liberty views give each clock pin's earliest and
 latest register arrival and the mean register arrival from which the port
-budgets count: for ``clk`` 326.3 ps at SS, 252.8 ps at TT and 213.9 ps at FF,
-and for ``cfg_clk`` 71.8, 55.5 and 46.6 ps. These are timed from the clock
+budgets count: for ``clk`` 323.0 ps at SS, 250.0 ps at TT and 211.4 ps at FF,
+and for ``cfg_clk`` 72.0, 55.6 and 46.6 ps. These are timed from the clock
 pin with no driving cell, so they lie about 15 to 20 ps below the figures of
 the table, which include the BUFx2 that the block's SDC puts on each clock
 port.
@@ -323,6 +323,24 @@ session:
 - Instance: a chip-side netlist instances the block from its LEF and Liberty
   alone, with a register on every budgeted port clocked at the mean insertion
   and the port delays of the SDC, and must meet setup and hold at SS and FF.
+
+On the views of the final layout of 65a22a6 the check passed all three parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst difference from the flat block (setup, hold, late, early)
+     - Chip-side worst setup
+     - Chip-side worst hold
+   * - SS
+     - -0.44, +0.27, -0.49, -0.44 ps
+     - +73.4 ps (``axi_bvalid``)
+     - +44.1 ps (``cfg_wdata[1]``)
+   * - FF
+     - -0.47, +0.37, -0.26, -0.24 ps
+     - +217.7 ps (``axi_bvalid``)
+     - +13.4 ps (``scan_in[8]``)
 
 ``make check_views_bad`` shows each part failing once: a LEF pin moved to the
 wrong edge and a port renamed in the netlist fail the ports part, a setup arc

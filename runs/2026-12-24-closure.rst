@@ -253,3 +253,22 @@ files::
     router_drc 0, setup_ns 0.0090/0.1969 (slow/fast), hold_ns 0.0190/0.0059 (slow/fast); ...
 
 The recipe of this run did not yet build the hand-off views.
+
+Hand-off views
+--------------
+
+``make -j3 views`` and ``make -f checks/checks.mk check_views`` ran at 9b31472
+in a second checkout, on a copy of this layout's flow products, in 22 minutes
+and 2 minutes. The views passed their check::
+
+    CHECK views_ports PASS 1390 ports (854 in, 536 out) alike in the LEF, the netlist, 3 SDC
+          and the Liberty of FF SS; pins on their edges in bus order
+    CHECK views_timing PASS within 5 ps at 30 ps slews: FF worst setup -0.47, hold +0.37,
+          late -0.26, early -0.24; SS worst setup -0.44, hold +0.27, late -0.49, early -0.44
+    CHECK views_instance PASS budgets met, no hold miss: FF 1306 ports, worst setup +217.7 ps,
+          hold +13.4 ps; SS 1306 ports, worst setup +73.4 ps, hold +44.1 ps
+
+The power comment of those Liberty files quotes 308.3 mW, the figure of the
+earlier run, since that checkout's ``runs/signoff.csv`` predates this run. The
+views follow the flow's extraction, and sign-off's per-port slacks differ from
+it by up to about 110 ps at some outputs; that comparison is open.
