@@ -272,3 +272,20 @@ The power comment of those Liberty files quotes 308.3 mW, the figure of the
 earlier run, since that checkout's ``runs/signoff.csv`` predates this run. The
 views follow the flow's extraction, and sign-off's per-port slacks differ from
 it by up to about 110 ps at some outputs; that comparison is open.
+
+RTL proof alone
+---------------
+
+``signoff run signoff/pomelo.toml --only rtl -j 1 --out build/signoff/rtl`` on
+the same commit and layout, with only the views' check beside it, passed in
+1,864 s::
+
+    PASS  rtl          7 of 7 items passed, 1864 s
+            note: not a full proof: 19 of 99489 compare points rest on 20000 random
+                  cycles (free_links[10], free_links[11], free_links[12] and 16 more)
+
+The undecided points are ``free_links[2]`` to ``[12]`` and
+``u_regs.lost_links[0]`` to ``[7]``, the same sums as above with one more bit of
+``lost_links``. This is a run of one check, not the whole run that the block
+needs: a whole sign-off run with the RTL proof passing on this layout is still
+to be made, on a machine with no other work beside it.

@@ -22,8 +22,9 @@ is the same) ended with **SIGNOFF FAIL**: 27 checks passed and the RTL proof
 could not run. Its reader of the RTL had not finished after the command's
 15 minutes, because the machine was swapping under our own runs beside it (DRC
 samples, the hand-off views and a mutant run). ``signoff run --only rtl`` alone
-on the same commit is recorded in `runs/2026-12-24-closure.rst`. The block is
-therefore not signed off by a whole run of its final layout. The run's
+on the same commit then passed (19 of 99,489 compare points on random cycles,
+whose cause is in `runs/2026-12-24-closure.rst`). The block is therefore not
+yet signed off by one whole run of its final layout. The run's
 figures are in `runs/signoff.csv`; the earlier whole run of c13b3d9, which
 passed, is in `runs/2026-12-24-grid-clock.rst`.
 
@@ -63,7 +64,7 @@ floorplan check holds.
 | gate-level bench | passes on the synthesized and the final netlist (24 of 24) | whole sign-off run of 65a22a6 |
 | coverage 90% of lines and branches | 100% of 1,686 lines, 99.75% of 814 branches | whole sign-off run of 65a22a6 |
 | mutants | 47 of 50 caught, three survivors listed; the `reuse` case catches a 48th on that run's mutated netlist, and the other two are proved equivalent | whole sign-off runs of c13b3d9 and 65a22a6; the bench on that run's mutated netlist, `make prove-backward` |
-| netlist equal to the RTL | final netlist proved equal to the synthesized netlist by the whole run; the RTL proof errored there (see above) | whole sign-off run of 65a22a6 |
+| netlist equal to the RTL | final netlist proved equal to the synthesized netlist by the whole run; the RTL proof errored there and passed alone, with 19 of 99,489 points on random cycles (multi-operand sums that need more SAT conflicts than the command allows) | whole sign-off run of 65a22a6; `signoff run --only rtl`, 65a22a6 |
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply. The sign-off run times the whole block flat.
