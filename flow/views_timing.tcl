@@ -128,7 +128,7 @@ for {set clock_index 0} {$clock_index < [llength $clock_slews]} {incr clock_inde
     }
 
     # Insertion of each clock: the earliest and the latest arrival at a register clock pin, the
-    # memories' included, and the mean of the registers' arrivals from the SDC's helper.
+    # memories' included, and the mean of the registers' arrivals from the SDC's procedure.
     foreach clock [dict keys $period] {
         sta::redirect_string_begin
         report_clock_latency -clock [get_clocks $clock] -digits 4

@@ -152,11 +152,11 @@ list.
 Records
 -------
 
-The row ``2026-12-23-placed-lead`` of ``runs/runs.csv`` was the placement run
-that the README of dea0c10 quoted (+20.7 ps setup, -2.1 ps hold with ideal
-clocks) on the first RTL. It is renamed ``2026-12-23-placed-first-rtl-repeat``;
-``runs/2026-12-23-placed-first-rtl.rst`` covers its RTL and flow. Its log was
-not kept, so the row has no area.
+One row of ``runs/runs.csv`` from 2026-12-23 had no record. It was the
+placement run that the README of dea0c10 quoted (+20.7 ps setup, -2.1 ps hold
+with ideal clocks) on the first RTL, and is now named
+``2026-12-23-placed-first-rtl-repeat``; ``runs/2026-12-23-placed-first-rtl.rst``
+covers its RTL and flow. Its log was not kept, so the row has no area.
 
 DRC beyond the sample
 ---------------------
