@@ -136,7 +136,7 @@ checks-bad:
 	@! python3 checks/scan_chains.py $(BAD_DIR)/scan.v "$(SCAN_LISTING)"
 	@echo "route gate: a load on a port that does not exist, and a pending list without the sdc row"
 	@{ cat $(GATE_SDC); echo 'set_load 4 [get_ports cfg_spare]'; } > $(BAD_DIR)/gate.sdc
-	@grep -v '^pomelo:sdc ' $(GATE_PENDING) > $(BAD_DIR)/pending
+	@sed '/^pomelo:sdc /d' $(GATE_PENDING) > $(BAD_DIR)/pending
 	@$(MAKE) --no-print-directory -f checks/checks.mk check_route_gate CHECK_DIR=$(BAD_DIR) \
 	    GATE_SDC=$(BAD_DIR)/gate.sdc GATE_PENDING=$(BAD_DIR)/pending | tee $(BAD_DIR)/gate.txt
 	@grep -q '^CHECK route_gate FAIL not covered: unmatched 1 (pomelo:sdc' $(BAD_DIR)/gate.txt
@@ -146,7 +146,7 @@ checks-bad:
 	@grep -q '^CHECK route_gate FAIL no GATE line for unrouted;' $(BAD_DIR)/gate_cut.txt
 	@echo "route gate: a macro unfixed onto its neighbour, a cell off VDD and a net without its wire, and a pending list without the routing row"
 	@GATE_DB=$(GATE_DB) BAD_DB=$(BAD_DIR)/route.odb $(CHECK_PNR) checks/bad_route.tcl 2>&1 | grep '^BAD'
-	@grep -v '^pomelo:routing ' $(GATE_PENDING) > $(BAD_DIR)/pending_routing
+	@sed '/^pomelo:routing /d' $(GATE_PENDING) > $(BAD_DIR)/pending_routing
 	@$(MAKE) --no-print-directory -f checks/checks.mk check_route_gate CHECK_DIR=$(BAD_DIR)/layout \
 	    GATE_DB=$(BAD_DIR)/route.odb GATE_PENDING=$(BAD_DIR)/pending_routing | tee $(BAD_DIR)/gate_layout.txt
 	@grep -Eq '^CHECK route_gate FAIL .*not covered:.*macros [0-9]+ \(pomelo:macros not pending\); supplies [0-9]+ \(pomelo:grid not pending\); unrouted [0-9]+' \
