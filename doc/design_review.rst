@@ -3,9 +3,9 @@ Pomelo-WFST design review
 
 The plan was reviewed before design work by working concrete cases through it.
 Each row gives the failing case, how much it hurts, what the specification now
-does about it, and the test or run that covers it. Rows R1 to R13 come from the
-first review of the plan; rows S1 to S6 from a second one, which was done by
-reading alone.
+does about it, and the test, run or check that covers it. Rows R1 to R13 come
+from the first review of the plan; rows S1 to S6 from a second one, which was
+done by reading alone.
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +23,10 @@ reading alone.
      - breaks function
      - Readout rewrites every row with a tag of the other parity;
        initialisation and START write every row so.
-     - case ``review_r1`` in run ``test=cases`` (with ``cap`` and
-       ``review_beams``): slots used in frames 4 and 9, empty two frames later,
-       hit again four frames later; run ``test=restart`` (START after a
-       finished utterance and in mid-utterance)
+     - case ``review_r1`` in run ``test=cases`` (with ``cap``,
+       ``review_beams`` and ``reuse``): slots used in frames 4 and 9, empty
+       two frames later, hit again four frames later; run ``test=restart``
+       (START after a finished utterance and in mid-utterance)
    * - R2
      - Two lanes hit both banks of one cluster in one cycle, and cycle 3 needs
        two link writes from a single link bank.
@@ -52,7 +52,7 @@ reading alone.
      - blocks target
      - Pipes sit in the pair channels and walk their own clusters' chains at
        one hop per cycle; the beta store bounds a pass at about two links per
-       cycle, which sets the budget of about 250 links per frame.
+       cycle, which sets the budget of about 256 links per frame.
      - run ``test=workload`` notes the cycles with ``STATUS.PASS`` set against
        the others; no check yet holds a pass to 8 frames
    * - R5
@@ -95,8 +95,9 @@ reading alone.
        minimum reset lengths; clock gates enabled in reset.
      - run ``test=resets`` (each reset alone at its minimum length, in every
        cycle of a register write, in mid-traffic, both together, an access in
-       the first cycle after each); clock gates in reset are not seen by the
-       testbench
+       the first cycle after each); ``check_reset_x``, a four-state simulation
+       of the RTL with the clock gate's model from an all-unknown start, in
+       which no control output stays unknown after reset
    * - R10
      - With ``tok_ready`` registered, a word taken in cycle ``t`` is presented
        again in ``t + 1``.
@@ -124,9 +125,10 @@ reading alone.
      - Both clocks of each token bank are tied to ``clk``, so there are 60 SRAM
        clock pins; a check built on 44 misses 16.
      - degrades
-     - The plan counts 60 SRAM clock pins.
-     - nothing yet; the clock latency script that fails on fewer than 60 is
-       not written
+     - The clock tree and its check count 60 SRAM clock pins.
+     - ``check_clock_tree`` fails on fewer than 60 memory clock pins on
+       ``clk`` and finds all 60 on the final layout; ``make checks-bad``
+       shows it failing with one memory clock pin cut
    * - S1
      - Frame beam 13 and lattice beam 8: a token at best + 10 at a window end
        gets ``G(T) = alpha(T)``, so all its incoming links are pruned, and when
@@ -142,10 +144,12 @@ reading alone.
        checks, but against neighbours balanced to 380 ps the token outputs miss
        hold by about 70 ps and the arc inputs lose 130 ps of setup.
      - breaks function
-     - Every arrival at SS between 320 and 380 ps, checked by our own script
-       at the port registers too.
-     - nothing yet; the clock latency script is not written and no clock
-       tree exists
+     - Every ``clk`` arrival at SS between 320 and 380 ps, at every flop
+       (the port registers too) and memory clock pin. ``cfg_clk`` has no
+       lower bound, because the register port and chain 8 are timed against
+       its mean arrival.
+     - ``check_clock_tree`` on the final layout: ``clk`` at 323.3 to
+       374.4 ps at SS (skew 38.8 ps)
    * - S3
      - The ring has no read pointer; after 2,048 beats a late host's unread
        links are overwritten while the block frees them.
@@ -169,8 +173,10 @@ reading alone.
      - breaks function
      - The ``cfg_clk`` flops form their own chain; the other fifteen are
        balanced.
-     - nothing yet; the chains are not stitched and the scan shift
-       simulation is not written
+     - ``check_scan_chains`` fails on a chain that mixes the clocks and
+       finds the 90 ``cfg_clk`` flops in chain 8 and clk chains of 2,097 to
+       2,098 flops; ``check_scan_shift`` shifts a pattern through all 16
+       chains of the final netlist
    * - S6
      - A waiting pass lets decoding complete further windows, and a directory
        of unbounded depth overwrites chain heads, so links are neither spilled

@@ -29,19 +29,14 @@ and the core was then rounded to whole sites and rows.
    :header-rows: 1
 
    * - Figure
-     - Planned
      - Frozen (RTL of a0af448)
    * - netlist area
-     - 36,750 um2
      - 40,784 um2
    * - core
-     - about 276 x 230 um
      - 296.08 x 245.97 um (5,483 sites by 911 rows)
    * - die
-     - about 280 x 234 um
      - 300.40 x 250.29 um (75,187 um2)
    * - starting utilisation
-     - 56%
      - 56.00%
 
 ``flow/floorplan.tcl`` sets these figures directly, and the floorplan check
@@ -141,8 +136,9 @@ what is left of the width. The west strips are sized for the logic that they hol
 were half empty, so the placer put cluster 0's logic there, behind its own column,
 and every one of its memory nets crossed the column on M6. Global routing then found
 a third of the die above what detailed routing can fill. With the strips at 30.0 and
-24.0 um the channels grow from 17.01 to 22.25 um, and that share fell to a fifth
-(runs record of the first routed trial). The back gap between two pairs is two keep-outs, so no
+24.0 um the channels of that trial grew from 17.01 to 22.25 um, and that share fell to
+a fifth (runs record of the first routed trial). On the frozen outline the channels
+are 22.73 um. The back gap between two pairs is two keep-outs, so no
 row stands between the backs of two columns.
 
 Cut counts
@@ -162,8 +158,8 @@ Across a pair channel (a horizontal cut between link RAM 0 and token bank 0):
   (the straps take 5.3%), M7 15.6 x 0.893 x 0.60 = 8.4 (the straps take 10.7%), in
   all 28.5.
 - 278 / 28.5 = 9.8 um of routing, and 12.0 um with a keep-out on each side. The
-  flow refuses a channel under 12.0 um. The first RTL's channels are 27.11 um, sized
-  by the area of the pair's logic rather than by its wires.
+  flow refuses a channel under 12.0 um. The channels are 22.73 um, since they share
+  what the fixed strips leave of the width rather than what their wires need.
 
 Across a bank column (a vertical cut, crossed by east-west nets over the macros):
 
@@ -177,9 +173,10 @@ Across a bank column (a vertical cut, crossed by east-west nets over the macros)
 
 At the pin edges:
 
-- West: 8 x 98 arc pins and 132 token pins, 916 in all, on M4 over 274 um, one pin
-  every 0.30 um or every sixth M4 track.
-- East: 357 AXI pins on M4 over the 193.2 um of the columns, one every 0.54 um.
+- West: 8 x 98 arc pins and 132 token pins, 916 in all, on M4 over the die's height
+  less 4 um at each end (242.3 um), one pin every 0.26 um or every fifth or sixth M4
+  track.
+- East: 357 AXI pins on M4 over the 201.84 um of the columns, one every 0.57 um.
 
 Keep-outs
 ^^^^^^^^^
@@ -307,12 +304,14 @@ Two steps hold the routed arrivals between 320 and 380 ps at SS:
   the power grid of the token banks, four of them fell on one BUFx6f net of cluster 6, whose
   flops and memories then arrived at up to 393.5 ps (our own check on that layout). So each
   driver of such a net is upsized to a BUFx12f, or a BUFx16f under three or more memory
-  buffers: 18 drivers in the layout of the run record, whose latest arrival fell to 374.7 ps.
+  buffers. In this layout 18 drivers are upsized.
 - The flops right behind some clock gates of the pass control and the spill then arrived from
   316.8 ps. After the slew stage's last extraction, each clock cell that drives a flop or memory
   clock pin arriving before 324 ps, and none after 374 ps, takes the next slower threshold
-  voltage of the same cell, twice at most. The footprint stays, so no wire changes: 176 cells,
-  and the arrivals at SS became 323.5 to 374.7 ps.
+  voltage of the same cell, twice at most. The footprint stays, so no wire changes.
+
+On the final layout ``clk`` arrives at 323.3 to 374.4 ps at SS (skew 38.8 ps) and at 205.4 to
+250.4 ps at FF, and ``cfg_clk`` at 87.0 to 95.7 ps at SS and 53.0 to 57.6 ps at FF.
 
 Scan and routing layers
 -----------------------
@@ -331,13 +330,14 @@ Check
 ``make check_floorplan`` reads the placed DEF and the synthesized netlist in the open
 OpenROAD and fails on any miss of:
 
-- a die of 1.2 to 1 within 1%, a starting utilisation of 56% within 0.5 points, and a
-  placed utilisation under 75%;
+- the frozen die of 300.40 x 250.29 um and core of 296.08 x 245.97 um at a margin of
+  2.16 um, a die of 1.2 to 1 within 1%, and a placed utilisation under 75% (the starting
+  utilisation is reported only);
 - the ten columns: orientation, order, gaps of 2.16 um and one pin edge in each, pairs
   facing each other across at least 12.0 um, and the beta column west of the field;
 - no cell inside a keep-out and no memory overlapping another;
-- every port on its edge, clk within 2% of the north centre, and every bus in index
-  order;
+- every port on its edge at M7 or below, clk within 2% of the north centre, and every
+  bus in index order;
 - every flop a scan flop whose SE reaches ``scan_en`` through buffers;
 - signal routing held to M1 to M7, supply straps on M1, M8 and M9, and the supply
   pins on M9.

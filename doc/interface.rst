@@ -225,14 +225,15 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
-     - clk
+     - clk, bit 8 cfg_clk
      - south
-     - scan chains
+     - scan chains, with the ``cfg_clk`` flops in chain 8
 
 Every output is driven by a register. Every ready input drives the enable of
 a two-entry output buffer directly, so a word is presented until it is taken
-and is never presented twice. The scan ports carry no function: ``scan_out`` is
-0 until the chains are stitched.
+and is never presented twice. The scan ports carry no function. In the RTL
+``scan_out`` is tied to 0, and the layout stitches the sixteen chains after
+placement (Pomelo-WFST specification, "Clocks, resets, modes and test").
 
 Valid/ready transfers
 ---------------------
