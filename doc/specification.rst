@@ -81,8 +81,9 @@ The memories do not change with it.
 Size
 ----
 
-``make synth`` of the frozen RTL (a0af448) gives 109,607 cells with 31,551
-registers. The eight clusters hold more than half of it.
+The plan estimated about 80,000 cells before any trial synthesis. ``make synth``
+of the frozen RTL (a0af448) gives 109,607 cells with 31,551 registers, and this
+is the planned size from now on. The eight clusters hold more than half of it.
 
 .. list-table::
    :header-rows: 1
