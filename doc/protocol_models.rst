@@ -215,27 +215,88 @@ Further rules that the models take
 Tests for the testbench
 -----------------------
 
-Each failing case is a directed test at the block's ports. All of them run with
-``HASH_SEED`` and the destination states chosen so that the arcs named below
-hash to one bank and row.
+Each failing case calls for a directed test at the block's ports. Such a test
+chooses ``HASH_SEED`` and the destination states so that the arcs named below
+hash to one bank and row. The table gives what each test must do and the run
+of the bench list that does it today, named by its ``+test`` value and case. A
+run counts only where both the stimulus and the check are in it. Every run that
+ends a whole case compares the spilled lattice with the reference model, link
+by link and with counts (all cases but ``overflow``), and reads ``FREE_LINKS``
+as 6,144 when idle.
 
-- Back-to-back inserts (fault 1): two lanes send arcs to one destination state
-  with arrival in adjacent cycles, then in the same cycle. The spilled lattice
-  must hold both links.
-- Hold against insert (faults 2 and 5): during a pass, an arc creates token T
-  and a second arc lowers its cost, so T is queued. Arcs to T then arrive on
-  every lane for 20 cycles. Every link that survives the beam must be spilled
-  once.
-- Swap against a list write (fault 6): as above, with the last arcs of the frame
-  being the arcs to T and the end-of-frame markers right after them, so the
-  swap is due while the list write is in flight.
-- Created token in a used row (fault 3): a slot holds a token with links in
-  frame f, and the same row is created again in frame f + 2. The lattice must
-  not show links of frame f under the frame f + 2 token, and the free-list
-  check at the end of the run must pass.
-- Compaction across a swap (fault 4): a token queued in the last cycles of a
-  frame, during a pass, whose row is then dead or holds another state in the
-  next frame.
-- Free-list head read (fault 7): a long run with the link store near full, so
-  that the queue runs low while the pass frees links, with the free-list
-  check at the end of the run.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Fault
+     - What the test must do
+     - Run today
+   * - 1
+     - Two lanes send arcs to one destination state with arrival in adjacent
+       cycles, then in the same cycle. The spilled lattice must hold both
+       links.
+     - In part. ``burst`` sends the four arcs of each destination of a burst
+       frame on one lane in successive cycles, and every lane must take an
+       arc in each of 64 cycles. In frames 21 and 22 of ``holds`` each probe
+       slot takes arcs in successive cycles from different lanes, and no lane
+       may stall. Both compare the lattice. No case sends two arcs to one
+       destination in the same cycle. The random lanes of ``conflicts`` and
+       ``stalls`` may do so, but nothing shows it.
+   * - 2 and 5
+     - During a pass, an arc creates token T and a second arc lowers its
+       cost, so T is queued. Arcs to T then arrive on every lane for 20
+       cycles. Every link that survives the beam must be spilled once.
+     - In part. ``holds`` (frames 17 to 22) and ``review_pass`` (frames 17 to
+       19, 33 and 34) lower tokens during a pass and compare the lattice. The
+       arcs that follow a lowering come on the same lane right behind it, so
+       they meet the hold only by chance. ``holds`` then aims its arcs at the
+       slot beside the held one and checks that those lanes never stall.
+       No case aims arcs at a held slot, so neither the stall of fault 2 nor
+       a release early against a waiting insert (fault 5) is driven. The
+       hub's assertion that no lane is granted a held slot is active in every
+       run.
+   * - 6
+     - As above, with the last arcs of the frame being the arcs to T and the
+       end-of-frame markers right after them, so the swap is due while the
+       list write is in flight.
+     - No run yet. No case lowers a token in the last arcs of a frame, and no
+       run checks that a swap waited for a hold. ``spill`` checks
+       ``SWAP_HELD`` only for a full frame directory.
+   * - 3
+     - A slot holds a token with links in frame f, and the same row is
+       created again in frame f + 2. The lattice must not show links of frame
+       f under the frame f + 2 token, and the free-list check at the end of
+       the run must pass.
+     - Covered by ``cases`` with ``review_r1``, at f + 4. Slots used in
+       frames 4 and 9 (both halves) are empty two frames later and created
+       again four frames later, one by another state and one by the same
+       state at a higher cost. The row still holds the stale head of frame f
+       when it is created. The lattice is compared and ``FREE_LINKS`` must be
+       6,144 at the end. ``workload`` creates rows again two frames after use
+       throughout (about 187 tokens a frame in 640 slots), though not by
+       design.
+   * - 4
+     - A token is queued in the last cycles of a frame, during a pass, and
+       its row is then dead or holds another state in the next frame.
+     - No run yet. ``holds`` queues its tokens during a pass in the first
+       cycles of a frame, and ``review_pass`` where the readout order puts
+       them. The random lowering in ``conflicts`` and
+       ``stalls`` may queue one at a frame end, but nothing shows it.
+   * - 7
+     - A long run with the link store near full, so that the queue runs low
+       while the pass frees links, with the free-list check at the end of the
+       run.
+     - Covered by ``cases`` with ``reuse``, with the fill after the passes
+       rather than during them. Three passes each free a dead chain of 228
+       links a cluster while the next window inserts 228 links a cluster, so
+       frees and head-word reads meet. The last window then fills every
+       cluster to 746 of its 768 links. ``FREE_LINKS`` is checked with the
+       last frame built and when idle, and the lattice is compared. This run
+       fails when a push word may be written as a head word lands (mutant 14
+       in *Testbench*, section Mutants). We have no run shown to fail on a
+       second head-word read in that cycle. ``burst`` adds an insert every
+       cycle in both banks of clusters 0 to 3 while the first pass runs.
+
+Faults 4 and 6 have no directed run yet, and faults 1, 2 and 5 are covered in
+part. The missing tests are a late lowering of a queued token against the
+swap, and arcs from every lane to a held slot.
