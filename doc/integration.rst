@@ -224,7 +224,7 @@ grid add, so the chip grid has the rest of the 3% up to the pins.
    :header-rows: 1
 
    * - Rail
-     - Block drop (whole run of 65a22a6)
+     - Block drop (release run of 1e91395)
      - Left for the chip grid
    * - VDD
      - 16.5 mV, 2.36%, at token bank 0 of cluster 5
@@ -240,9 +240,9 @@ token banks of the middle clusters set the worst drop.
 Power
 -----
 
-The sign-off power run of 65a22a6 gives 308.1 mW at TT on the workload
-(952 ps clock): 278.9 mW in the memories, 16.1 mW in the clock network and
-5.9 mW of leakage. The memories' power is assumed, from their typical views
+The sign-off power run of the release (1e91395) gives 308.1 mW at TT on the
+workload (952 ps clock): 278.9 mW in the memories, 16.1 mW in the clock
+network and 5.9 mW of leakage. The memories' power is assumed, from their typical views
 and the figures of the requirements, so the total is an estimate. Leakage at
 SS is about 7.4 mW.
 
@@ -260,6 +260,9 @@ What was not checked
 - DRC was run on samples of the die's windows, not on the whole die.
 - The views were checked as listed under Views; mirrored instances and a chip
   grid with the block's straps were not.
+- The views' input arcs are optimistic against sign-off's port timing, by
+  about 27 ps at SS and up to about 80 ps at eight long port wires (see
+  Views). The views were not changed to count from sign-off's reference.
 
 
 Views
@@ -324,7 +327,8 @@ session:
   alone, with a register on every budgeted port clocked at the mean insertion
   and the port delays of the SDC, and must meet setup and hold at SS and FF.
 
-On the views of the final layout of 65a22a6 the check passed all three parts:
+On the views that the release run built from a clean checkout of 1e91395 (the
+layout of 65a22a6) the check passed all three parts:
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +351,25 @@ wrong edge and a port renamed in the netlist fail the ports part, a setup arc
 shifted by 20 ps fails the timing part, and a clock insertion 150 ps late fails
 the instance with a hold miss of 112.5 ps.
 
-The views follow the flow's own extraction. Sign-off extracts the layout again
-and its per-port slacks differ from the flow's by up to about 110 ps at some
-outputs (-114 to +37 ps for output setup at SS). That comparison is open, so a
-port figure of the views can be optimistic against sign-off's by that much.
+Sign-off times the ports on its own extraction of the layout, and counts each
+budget from the timed arrival at the SDC's reference register, the late one
+for setup and the early one for hold. The views count from the mean arrival on
+the flow's extraction. We compared sign-off's per-endpoint slacks with the
+views' port timing of the same netlist by reading both reports; no timer was
+run for the comparison.
+
+- At the outputs the views are pessimistic. Sign-off's output setup at SS is
+  6.6 to 33.9 ps better than the views' (median 25.0 ps), and its output hold
+  15 to 39 ps better.
+- At the inputs the views are optimistic. Sign-off's input setup and hold at
+  SS are about 27 ps worse at the median (about 14 to 23 ps at TT and FF). At
+  the eight ``clk`` inputs with more than 8 fF of pin capacitance its setup is
+  up to about 80 ps worse, because sign-off counts the BUFx2 driving cell's
+  delay into the port wire and the views leave the driving cell to the chip.
+
+About 24 ps of each difference at SS is the reference arrival. The rest, up to
+about 18 ps either way, follows the two extractions, whose wire capacitance
+differs by 7% in all (334.6 pF in the flow's, 312.1 pF in sign-off's). The chip
+should therefore hold each input to the budget of Port budgets, including the
+driver's delay into the pin capacitance that the Liberty gives, and not add the
+views' input slack to it.

@@ -271,7 +271,9 @@ and 2 minutes. The views passed their check::
 The power comment of those Liberty files quotes 308.3 mW, the figure of the
 earlier run, since that checkout's ``runs/signoff.csv`` predates this run. The
 views follow the flow's extraction, and sign-off's per-port slacks differ from
-it by up to about 110 ps at some outputs; that comparison is open.
+it by up to about 110 ps at some outputs; that comparison is open. (Corrected
+in the release record: that figure came from view timing of an earlier
+netlist, and on this layout the outputs differ by 6.6 to 33.9 ps.)
 
 RTL proof alone
 ---------------

@@ -17,27 +17,18 @@ lanes along the west edge. The placed design is in `doc/images/placed.png`.
 
 ## Status
 
-The whole sign-off run on the layout of 65a22a6 (run at e6438db, whose layout
-is the same) ended with **SIGNOFF FAIL**: 27 checks passed and the RTL proof
-could not run. Its reader of the RTL had not finished after the command's
-15 minutes, because the machine was swapping under our own runs beside it (DRC
-samples, the hand-off views and a mutant run). ``signoff run --only rtl`` alone
-on the same commit then passed (19 of 99,489 compare points on random cycles,
-whose cause is in `runs/2026-12-24-closure.rst`). The block is therefore not
-yet signed off by one whole run of its final layout. The run's
-figures are in `runs/signoff.csv`; the earlier whole run of c13b3d9, which
-passed, is in `runs/2026-12-24-grid-clock.rst`.
+Release 1.0 is commit 1e91395. From a clean checkout, `make signoff` rebuilt
+the layout and ran the sign-off command in its release form, which ended with
+**SIGNOFF PASS** (29 checks passed, none pending). The own checks and the
+hand-off views' check passed in the same call. The record is
+`runs/2026-12-24-release.rst`, and the figures below come from that run unless
+the row says otherwise. Later commits change only documents, records and
+pictures. The pending list is empty.
 
-`signoff/pending` keeps one of the project's own items, the mutant
-survivors, which the command does not judge. DRC ran on the command's sample of
-162 of the die's 806 windows in the whole run, and on four further samples
-that together covered 424 windows.
-
-A whole run needs more memory than the machine's 47 GB: the RTL proof's reader
-alone peaks at about 22 GB, and the sign-off process holds up to 28 GB beside
-it. The machine had 56 GB of swap files beside its memory for the run recorded
-here (four jobs), and used up to 28 GB of them. At two jobs and with nothing
-else running, the earlier whole run used about 10 GB of a 40 GB swap file.
+A whole run needs more memory than the machine's 47 GB. In the release run the
+RTL proof's reader and the sign-off process together filled the memory and
+took 23.7 GB of swap on top, and the sign-off process alone held up to 32 GB.
+The machine had 56 GB of swap files for it, and nothing else ran beside it.
 
 RTL freeze was declared at commit 2d955da. Since then one RTL change was made,
 with its reason in the commit message: the crossbar keeps a copy of each lane's
@@ -49,25 +40,81 @@ floorplan check holds.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| 109,607 cells (LANES = 8), corrected from the estimate of 80,000 | 109,607 cells, 31,551 registers at synthesis; the eight clusters hold 57,039 of them, since their token banks, link stores and threading do not scale with the lanes, so LANES = 4 would give 98,201 cells for half the arc rate | `make synth`, a0af448; the specification, Size |
-| 952 ps setup at SS | met in both modes at every corner; worst clk path +25.9 ps at SS | whole sign-off run, `runs/2026-12-24-closure.rst`, 65a22a6 |
-| hold at SS and FF | met in both modes at every corner; worst +7.2 ps at FF | same |
-| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) | bench run `workload` in the whole run of 65a22a6 |
+| 109,607 cells (LANES = 8), corrected from the estimate of 80,000 | 109,607 cells, 31,551 registers at synthesis; the eight clusters hold 57,039 of them, since their token banks, link stores and threading do not scale with the lanes, so LANES = 4 would give 98,201 cells for half the arc rate | synthesis in the release run, 1e91395; LANES = 4 from `make synth` at a0af448; the specification, Size |
+| 952 ps setup at SS | met in both modes at every corner; worst clk path +25.9 ps at SS (link RAM read to a backward pipe) | release run, 1e91395 |
+| hold at SS and FF | met in both modes at every corner; worst +7.2 ps at FF | release run, 1e91395 |
+| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) | bench run `workload`, release run, 1e91395 |
 | at least 90% during a pass | 100.00% (`FIGURE backward_throughput_pct`) | same |
-| 5-cycle access, one-cycle hazard check | 128 lane-to-bank paths of exactly 5 register stages; bench assertions hold in every run | `make check_stages`, bench |
-| SLVT at most 35% | 9.3% of the final layout's cells | `make check_slvt` in `make signoff`, 65a22a6 |
-| 1.2 x 1 outline from 56%, die area at most 75,200 um2 | 300.40 x 250.29 um (75,188 um2 in sign-off), 56.00% starting, 61.29% placed | `make check_floorplan` and the whole run's goal, 65a22a6 |
-| no control output unknown after reset | none in 2,087 clk and 400 cfg_clk cycles after reset | `make check_reset_x` in `make signoff`, 65a22a6 |
-| clock arrival at most 380 ps (clk from 320 ps at SS), skew 60 ps within each clock | clk 323.3 to 374.4 ps at SS (skew 38.8) and 205.4 to 250.4 ps at FF (skew 36.6), 60 memory clock pins; cfg_clk 87.0 to 95.7 ps at SS and 53.0 to 57.6 ps at FF | `make check_clock_tree`, 65a22a6 |
-| IR drop 3% | 2.36% on VDD, 1.92% on VSS | whole sign-off run of 65a22a6 |
-| routing M1 to M7, DRC, LVS | global routing ends with no overflow, the router with no violation, LVS passes, DRC passes on 162 sampled windows and on four further samples (424 of 806 windows together) | `make route`, whole sign-off run and `signoff run --only drc --seed 2` to `5`, 65a22a6 |
-| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | whole sign-off run of 65a22a6 |
-| coverage 90% of lines and branches | 100% of 1,686 lines, 99.75% of 814 branches | whole sign-off run of 65a22a6 |
-| mutants | 47 of 50 caught, three survivors listed; the `reuse` case catches a 48th on that run's mutated netlist, and the other two are proved equivalent | whole sign-off runs of c13b3d9 and 65a22a6; the bench on that run's mutated netlist, `make prove-backward` |
-| netlist equal to the RTL | final netlist proved equal to the synthesized netlist by the whole run; the RTL proof errored there and passed alone, with 19 of 99,489 points on random cycles (multi-operand sums that need more SAT conflicts than the command allows) | whole sign-off run of 65a22a6; `signoff run --only rtl`, 65a22a6 |
+| 5-cycle access, one-cycle hazard check | 128 lane-to-bank paths of exactly 5 register stages; bench assertions hold in every run | `make check_stages` and the bench, release run, 1e91395 |
+| SLVT at most 35% | 9.3% of the final layout's cells | `make check_slvt`, release run, 1e91395 |
+| 1.2 x 1 outline from 56%, die area at most 75,200 um2 | 300.40 x 250.29 um (75,188 um2 in sign-off), 56.00% starting, 61.29% placed | the sign-off goal in the release run, 1e91395; `make check_floorplan` in the release checkout |
+| no control output unknown after reset | none in 2,087 clk and 400 cfg_clk cycles after reset | `make check_reset_x`, release run, 1e91395 |
+| clock arrival at most 380 ps (clk from 320 ps at SS), skew 60 ps within each clock | clk 323.3 to 374.4 ps at SS (skew 38.8) and 205.4 to 250.4 ps at FF (skew 36.6), 60 memory clock pins; cfg_clk 87.0 to 95.7 ps at SS and 53.0 to 57.6 ps at FF | `make check_clock_tree`, release run, 1e91395 |
+| IR drop 3% | 2.36% on VDD, 1.92% on VSS | release run, 1e91395 |
+| power (estimate, memories assumed) | 308.1 mW at TT on the workload | release run, 1e91395 |
+| routing M1 to M7, DRC, LVS | global routing ends with no overflow, the router with no violation, LVS passes, DRC passes on the 162 sampled windows; with four further samples on the same layout, 462 of 806 windows have been judged | release run, 1e91395; `signoff run --only drc --seed 2` to `5` on the layout of 65a22a6 (the same files) |
+| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | release run, 1e91395 |
+| coverage 90% of lines and branches | 100% of 1,686 lines, 99.75% of 814 branches | release run, 1e91395 |
+| mutants | 48 of 50 caught (29 of 30 and 19 of 20); the two survivors are proved equivalent from a zero start | release run, 1e91395; `make prove-backward` |
+| netlist equal to the RTL | final netlist proved equal to the synthesized one; the RTL proof passes with 19 of 99,489 points on random cycles (multi-operand sums that need more SAT conflicts than the command allows) | release run, 1e91395 |
+| hand-off views | ports alike in every view, arcs within 0.5 ps of the flat block, chip-side instance meets the budgets at SS and FF | `check_views`, release run, 1e91395 |
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply. The sign-off run times the whole block flat.
+
+## Release 1.0
+
+Release 1.0 is commit 1e91395: the RTL of a0af448 and the layout of 65a22a6,
+rebuilt from a clean checkout with a DEF, netlist and SPEF equal byte for byte
+to those of the closure runs. `signoff run ... --release` ended with SIGNOFF
+PASS, every own check passed and the views passed their check
+(`runs/2026-12-24-release.rst`).
+
+Closed: every target in the table above, with the outline fixed at freeze,
+global routing without overflow, the clock check on both clocks, the pending
+list empty and the hand-off views built and checked by make.
+
+Open, with the reason:
+
+- DRC has judged 462 of the die's 806 windows (the release run's sample and
+  four further seeds). The other 344 were not drawn by any run, and markers in
+  15 rules that stock blocks also break are not judged by the command.
+- The RTL proof leaves 19 of 99,489 compare points to 20,000 random cycles.
+  They are multi-operand sums that need more SAT conflicts than the command
+  allows; our own run with larger limits proved them equal
+  (`runs/2026-12-24-closure.rst`).
+- Two mutants of the backward pipe survive. They are proved equivalent from a
+  zero start by `make prove-backward`, and the command's own equivalence step
+  did not finish within its time limit.
+- The views' input arcs are optimistic against sign-off's port timing, by
+  about 27 ps at SS and up to about 80 ps at eight long port wires, and their
+  output arcs pessimistic by up to 34 ps. The views were not changed; the
+  integration notes tell the chip team to hold the inputs to the budgets.
+- The protocol models document lists directed bench tests for its faults.
+  Faults 3 and 7 have one, faults 1, 2 and 5 are covered in part, and faults 4
+  and 6 have none yet.
+- The memories have typical timing views only, so every timing figure through
+  them and the power figure are estimates. Mirrored instances were not built or
+  checked.
+
+The views are written by `make views` into `build/views/` and are not
+committed. The chip team's notes on them are in `doc/integration.rst`.
+
+| View | Made from |
+|---|---|
+| `pomelo.gds` | the flow's merged GDS of the final database |
+| `pomelo.lef` | the router's abstract of the final database, with obstructions over M1 to M7 and the supplies on the M8 and M9 straps |
+| `pomelo_SS.lib`, `pomelo_TT.lib`, `pomelo_FF.lib` | the router's model for pins, limits and clock checks; every port arc measured by the open timer on the final netlist and SPEF, one session per corner |
+| `pomelo.v`, `scan_chains.txt` | the final scan-inserted netlist and the flow's chain listing |
+| `pomelo_SS.spef`, `pomelo_FF.spef` | the final extraction (the kit has one set of RC rules) |
+| `pomelo_func.sdc`, `pomelo_shift.sdc`, `pomelo_model.sdc` | the constraints of both modes, and the functional one without the clock ports' driving cell |
+
+A full rebuild from an empty `build/` took 12.6 minutes to the merged GDS at
+six threads and 18 minutes for the views at three jobs, with at most 7.7 GB of
+memory in use. The whole sign-off run at four jobs then took 2 hours 53
+minutes and had about 72 GB of memory and swap in use at its peak (see Status). The
+release call, `make -j3 signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--release`, took
+2 hours 58 minutes on the built layout.
 
 ## Layout of the repository
 
@@ -106,7 +153,7 @@ KLayout, the ASAP7 platform of the installed flow, and the tools that
 | `make model` | runs the two protocol models (outside CI, about 3 minutes) |
 | `make prove-backward` | proves the two surviving mutants of the backward pipe equivalent to it (outside CI, about 2 minutes at `-j 4`) |
 | `make cases` | regenerates the test cases |
-| `make signoff` | rebuilds the layout and runs the whole sign-off (two jobs; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`), the own checks, the routed gate among them, and then `make views` and `check_views`; it needs about 50 GB of memory and swap together (see Status) |
+| `make signoff` | rebuilds the layout and runs the whole sign-off (two jobs unless `SIGNOFF_JOBS` is given; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, and `SIGNOFF_RECORD=--release` runs the release form, which compares the figures with that file; the command takes the two only in separate runs), the own checks, the routed gate among them, and then `make views` and `check_views`; at four jobs it had about 72 GB of memory and swap in use (see Status) |
 | `make congestion_maps` | repeats the first global route with the old M6 cut and with full capacity, and draws both maps of M6 demand |
 
 ## Own checks
