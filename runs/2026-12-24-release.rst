@@ -101,6 +101,17 @@ The views were up to date, and their check passed again::
     CHECK views_instance PASS budgets met, no hold miss: FF 1306 ports, worst setup +217.7 ps,
           hold +13.4 ps; SS 1306 ports, worst setup +73.4 ps, hold +44.1 ps
 
+Bad inputs
+----------
+
+In the same checkout, after the release run, ``make checks-bad`` showed every
+own check failing on its doctored input, the routed gate among them with the
+now empty pending list (1 minute 22 seconds). ``make -f checks/checks.mk
+check_views_bad`` showed each part of the views' check failing once: a LEF pin
+on the east edge and a renamed port fail the ports part, a setup arc shifted by
+20 ps fails the timing part, and a clock insertion 150 ps late fails the
+instance with a hold miss of 112.0 ps at ``scan_out[1]``.
+
 Mutants
 -------
 
