@@ -64,11 +64,14 @@ a hierarchy does not apply. The sign-off run times the whole block flat.
 
 ## Release 1.0
 
-Release 1.0 is commit 1e91395: the RTL of a0af448 and the layout of 65a22a6,
-rebuilt from a clean checkout with a DEF, netlist and SPEF equal byte for byte
-to those of the closure runs. `signoff run ... --release` ended with SIGNOFF
-PASS, every own check passed and the views passed their check
-(`runs/2026-12-24-release.rst`).
+Release 1.0 is commit 1e91395 (tag `release-1.0`): the RTL of a0af448 and the
+layout of 65a22a6, rebuilt from a clean checkout with a DEF, netlist and SPEF
+of the same checksums as those of the closure runs. `signoff run ...
+--release` ended with SIGNOFF PASS, every own check passed and the views passed
+their check (`runs/2026-12-24-release.rst`). The release form writes no figures
+and compared its 26 with `runs/signoff.csv`, which the `--record` run of the
+same layout wrote (`runs/2026-12-24-closure.rst`); the command does not take
+both options in one run.
 
 Closed: every target in the table above, with the outline fixed at freeze,
 global routing without overflow, the clock check on both clocks, the pending
