@@ -1,6 +1,13 @@
 include = "signoff/pomelo.limits.toml"
 design = "design.json"
 
+# Every tool's time-out is four times the command's own (15 minutes for a Yosys step, 60 for an
+# OpenROAD session). In the release 1.0 run at four jobs on this machine, the functional SS timing
+# audit took 46.5 minutes, the shift SS audit 42.5 and the RTL reader 12.7, and on a machine that
+# built the layout 2.1 times slower the audit and the reader ran past 60 and 15 minutes. Twice the
+# slower machine's time needs 199 minutes for the audit and 54 for the reader.
+patience = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pomelo_func.sdc"]
