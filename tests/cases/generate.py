@@ -107,7 +107,7 @@ class Spec:
     unique_slots: bool = True
     purpose: str = ""
     checks: list = field(default_factory=list)
-    extra: dict = field(default_factory=dict)   # params.hex words 9 to 15
+    extra: dict = field(default_factory=dict)   # params.hex words from 9 on
 
 
 # FIGURES
@@ -233,12 +233,15 @@ def write_case(spec, root):
 
     params = [spec.last_frame, spec.lane_policy, spec.bench_seed, 0, spec.lost_links, numbers["emitted"],
               numbers["spilled"] if spec.compare_lattice else 0, numbers["passes"], int(spec.compare_lattice)]
-    params += [spec.extra.get(index, 0) for index in range(9, 16)]
+    params += [spec.extra.get(index, 0) for index in range(9, max([16] + [index + 1 for index in spec.extra]))]
     labels = ["last frame", "lane policy", "bench seed", "DROPPED_ARCS", "LOST_LINKS", "emitted tokens",
               "spilled links", "PASSES", "compare lattice", "frames built by a burst", "arcs a lane in a burst",
-              "first frame with probe lanes", "last frame with probe lanes",
+              "first frame built during the held pass", "last frame built during the held pass",
               "probe lanes of the first four frames, a byte each", "probe lanes of the next four frames",
-              "frame of each window whose arcs wait for the passes before it"]
+              "frame of each window whose arcs wait for the passes before it",
+              "frame whose arcs to the held state are counted", "held state", "lanes that must stall on it",
+              "frame whose swap must be seen held", "frame whose pairs of arcs to one state are counted",
+              "frame of the late-queued token", "late-queued state"]
     comments = [spec.purpose,
                 f"{numbers['frames']} frames, {numbers['emitted_per_frame']:.1f} emitted and "
                 f"{numbers['created_per_frame']:.1f} created tokens a frame, "
@@ -879,12 +882,247 @@ def reuse():
                         f"three times, then every cluster filled to {CLUSTER_LINKS - REUSE_MARGIN} links")
 
 
+# DIRECTED CASES
+# One token a frame sends every arc of the next frame, and the output label
+# picks the lane. Arcs are laid out by position: at each position every lane
+# takes one arc, and a lane with nothing to insert there takes an arc above the
+# lane beam, which makes no request. The first pass is held open at the write
+# address channel while frames 17 to 19 are built, so inserts that lower a
+# token with links queue it for live compaction.
+DIRECTED_PASS = (17, 19)
+DIRECTED_LAST = 22
+DIRECTED_DROP = 0x7000
+DIRECTED_HIGH = 150
+DIRECTED_LOW = 10
+
+
+class Directed:
+    def __init__(self, name, hash_seed):
+        self.graph = Graph(name, hash_seed)
+        self.sent = 0
+        self.hubs = {0: self.graph.state()}
+
+    def send(self, source, destination, cost, lane):
+        self.graph.arc(source, destination, cost, 1, label=lane + LANES * self.sent)
+        self.sent += 1
+
+    def positions(self, source, rows, drop_to):
+        for row in rows:
+            for lane in range(LANES):
+                destination, cost = row.get(lane, (drop_to, DIRECTED_DROP))
+                self.send(source, destination, cost, lane)
+
+    # Hubs of the frames that have none yet, each joined to the hub before it
+    def join(self, dead=()):
+        for frame in range(1, DIRECTED_LAST + 1):
+            if frame not in self.hubs:
+                self.graph.used_in[frame].update(dead)
+                self.hubs[frame] = self.graph.state([frame])
+            if not self.graph.arcs.get(self.hubs[frame - 1]):
+                self.send(self.hubs[frame - 1], self.hubs[frame], 0, frame % LANES)
+
+    def spec(self, name, extra, purpose, checks=()):
+        assert self.sent * LANES <= 0xFFFF
+        settings = model.Settings(start_state=self.hubs[0], hash_seed=self.graph.seed, lane_beam=0x400,
+                                  frame_beam=0x200, lattice_beam=0x40, token_cap=0, cap_shift=4)
+        extra = {11: DIRECTED_PASS[0], 12: DIRECTED_PASS[1], **extra}
+        return Spec(name, self.graph, settings, DIRECTED_LAST, POLICY_LABEL, 0xB00B, checks=list(checks),
+                    extra=extra, purpose=purpose)
+
+
+# Fault 1: two lanes send arcs to one state in the same cycle (lanes 0 and 1,
+# 4 and 5) or in adjacent cycles (lanes 2 and 3, 6 and 7). Every pair goes to
+# a bank of its own, and three positions of dropped arcs follow each group,
+# so the lane that loses the bank catches up before the next one.
+BYPASS_FRAME = 18
+BYPASS_GROUPS = 8
+
+
+def bypass():
+    case = Directed("bypass", 0x1D3B5A9)
+    graph = case.graph
+    source = case.hubs.setdefault(BYPASS_FRAME - 1, graph.state([BYPASS_FRAME - 1]))
+    rows = []
+    tokens = []
+    for group in range(BYPASS_GROUPS):
+        pairs = [graph.state([BYPASS_FRAME], bank=(group + 4 * index) % model.BANKS) for index in range(4)]
+        tokens += pairs
+        rows.append({0: (pairs[0], 0), 1: (pairs[0], 0), 2: (pairs[1], 0), 4: (pairs[2], 0), 5: (pairs[2], 0),
+                     6: (pairs[3], 0)})
+        rows.append({3: (pairs[1], 0), 7: (pairs[3], 0)})
+        rows += [{}, {}]
+    case.positions(source, rows, drop_to=tokens[0])
+    case.hubs[BYPASS_FRAME] = tokens[0]
+    case.hubs[BYPASS_FRAME + 1] = graph.state([BYPASS_FRAME + 1])
+    for index, token in enumerate(tokens):
+        case.send(token, case.hubs[BYPASS_FRAME + 1], 0, index % LANES)
+    case.join()
+
+    def check(result):
+        frame = result.frames[BYPASS_FRAME]
+        assert set(frame.emitted) == set(tokens)
+        for token in tokens:
+            assert len(spilled_into(result, token, BYPASS_FRAME)) == 2
+
+    return case.spec("bypass", {20: BYPASS_FRAME}, checks=[check],
+                     purpose=f"fault 1: {len(tokens)} states in frame {BYPASS_FRAME} each take two arcs from two "
+                             "lanes, in one cycle or in adjacent cycles")
+
+
+# Faults 2 and 5: lane 0 creates the held token, raises it 15 times and lowers
+# it, so it is queued with 17 links. After a gap every lane sends arcs to it for
+# 24 positions; they wait on the hold until the list write is granted.
+HELD_FRAME = 18
+HELD_RAISES = 15
+HELD_GAP = 12
+HELD_WAVE = 24
+
+
+def hold_lanes():
+    case = Directed("hold_lanes", 0x2A6C4E1)
+    graph = case.graph
+    source = case.hubs.setdefault(HELD_FRAME - 1, graph.state([HELD_FRAME - 1]))
+    held = case.hubs[HELD_FRAME] = graph.state([HELD_FRAME], bank=6)
+    rows = [{0: (held, DIRECTED_HIGH + step)} for step in range(HELD_RAISES + 1)]
+    rows.append({0: (held, 0)})
+    rows += [{} for _ in range(HELD_GAP)]
+    for step in range(HELD_WAVE):
+        rows.append({lane: (held, 1 + (step * LANES + lane) % 40) for lane in range(LANES)})
+    case.positions(source, rows, drop_to=held)
+    case.join()
+
+    def check(result):
+        links = spilled_into(result, held, HELD_FRAME)
+        assert len(links) == 1 + LANES * HELD_WAVE and max(links) <= 0x40
+        assert result.frames[HELD_FRAME].offset == result.frames[HELD_FRAME].tokens[held]
+
+    return case.spec("hold_lanes", {16: HELD_FRAME, 17: held, 18: (1 << LANES) - 1}, checks=[check],
+                     purpose=f"faults 2 and 5: every lane sends {HELD_WAVE} arcs to the held token of frame "
+                             f"{HELD_FRAME} while its list of {HELD_RAISES + 2} links is compacted")
+
+
+# Fault 5: as above, but only lanes 0 to 3 send arcs to the held token, while
+# lanes 4 to 7 keep its bank busy with arcs to another row. The pipe's list
+# write then waits for a free cycle of the bank, and the waiting lanes must
+# not pass it when the hold is released.
+RELEASE_BUSY = 40
+
+
+def hold_release():
+    case = Directed("hold_release", 0x5B7D3F2)
+    graph = case.graph
+    source = case.hubs.setdefault(HELD_FRAME - 1, graph.state([HELD_FRAME - 1]))
+    held = case.hubs[HELD_FRAME] = graph.state([HELD_FRAME], bank=9)
+    busy = graph.state([HELD_FRAME], bank=9)
+    rows = [{0: (held, DIRECTED_HIGH + step)} for step in range(HELD_RAISES + 1)]
+    rows[0][4] = (busy, 0)
+    rows.append({0: (held, 0)})
+    for step in range(RELEASE_BUSY):
+        row = {lane: (busy, 1 + (step * 4 + lane) % 40) for lane in range(4, LANES)}
+        if HELD_GAP <= step < HELD_GAP + HELD_WAVE:
+            row.update({lane: (held, 1 + (step * 4 + lane) % 40) for lane in range(4)})
+        rows.append(row)
+    case.positions(source, rows, drop_to=held)
+    case.hubs[HELD_FRAME + 1] = graph.state([HELD_FRAME + 1])
+    case.send(busy, case.hubs[HELD_FRAME + 1], 0, 1)
+    case.join()
+
+    def check(result):
+        assert len(spilled_into(result, held, HELD_FRAME)) == 1 + 4 * HELD_WAVE
+        assert len(spilled_into(result, busy, HELD_FRAME)) == 1 + 4 * RELEASE_BUSY
+        assert model.slot_of(held, graph.seed)[0] == model.slot_of(busy, graph.seed)[0]
+
+    return case.spec("hold_release", {16: HELD_FRAME, 17: held, 18: 0x0F}, checks=[check],
+                     purpose=f"fault 5: lanes 0 to 3 wait on the held token of frame {HELD_FRAME} while lanes 4 to 7 "
+                             "keep its bank busy, so the list write waits for the bank")
+
+
+# Fault 6: the last arc of frame 18 lowers a token with 41 links, so the swap
+# is due while the pipe walks the list and its list write is in flight. The
+# frame's hub lies in the same cluster at a lower row, so it is threaded first
+# and a list write in the wrong half would cut it out of the chain.
+SWAP_FRAME = 18
+SWAP_LIST = 40
+
+
+def late_swap():
+    case = Directed("late_swap", 0x35E1C07)
+    graph = case.graph
+    source = case.hubs.setdefault(SWAP_FRAME - 1, graph.state([SWAP_FRAME - 1]))
+    hub = case.hubs[SWAP_FRAME] = graph.state([SWAP_FRAME], 6, 5)
+    late = graph.state([SWAP_FRAME], 7, 60)
+    rows = [{2: (late, DIRECTED_HIGH + step)} for step in range(SWAP_LIST)]
+    rows[0][1] = (hub, 0)
+    rows[1][1] = (hub, 3)
+    rows.append({2: (late, 20)})
+    case.positions(source, rows, drop_to=hub)
+    case.hubs[SWAP_FRAME + 1] = graph.state([SWAP_FRAME + 1])
+    case.send(hub, case.hubs[SWAP_FRAME + 1], 0, 0)
+    case.send(late, case.hubs[SWAP_FRAME + 1], 0, 1)
+    case.join()
+
+    def check(result):
+        frame = result.frames[SWAP_FRAME]
+        assert frame.emitted[late] == 20 and frame.emitted[hub] == 0
+        assert spilled_into(result, hub, SWAP_FRAME) == [0, 3]
+        assert spilled_into(result, late, SWAP_FRAME) == [20]
+
+    return case.spec("late_swap", {19: SWAP_FRAME}, checks=[check],
+                     purpose=f"fault 6: the last arc of frame {SWAP_FRAME} lowers a token with {SWAP_LIST + 1} links, "
+                             "the end-of-frame markers right behind it")
+
+
+# Fault 4: in frame 18 the pipe compacts a list of 41 links across the end of
+# the frame, and the frame's last arc lowers a token queued behind it. Its row
+# held a token of frame 17, cheapest of its frame and threaded after the hub
+# of the same cluster, and it is dead in frame 19. A hold read after the swap
+# would walk that stale list on into the hub's links.
+QUEUE_FRAME = 18
+QUEUE_SLOT = (10, 58)
+
+
+def late_queue():
+    case = Directed("late_queue", 0x4C2F917)
+    graph = case.graph
+    before = QUEUE_FRAME - 1
+    source = case.hubs.setdefault(before - 1, graph.state([before - 1]))
+    stale = graph.state([before], *QUEUE_SLOT)
+    hub = case.hubs[before] = graph.state([before], QUEUE_SLOT[0], 4)
+    case.positions(source, [{3: (stale, 0), 4: (hub, 100)}, {4: (hub, 101)}], drop_to=hub)
+
+    case.hubs[QUEUE_FRAME] = graph.state([QUEUE_FRAME])
+    late = graph.state([QUEUE_FRAME], *QUEUE_SLOT)
+    first = graph.state([QUEUE_FRAME], QUEUE_SLOT[0] + 1, 30)
+    rows = [{5: (first, DIRECTED_HIGH + step)} for step in range(SWAP_LIST)]
+    rows[0][3] = (late, DIRECTED_HIGH)
+    rows[0][0] = (case.hubs[QUEUE_FRAME], 0)
+    rows.append({5: (first, DIRECTED_LOW)})
+    rows.append({})
+    rows.append({3: (late, DIRECTED_LOW)})
+    case.positions(hub, rows, drop_to=case.hubs[QUEUE_FRAME])
+    case.join(dead=[QUEUE_SLOT])
+
+    def check(result):
+        slots = {frame: {slot: state for state, slot in model.frame_slots(result.frames[frame], graph.seed).items()}
+                 for frame in (before, QUEUE_FRAME, QUEUE_FRAME + 1)}
+        assert slots[before][QUEUE_SLOT] == stale and slots[QUEUE_FRAME][QUEUE_SLOT] == late
+        assert QUEUE_SLOT not in slots[QUEUE_FRAME + 1]
+        assert result.frames[before].emitted[stale] == 0 and result.frames[before].emitted[hub] == 100
+        assert spilled_into(result, hub, before) == [0, 1]
+        assert late in result.frames[QUEUE_FRAME].emitted
+
+    return case.spec("late_queue", {19: QUEUE_FRAME, 21: QUEUE_FRAME, 22: late}, checks=[check],
+                     purpose=f"fault 4: a token lowered by the last arc of frame {QUEUE_FRAME} waits behind a "
+                             f"compaction of {SWAP_LIST + 1} links, over a row that held a token in frame {before}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
-    builders = [workload, conflicts, overflow, cap, review_r1, review_pass, review_beams, burst, holds, reuse]
+    builders = [workload, conflicts, overflow, cap, review_r1, review_pass, review_beams, burst, holds, reuse,
+                bypass, hold_lanes, hold_release, late_swap, late_queue]
     for builder in builders:
         if arguments.cases and builder.__name__ not in arguments.cases:
             continue
