@@ -76,7 +76,7 @@
       "+test=resets +case=tests/cases/cap",
       "+test=restart +case=tests/cases/cap +seed=3",
       "+test=burst +case=tests/cases/burst",
-      "+test=holds +case=tests/cases/holds",
+      "+test=holds +cases=tests/cases/holds,tests/cases/bypass,tests/cases/hold_lanes,tests/cases/hold_release,tests/cases/late_swap,tests/cases/late_queue",
       "+test=errors +case=tests/cases/review_r1"
     ]
   },

@@ -178,7 +178,7 @@ module pomelo_tb;
   logic [51:0] case_tokens  [0:TOKEN_CAPACITY-1];
   logic [99:0] case_lattice [0:LINK_CAPACITY-1];
   logic [39:0] case_frames  [0:FRAME_CAPACITY-1];
-  logic [31:0] case_params  [0:15];
+  logic [31:0] case_params  [0:31];
   logic [43:0] case_regs    [0:255];
   int unsigned expected_tokens [longint unsigned];
   int unsigned expected_links  [string];
@@ -230,6 +230,27 @@ module pomelo_tb;
   int unsigned     stretch      = 0;
   longint unsigned arcs_linked  = 0;
   int unsigned     frame_links  [0:FRAME_CAPACITY-1];
+
+  // directed frames (words 16 to 22 of params.hex)
+  int              held_frame        = 0;
+  logic [19:0]     held_state        = '0;
+  int unsigned     held_stalls       = 0;     // lane-cycles in which an arc to the held state waited
+  logic [LANES-1:0] held_lanes       = '0;    // lanes that waited on it
+  int unsigned     held_run [LANES];          // cycles of the wait in progress, per lane
+  int unsigned     held_releases     = 0;     // waits of HELD_RELEASE_RUN cycles or more that ended
+  int unsigned     held_longest      = 0;
+  int              pair_frame        = 0;
+  int              pair_lane  [int];
+  longint unsigned pair_cycle [int];
+  int unsigned     same_cycle_pairs  = 0;
+  int unsigned     next_cycle_pairs  = 0;
+  int              swap_frame        = 0;
+  bit              swap_watch        = 0;
+  int unsigned     swap_samples      = 0;
+  int unsigned     swap_held_samples = 0;
+  longint unsigned swap_last_arc     = 0;
+  longint unsigned swap_first_token  = 0;
+  localparam int   HELD_RELEASE_RUN  = 20;
 
   // counters at START
   logic [31:0] start_arcs;
@@ -324,7 +345,7 @@ module pomelo_tb;
         return;
       end
     for (int i = 0; i < 256; i++) case_regs[i] = '1;
-    for (int i = 0; i < 16; i++) case_params[i] = '0;
+    for (int i = 0; i < 32; i++) case_params[i] = '0;
     for (int i = 0; i < 16384; i++) case_states[i] = '0;
     for (int i = 0; i < 16384; i++) case_scores[i] = '0;
     for (int i = 0; i < FRAME_CAPACITY; i++) case_frames[i] = '0;
@@ -472,6 +493,8 @@ module pomelo_tb;
             $sformatf("frame %0d emits state %0d twice", frame, state));
       slot_state[frame][slot] = int'(state);
       frame_state_slot[int'(state)] = int'(slot);
+      if (frame == swap_frame && swap_first_token == 0)
+        swap_first_token = cycle;
       release_arcs = 0;
       got_tokens[key_of_token(frame, int'(state), cost)]++;
       port_words[port]++;
@@ -487,6 +510,21 @@ module pomelo_tb;
 
   function automatic bit stall(int unsigned pct);
     return pct != 0 && ($urandom_range(99) < pct);
+  endfunction
+
+  // Two lanes that take arcs to one state in one cycle or in adjacent cycles.
+  // No lane of the frame may stall, so each arc reaches its request register
+  // a fixed number of cycles after it is taken.
+  function automatic void pair_arc(int lane, int state);
+    if (!pair_lane.exists(state)) begin
+      pair_lane[state]  = lane;
+      pair_cycle[state] = cycle;
+    end else if (pair_lane[state] != lane) begin
+      if (cycle == pair_cycle[state])
+        same_cycle_pairs++;
+      else if (cycle == pair_cycle[state] + 1)
+        next_cycle_pairs++;
+    end
   endfunction
 
   int unsigned     held_port        = 0;
@@ -510,13 +548,31 @@ module pomelo_tb;
           total_offered++;
           if (release_arcs && !arc_ready[i] && current_frame < FRAME_CAPACITY)
             lane_stalls[current_frame][i]++;
+          if (release_arcs && current_frame == held_frame && !word[0] && word[69:50] == held_state) begin
+            if (!arc_ready[i]) begin
+              held_stalls++;
+              held_lanes[i] = 1'b1;
+              held_run[i]++;
+            end else begin
+              if (held_run[i] >= HELD_RELEASE_RUN)
+                held_releases++;
+              if (held_run[i] > held_longest)
+                held_longest = held_run[i];
+              held_run[i] = 0;
+            end
+          end
           if (arc_ready[i]) begin
             interval_accepted++;
             total_accepted++;
             arcs_accepted++;
             last_progress = cycle;
-            if (!word[0] && saturating_add(word[85:70], word[49:34], word[33:18]) <= lane_beam)
+            if (!word[0] && saturating_add(word[85:70], word[49:34], word[33:18]) <= lane_beam) begin
               arcs_linked++;
+              if (release_arcs && current_frame == pair_frame)
+                pair_arc(i, int'(word[69:50]));
+              if (release_arcs && current_frame == swap_frame)
+                swap_last_arc = cycle;
+            end
             if (lane_queue[i].size() > 0)
               void'(lane_queue[i].pop_front());
           end
@@ -623,6 +679,24 @@ module pomelo_tb;
     wait (finish_requested && !finish_acked);
     host.write(REG_CTRL, CTRL_FINISH);
     finish_acked = 1;
+  end
+
+  // SWAP WATCH
+  // STATUS is read back to back from the offer of the watched frame's arcs
+  // until its first token comes out, so a swap held for more than one read
+  // shows SWAP_HELD.
+  initial forever begin
+    logic [31:0]     status;
+    longint unsigned limit;
+    wait (swap_watch && current_frame == swap_frame && release_arcs);
+    limit = cycle + 20_000;
+    while (swap_first_token == 0 && utterance_active && cycle < limit) begin
+      host.read(REG_STATUS, status);
+      swap_samples++;
+      if (status[STATUS_SWAP_HELD])
+        swap_held_samples++;
+    end
+    swap_watch = 0;
   end
 
   // OUTPUT MONITORS
@@ -1619,44 +1693,142 @@ module pomelo_tb;
   endtask
 
   // The pass of the first window is kept running by holding axi_awready low,
-  // so the probe frames are built during a pass with live compaction.
+  // so the directed frames of each case are built during a pass with live
+  // compaction.
   task automatic test_holds();
+    string list;
+    if (!$value$plusargs("cases=%s", list))
+      list = case_path;
+    for (int first = 0, i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > first)
+          hold_case(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endtask
+
+  task automatic hold_case(input string path);
     logic [31:0] status;
+    logic [63:0] masks;
     int unsigned probe_stalls;
     int          first;
     int          last;
 
-    load_case(case_path);
+    load_case(path);
     first = int'(case_params[11]);
     last  = int'(case_params[12]);
+    masks = {case_params[14], case_params[13]};
+    held_frame    = int'(case_params[16]);
+    held_state    = case_params[17][19:0];
+    held_stalls   = 0;
+    held_lanes    = '0;
+    held_releases = 0;
+    held_longest  = 0;
+    foreach (held_run[i])
+      held_run[i] = 0;
+    pair_frame = int'(case_params[20]);
+    pair_lane.delete();
+    pair_cycle.delete();
+    same_cycle_pairs = 0;
+    next_cycle_pairs = 0;
+    swap_frame        = int'(case_params[19]);
+    swap_samples      = 0;
+    swap_held_samples = 0;
+    swap_last_arc     = 0;
+    swap_first_token  = 0;
+    swap_watch        = swap_frame != 0;
     arcs_after_readout = 1;
     memory.aw_stall_pct = 100;
     start_case();
 
     wait (current_frame == first + 1 || !utterance_active);
     host.read(REG_STATUS, status);
-    check(status[STATUS_PASS], $sformatf("holds: STATUS 0x%02h while frame %0d is built, PASS expected", status,
+    check(status[STATUS_PASS], $sformatf("%s: STATUS 0x%02h while frame %0d is built, PASS expected", path, status,
                                          current_frame));
     wait (current_frame > last || !utterance_active);
     memory.aw_stall_pct = 0;
     wait_case_end();
-    check_case("holds");
+    check_case(path);
 
-    probe_stalls = 0;
-    for (int f = first; f <= last && f < first + 8; f++) begin
-      logic [63:0] masks;
-      logic [7:0]  lanes;
-      masks = {case_params[14], case_params[13]};
-      lanes = masks[8 * (f - first) +: 8];
-      for (int i = 0; i < LANES; i++)
-        if (lanes[i]) begin
-          check(lane_stalls[f][i] == 0,
-                $sformatf("holds: lane %0d, whose slots no pipe holds, stalled %0d cycles while frame %0d was built",
-                          i, lane_stalls[f][i], f));
-          probe_stalls += lane_stalls[f][i];
-        end
+    // probe lanes
+    if (masks != '0) begin
+      probe_stalls = 0;
+      for (int f = first; f <= last && f < first + 8; f++) begin
+        logic [7:0] lanes;
+        lanes = masks[8 * (f - first) +: 8];
+        for (int i = 0; i < LANES; i++)
+          if (lanes[i]) begin
+            check(lane_stalls[f][i] == 0,
+                  $sformatf("%s: lane %0d, whose slots no pipe holds, stalled %0d cycles while frame %0d was built",
+                            path, i, lane_stalls[f][i], f));
+            probe_stalls += lane_stalls[f][i];
+          end
+      end
+      $display("FIGURE hold_probe_stall_cycles %0d", probe_stalls);
     end
-    $display("FIGURE hold_probe_stall_cycles %0d", probe_stalls);
+
+    // arcs that wait on a held slot
+    if (held_frame != 0) begin
+      logic [LANES-1:0] wanted;
+      wanted = case_params[18][LANES-1:0];
+      note($sformatf("%s: held-slot arcs stalled: %0d lane-cycles in frame %0d on lanes %b, longest wait %0d cycles",
+                     path, held_stalls, held_frame, held_lanes, held_longest));
+      note($sformatf("%s: held-slot waits of %0d cycles or more ended by a release: %0d", path, HELD_RELEASE_RUN,
+                     held_releases));
+      check(held_stalls > 0 && (held_lanes & wanted) == wanted,
+            $sformatf("%s: arcs to the held state stalled lanes %b for %0d lane-cycles, lanes %b must stall", path,
+                      held_lanes, held_stalls, wanted));
+      check(held_releases > 0, $sformatf("%s: no wait on the held slot lasted %0d cycles", path, HELD_RELEASE_RUN));
+    end
+
+    // pairs of arcs to one state
+    if (pair_frame != 0) begin
+      int unsigned stalls;
+      stalls = 0;
+      for (int i = 0; i < LANES; i++)
+        stalls += lane_stalls[pair_frame][i];
+      note($sformatf("%s: pairs of lanes that took arcs to one state in frame %0d: %0d in one cycle, %0d in adjacent cycles",
+                     path, pair_frame, same_cycle_pairs, next_cycle_pairs));
+      check(same_cycle_pairs > 0 && next_cycle_pairs > 0,
+            $sformatf("%s: %0d pairs in one cycle and %0d in adjacent cycles, both must occur", path, same_cycle_pairs,
+                      next_cycle_pairs));
+      check(stalls == 0, $sformatf("%s: lanes stalled %0d cycles while frame %0d was built", path, stalls, pair_frame));
+    end
+
+    // swap held by a compaction
+    if (swap_frame != 0) begin
+      note($sformatf("%s: SWAP_HELD in %0d of %0d STATUS reads before frame %0d came out, first token %0d cycles after its last arc",
+                     path, swap_held_samples, swap_samples, swap_frame, swap_first_token - swap_last_arc));
+      check(swap_held_samples > 0, $sformatf("%s: STATUS.SWAP_HELD never seen at the swap to frame %0d", path,
+                                             swap_frame));
+    end
+
+    // late-queued token over a row of the frame before
+    if (case_params[21] != 0) begin
+      int frame;
+      int state;
+      int slot;
+      frame = int'(case_params[21]);
+      state = int'(case_params[22]);
+      slot  = -1;
+      for (int i = 0; i < 1024; i++)
+        if (slot_state[frame][i] == state)
+          slot = i;
+      if (slot < 0) begin
+        fail($sformatf("%s: late-queued state %0d not emitted in frame %0d", path, state, frame));
+      end else begin
+        note($sformatf("%s: late-queued token in slot 0x%03h of frame %0d, state %0d there in frame %0d, %0d in frame %0d",
+                       path, slot, frame, slot_state[frame - 1][slot], frame - 1, slot_state[frame + 1][slot], frame + 1));
+        check(slot_state[frame - 1][slot] >= 0 && slot_state[frame - 1][slot] != state
+              && slot_state[frame + 1][slot] != state,
+              $sformatf("%s: slot 0x%03h of the late-queued token holds states %0d and %0d in frames %0d and %0d", path,
+                        slot, slot_state[frame - 1][slot], slot_state[frame + 1][slot], frame - 1, frame + 1));
+      end
+    end
+    held_frame = 0;
+    pair_frame = 0;
+    swap_frame = 0;
+    swap_watch = 0;
   endtask
 
   // Register decode, then two failed bursts that are outstanding together.
