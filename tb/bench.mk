@@ -41,3 +41,32 @@ bench: $(BENCH_BIN)
 	done; \
 	printf 'all runs %.2f s\n' "$$(echo "$$(date +%s.%N) - $$total_start" | bc)"; \
 	exit $$status
+
+# FAULT RUNS
+# Each patch in tests/faults takes one ordering rule out of a copy of the RTL. The bench run of
+# the directed cases must fail on that copy, in the case that the patch names.
+FAULT_DIR     := build/faults
+FAULT_NAMES   := $(basename $(notdir $(wildcard tests/faults/*.patch)))
+FAULT_BENCH   := $(shell python3 -c 'import json; print([run for run in json.load(open("design.json"))["bench"]["plusargs"] if run.startswith("+test=holds ")][0])' 2>/dev/null)
+
+.PHONY: fault-runs $(addprefix fault-,$(FAULT_NAMES))
+
+fault-runs: $(addprefix fault-,$(FAULT_NAMES))
+
+$(addprefix fault-,$(FAULT_NAMES)): fault-%: tests/faults/%.patch $(BENCH_FILES) $(BENCH_RTL)
+	@test -n "$(FAULT_BENCH)" || { echo "$*: no +test=holds run in design.json"; exit 1; }
+	@rm -rf $(FAULT_DIR)/$* && mkdir -p $(FAULT_DIR)/$* && cp -r rtl $(FAULT_DIR)/$*/
+	@patch -s -p1 -d $(FAULT_DIR)/$* < $< || { echo "$*: the patch does not apply"; exit 1; }
+	@verilator --binary --timing --assert -j 2 -Wno-fatal --timescale 1ns/1ps \
+	  --top-module $(BENCH_TOP) -Mdir $(FAULT_DIR)/$*/obj -o V$(BENCH_TOP) \
+	  $(addprefix +incdir+,$(BENCH_INC)) $(patsubst rtl/%,$(FAULT_DIR)/$*/rtl/%,$(BENCH_RTL)) $(BENCH_FILES) \
+	  > $(FAULT_DIR)/$*/build.log 2>&1 || { echo "$*: the patched copy does not build"; tail -20 $(FAULT_DIR)/$*/build.log; exit 1; }
+	@$(FAULT_DIR)/$*/obj/V$(BENCH_TOP) $(FAULT_BENCH) +period_ns=$(BENCH_PERIOD) > $(FAULT_DIR)/$*/run.log 2>&1; \
+	case=$$(sed -n 's/^# case: //p' $<); \
+	last=$$(grep -v "^- " $(FAULT_DIR)/$*/run.log | tail -1); \
+	line=$$(grep -m 1 "^FAIL .*tests/cases/$$case: " $(FAULT_DIR)/$*/run.log); \
+	if [ -n "$$case" ] && [ "$$last" = "BENCH FAIL" ] && [ -n "$$line" ]; then \
+	  printf '%-28s caught: %s\n' "$*" "$$line"; \
+	else \
+	  printf '%-28s NOT CAUGHT (last line "%s", no failure in tests/cases/%s)\n' "$*" "$$last" "$$case"; exit 1; \
+	fi
