@@ -101,3 +101,26 @@ scheme = "qualified"
 from = ["u_regs.rdata_x", "u_regs.err_x"]
 to = ["u_cfg.cfg_rdata", "u_cfg.cfg_err"]
 reason = "read data and error are held stable from before the acknowledge toggles, and cfg_clk takes them only on the synchronised acknowledge"
+
+# FAULTS
+# Each patch takes one ordering rule of the protocol models out of the RTL; the directed cases of
+# the holds run must catch it.
+[[fault]]
+patch = "tests/faults/fault1_no_bypass.patch"
+fails = "bench:run/test=holds,cases=late_queue"
+
+[[fault]]
+patch = "tests/faults/fault2_no_hazard_check.patch"
+fails = "bench:run/test=holds,cases=late_queue"
+
+[[fault]]
+patch = "tests/faults/fault4_hold_read_after_swap.patch"
+fails = "bench:run/test=holds,cases=late_queue"
+
+[[fault]]
+patch = "tests/faults/fault5_release_before_grant.patch"
+fails = "bench:run/test=holds,cases=late_queue"
+
+[[fault]]
+patch = "tests/faults/fault6_swap_at_list_write.patch"
+fails = "bench:run/test=holds,cases=late_queue"
