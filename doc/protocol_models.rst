@@ -218,11 +218,17 @@ Tests for the testbench
 Each failing case calls for a directed test at the block's ports. Such a test
 chooses ``HASH_SEED`` and the destination states so that the arcs named below
 hash to one bank and row. The table gives what each test must do and the run
-of the bench list that does it today, named by its ``+test`` value and case. A
-run counts only where both the stimulus and the check are in it. Every run that
+of the bench list that does it, named by its ``+test`` value and case. A run
+counts only where both the stimulus and the check are in it. Every run that
 ends a whole case compares the spilled lattice with the reference model, link
 by link and with counts (all cases but ``overflow``), and reads ``FREE_LINKS``
 as 6,144 when idle.
+
+The directed cases of faults 1, 2, 4, 5 and 6 run in ``holds`` after the
+``holds`` case, because sign-off takes at most twelve runs. Each builds its
+fault in frame 18 while the first pass is held at the write address channel,
+and the bench fails the case unless the count of its stimulus, printed in
+the run's log, is above zero.
 
 .. list-table::
    :header-rows: 1
@@ -230,38 +236,54 @@ as 6,144 when idle.
 
    * - Fault
      - What the test must do
-     - Run today
+     - Run
    * - 1
      - Two lanes send arcs to one destination state with arrival in adjacent
        cycles, then in the same cycle. The spilled lattice must hold both
        links.
-     - In part. ``burst`` sends the four arcs of each destination of a burst
-       frame on one lane in successive cycles, and every lane must take an
-       arc in each of 64 cycles. In frames 21 and 22 of ``holds`` each probe
-       slot takes arcs in successive cycles from different lanes, and no lane
-       may stall. Both compare the lattice. No case sends two arcs to one
-       destination in the same cycle. The random lanes of ``conflicts`` and
-       ``stalls`` may do so, but nothing shows it.
-   * - 2 and 5
+     - ``holds`` with ``bypass``. Each of 32 states takes two arcs of equal
+       cost from two lanes, from lanes 0 and 1 and from lanes 4 and 5 in the
+       same cycle, from lanes 2 and 3 and from lanes 6 and 7 in adjacent
+       cycles. Each pair has a bank of its own, and three positions of
+       dropped arcs follow, so the lane that loses the bank catches up. The
+       bench counts the pairs as the arc ports take them (16 in one cycle,
+       16 in adjacent cycles) and also fails if any lane stalls in the frame,
+       because only then does every arc reach its request register a fixed
+       number of cycles after it is taken. Two requests to one row in the
+       same cycle are granted in adjacent cycles. ``burst`` and ``holds``
+       send arcs of one destination in successive cycles as well.
+   * - 2
      - During a pass, an arc creates token T and a second arc lowers its
        cost, so T is queued. Arcs to T then arrive on every lane for 20
        cycles. Every link that survives the beam must be spilled once.
-     - In part. ``holds`` (frames 17 to 22) and ``review_pass`` (frames 17 to
-       19, 33 and 34) lower tokens during a pass and compare the lattice. The
-       arcs that follow a lowering come on the same lane right behind it, so
-       they meet the hold only by chance. ``holds`` then aims its arcs at the
-       slot beside the held one and checks that those lanes never stall.
-       No case aims arcs at a held slot, so neither the stall of fault 2 nor
-       a release early against a waiting insert (fault 5) is driven. The
-       hub's assertion that no lane is granted a held slot is active in every
-       run.
+     - ``holds`` with ``hold_lanes``. Lane 0 creates T, raises its cost 15
+       times and lowers it, so T is compacted with 17 links. After 12
+       positions of dropped arcs every lane sends 24 arcs to T. The bench
+       counts the lane-cycles in which an arc to T waits at a lane (1,532)
+       and fails unless all eight lanes wait. The lattice holds all 193 links
+       into T. The hub's assertion that no lane is granted a held slot is
+       active in every run.
+   * - 5
+     - A release against a waiting insert: arcs wait on the held slot while
+       the pipe's list write is granted. No link may be lost.
+     - ``holds`` with ``hold_release``. As ``hold_lanes``, but lanes 0 to 3
+       send the arcs to T while lanes 4 to 7 keep T's bank busy with 160
+       arcs to another row, so the list write must wait for the bank while
+       the four lanes wait on the hold. The bench counts waits on T of 20
+       cycles or more that end with the arc taken (4, one a lane), fails on
+       none, and fails unless lanes 0 to 3 all wait.
    * - 6
-     - As above, with the last arcs of the frame being the arcs to T and the
-       end-of-frame markers right after them, so the swap is due while the
-       list write is in flight.
-     - No run yet. No case lowers a token in the last arcs of a frame, and no
-       run checks that a swap waited for a hold. ``spill`` checks
-       ``SWAP_HELD`` only for a full frame directory.
+     - As for fault 2, with the last arcs of the frame being the arcs to T
+       and the end-of-frame markers right after them, so the swap is due
+       while the list write is in flight.
+     - ``holds`` with ``late_swap``. The last arc of the frame lowers T, whose
+       list holds 41 links, and the markers follow it on every lane. The
+       frame's hub lies in T's cluster at a lower row, so it is threaded
+       first, and a list write in the wrong half would cut it out of the
+       chain. The bench reads ``STATUS`` back to back from the offer of the
+       frame's arcs until the frame's first token and fails unless
+       ``SWAP_HELD`` is seen (2 of 5 reads). The first token comes 174 cycles
+       after the last arc.
    * - 3
      - A slot holds a token with links in frame f, and the same row is
        created again in frame f + 2. The lattice must not show links of frame
@@ -278,10 +300,13 @@ as 6,144 when idle.
    * - 4
      - A token is queued in the last cycles of a frame, during a pass, and
        its row is then dead or holds another state in the next frame.
-     - No run yet. ``holds`` queues its tokens during a pass in the first
-       cycles of a frame, and ``review_pass`` where the readout order puts
-       them. The random lowering in ``conflicts`` and
-       ``stalls`` may queue one at a frame end, but nothing shows it.
+     - ``holds`` with ``late_queue``. The pipe compacts a list of 41 links
+       across the end of the frame, and the last arc of the frame lowers T,
+       queued behind it in the same cluster. T's row held the cheapest token
+       of frame 17, threaded after that frame's hub in the same cluster, and
+       it is dead in frame 19. The bench checks at the token port that T's
+       slot held another state in frame 17 and not T in frame 19, and fails
+       unless ``SWAP_HELD`` is seen (3 of 5 reads).
    * - 7
      - A long run with the link store near full, so that the queue runs low
        while the pass frees links, with the free-list check at the end of the
@@ -297,6 +322,70 @@ as 6,144 when idle.
        second head-word read in that cycle. ``burst`` adds an insert every
        cycle in both banks of clusters 0 to 3 while the first pass runs.
 
-Faults 4 and 6 have no directed run yet, and faults 1, 2 and 5 are covered in
-part. The missing tests are a late lowering of a queued token against the
-swap, and arcs from every lane to a held slot.
+The RTL does not test the tag that a hold read returns. It never meets a row
+that is not live, because a slot leaves its queue only with the hold's grant
+and the hub raises ``hold_active`` in the cycle of that grant, so the swap
+waits for every slot taken from a queue. The run of fault 4 therefore tests
+that order.
+
+Runs on the faulty RTL
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each of the five runs above was seen to fail on a copy of the RTL with the
+fault's rule taken out. The patches are kept in ``tests/faults``, and
+``make -f tb/bench.mk fault-runs`` applies each one to its own copy in
+``build/faults``, runs ``holds`` on it, and passes only when the case that the
+patch names fails. Sign-off's faults check plants the same patches and
+catches all five in the same run. It reports the run's first failure, which
+is the marker check of the frame that lost links (for fault 6, ``frame 18
+spills 1 links, expected 3``).
+
+The station takes the half of a list write from the tag of the cycle after
+the grant, so a swap can misdirect it only in the cycle of the grant itself.
+The pipe releases its hold one cycle after the grant, so without the four
+cycles that the hub adds after a release the swap still comes two cycles too
+late to do harm. The patch of fault 6 therefore also moves the release into
+the grant cycle, which the rule allows, and lets ``hold_active`` fall with
+the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Fault
+     - Patch
+     - First failure of the fault's case
+   * - 1
+     - ``fault1_no_bypass``: the station's bypass is never taken.
+     - ``tests/cases/bypass: link f18 s2890 d10826 l24 c0 t0 expected 1
+       times, spilled 0 times``, 64 links missing from the lattice and
+       ``FREE_LINKS`` 6,096 when idle. The ``holds`` case fails too.
+   * - 2
+     - ``fault2_no_hazard_check``: lanes are granted held slots. The hub's
+       assertion of the rule is taken out as well, so that the bench's own
+       checks must find it.
+     - ``tests/cases/hold_lanes: link f18 s8128 d5288 l740 c1 t1 expected 1
+       times, spilled 0 times``, 66 links lost and ``FREE_LINKS`` 6,078 when
+       idle.
+   * - 4
+     - ``fault4_hold_read_after_swap``: ``hold_active`` follows the held slot
+       alone, without the cycle of the grant and the cycles after the
+       release.
+     - ``tests/cases/late_queue: link f16 s9871 d9245 lbb8 c0 t0 expected 1
+       times, spilled 0 times``. The hold read after the swap returns the
+       stale row of frame 17, whose walk frees both links of that frame's
+       hub, and the hub of frame 16 is left with no successor that
+       survives.
+   * - 5
+     - ``fault5_release_before_grant``: the pipe releases its hold when it
+       asks for the list write.
+     - ``tests/cases/hold_release: link f18 s9473 d10728 l740 c9 t9 expected
+       1 times, spilled 0 times``, 3 links lost and ``FREE_LINKS`` 6,141 when
+       idle.
+   * - 6
+     - ``fault6_swap_at_list_write``: the pipe releases its hold in the cycle
+       of the list write's grant, and ``hold_active`` falls with the release.
+     - ``tests/cases/late_swap: link f16 s7055 d5010 lac8 c0 t0 expected 1
+       times, spilled 0 times``. Frame 18 spills 1 of its 3 links, because
+       the stale tail cut the hub out of its chain, and ``FREE_LINKS`` is
+       6,142 when idle.

@@ -93,9 +93,10 @@ Open, with the reason:
   about 27 ps at SS and up to about 80 ps at eight long port wires, and their
   output arcs pessimistic by up to 34 ps. The views were not changed; the
   integration notes tell the chip team to hold the inputs to the budgets.
-- The protocol models document lists directed bench tests for its faults.
-  Faults 3 and 7 have one, faults 1, 2 and 5 are covered in part, and faults 4
-  and 6 have none yet.
+- The protocol models document lists a directed bench test for each of its
+  faults. The runs of faults 1, 2, 4, 5 and 6 are directed cases of the
+  `holds` run, which were added after the release run, so coverage, mutants
+  and the gate-level bench have not yet been run with them.
 - The memories have typical timing views only, so every timing figure through
   them and the power figure are estimates. Mirrored instances were not built or
   checked.
@@ -146,6 +147,7 @@ KLayout, the ASAP7 platform of the installed flow, and the tools that
 |---|---|
 | `make ci` | the test command: model self-check, sign-off of lock, design, bench, coverage and mutants, the layout flow through routing, the ECO and slew stages, the floorplan and scan check, the early sign-off run on the placed DEF, the routed gate against the pending list, and the equivalence proof of the final netlist |
 | `make -f tb/bench.mk bench` | builds the testbench and runs every bench run |
+| `make -f tb/bench.mk fault-runs` | runs `holds` on a copy of the RTL for each patch in `tests/faults` and passes only when the patch's case fails |
 | `make place` | synthesis, floorplan and placement, saving a database after each stage |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks; `make checks-bad` shows each failing on a bad input |
