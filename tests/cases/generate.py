@@ -912,7 +912,8 @@ class Directed:
                 destination, cost = row.get(lane, (drop_to, DIRECTED_DROP))
                 self.send(source, destination, cost, lane)
 
-    # Hubs of the frames that have none yet, each joined to the hub before it
+    # Hubs of the frames that have none yet, each joined to the hub before it.
+    # A hub never takes a slot in dead, so those slots stay empty in its frame.
     def join(self, dead=()):
         for frame in range(1, DIRECTED_LAST + 1):
             if frame not in self.hubs:

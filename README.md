@@ -95,8 +95,9 @@ Open, with the reason:
   integration notes tell the chip team to hold the inputs to the budgets.
 - The protocol models document lists a directed bench test for each of its
   faults. The runs of faults 1, 2, 4, 5 and 6 are directed cases of the
-  `holds` run, which were added after the release run, so coverage, mutants
-  and the gate-level bench have not yet been run with them.
+  `holds` run, which were added after the release run. Coverage is unchanged
+  with them (all lines, 812 of 814 branches); mutants and the gate-level bench
+  have not yet been run with them.
 - The memories have typical timing views only, so every timing figure through
   them and the power figure are estimates. Mirrored instances were not built or
   checked.
