@@ -38,8 +38,30 @@ $(VIEWS)/pomelo_model.sdc: $(VIEWS)/views.inputs
 $(VIEWS_WORK)/measure.sdc: $(VIEWS)/views.inputs
 	python3 flow/views_sdc.py constraints/pomelo_func.sdc $@ --every
 
-$(VIEWS)/pomelo_func.sdc $(VIEWS)/pomelo_shift.sdc: $(VIEWS)/pomelo_%.sdc: $(VIEWS)/views.inputs
-	cp constraints/pomelo_$*.sdc $@
+# The modes' SDC are written plain from the block's own, which the timer reads on the final
+# netlist and SPEF with the tree built, one session a mode and a corner. The port delays count from
+# each corner's reference arrival, so each corner's go to a file of their own.
+VIEWS_MODES := func shift
+VIEWS_SDC_CORNERS := SS FF
+VIEWS_SCRIPTS += flow/views_constraints.tcl flow/views_constraints.py
+VIEWS_PRODUCTS += $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_SDC_CORNERS),$(VIEWS)/pomelo_$(mode)_$(corner).sdc))
+
+define views_constraints
+$(VIEWS_WORK)/constraints_$(1)_$(2).sdc: $(VIEWS)/views.inputs
+	@$$(call views_run,$(VIEWS_WORK)/constraints_$(1)_$(2).log,VIEWS_CORNER=$(2) VIEWS_NETLIST=$(FLOW)/final.v \
+	    VIEWS_SPEF=$(FLOW)/final.spef VIEWS_SDC=constraints/pomelo_$(1).sdc VIEWS_OUT=$$@ \
+	    $(VIEWS_STA) flow/views_constraints.tcl,the $(1) constraints at $(2))
+	@$$(call views_need,$$@ $$@.arrivals)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_SDC_CORNERS),$(eval $(call views_constraints,$(mode),$(corner)))))
+
+define views_mode
+$(VIEWS)/pomelo_$(1).sdc $(foreach corner,$(VIEWS_SDC_CORNERS),$(VIEWS)/pomelo_$(1)_$(corner).sdc) &: \
+    $(foreach corner,$(VIEWS_SDC_CORNERS),$(VIEWS_WORK)/constraints_$(1)_$(corner).sdc)
+	python3 flow/views_constraints.py --mode $(1) --out $(VIEWS) \
+	    $(foreach corner,$(VIEWS_SDC_CORNERS),--written $(corner)=$(VIEWS_WORK)/constraints_$(1)_$(corner).sdc)
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode,$(mode))))
 
 # GDS, NETLIST, SCAN CHAINS AND PARASITICS
 # The kit has one set of extraction rules, so the slow and fast SPEF are the same extraction.
