@@ -175,14 +175,16 @@ checks-bad-clock:
 
 # HAND-OFF VIEWS
 # Ports of the abstract, the netlist, the SDC and each corner's Liberty; the Liberty's arcs against
-# the flat block at a 30 ps slew at every port; and a chip-side instance of the block from its LEF
-# and Liberty alone, with neighbour registers on the port budgets.
+# the flat block at a 30 ps slew at every port; a chip-side instance of the block from its LEF
+# and Liberty alone, with neighbour registers on the port budgets; and each mode's SDC view, which
+# must be plain and give every port the slack that the block's own SDC gives, at SS and FF.
 VIEWS_DIR ?= build/views
 VIEWS_CHECK_DIR ?= $(CHECK_DIR)/views
 VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/pomelo.lef
 VIEWS_CHECK_NETLIST ?= $(VIEWS_DIR)/pomelo.v
 VIEWS_CHECK_LIB_SS ?= $(VIEWS_DIR)/pomelo_SS.lib
 VIEWS_CHECK_LIB_FF ?= $(VIEWS_DIR)/pomelo_FF.lib
+VIEWS_CHECK_SDC ?= $(VIEWS_DIR)
 VIEWS_CHECK_SLEW := 30
 VIEWS_CHECK_STA = timeout 1500 sta -no_splash -exit -threads $(CHECK_THREADS)
 VIEWS_CHECK_OPENROAD = timeout 600 openroad -no_splash -exit -threads $(CHECK_THREADS)
@@ -197,26 +199,48 @@ check_views:
 	      VIEWS_SPEF=$(VIEWS_DIR)/pomelo_$$corner.spef VIEWS_SLEW=$(VIEWS_CHECK_SLEW) VIEWS_OUT=$$out/flat_$$corner.txt \
 	      $(VIEWS_CHECK_STA) checks/views_flat.tcl > $$out/flat_$$corner.log 2>&1; echo $$? > $$out/flat_$$corner.status; } & \
 	done; \
-	for mode in func shift model; do \
+	for mode in model; do \
 	  { VIEWS_NETLIST=$(VIEWS_CHECK_NETLIST) VIEWS_SDC=$(VIEWS_DIR)/pomelo_$$mode.sdc VIEWS_OUT=$$out/$$mode.sdc \
 	      $(VIEWS_CHECK_STA) checks/views_sdc.tcl > $$out/$$mode.sdc.log 2>&1; echo $$? > $$out/$$mode.sdc.status; } & \
 	done; \
 	wait; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    for side in views block; do \
+	      [ $$side = views ] && sdc="$(VIEWS_CHECK_SDC)/pomelo_$$mode.sdc $(VIEWS_CHECK_SDC)/pomelo_$${mode}_$$corner.sdc" \
+	        || sdc=constraints/pomelo_$$mode.sdc; \
+	      { VIEWS_SIDE=$$side VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_CHECK_NETLIST) VIEWS_SPEF=$(VIEWS_DIR)/pomelo_$$corner.spef \
+	          VIEWS_SDC="$$sdc" VIEWS_OUT=$$out/constraints_$${mode}_$${corner}_$$side.txt VIEWS_WRITTEN=$$out/$${mode}_$$corner.sdc \
+	          $(VIEWS_CHECK_STA) checks/views_constraints.tcl > $$out/constraints_$${mode}_$${corner}_$$side.log 2>&1; \
+	        echo $$? > $$out/constraints_$${mode}_$${corner}_$$side.status; } & \
+	    done; \
+	  done; \
+	  wait; \
+	done; \
 	for corner in SS FF; do \
 	  [ $$corner = SS ] && library=$(VIEWS_CHECK_LIB_SS) || library=$(VIEWS_CHECK_LIB_FF); \
-	  { python3 checks/views_chip.py $(VIEWS_CHECK_LEF) $$library $$out/func.sdc $$out/chip_$$corner.v \
-	      $$out/chip_$$corner.tcl $$out/chip_$$corner.sdf && \
+	  { python3 checks/views_chip.py $(VIEWS_CHECK_LEF) $$library $(VIEWS_CHECK_SDC)/pomelo_func.sdc \
+	      $(VIEWS_CHECK_SDC)/pomelo_func_$$corner.sdc $$out/chip_$$corner.v $$out/chip_$$corner.sdc $$out/chip_$$corner.ports \
+	      $$out/chip_$$corner.sdf && \
 	    VIEWS_CORNER=$$corner VIEWS_LEF=$(VIEWS_CHECK_LEF) VIEWS_LIBERTY=$$library VIEWS_CHIP=$$out/chip_$$corner.v \
-	      VIEWS_CHIP_SDC=$$out/chip_$$corner.tcl VIEWS_CHIP_SDF=$$out/chip_$$corner.sdf VIEWS_OUT=$$out/chip_$$corner.txt \
+	      VIEWS_CHIP_SDC=$$out/chip_$$corner.sdc VIEWS_CHIP_PORTS=$$out/chip_$$corner.ports \
+	      VIEWS_CHIP_SDF=$$out/chip_$$corner.sdf VIEWS_OUT=$$out/chip_$$corner.txt \
 	      $(VIEWS_CHECK_OPENROAD) checks/views_chip.tcl; } > $$out/chip_$$corner.log 2>&1; \
 	  echo $$? > $$out/chip_$$corner.status; \
 	done; \
 	python3 checks/views_check.py --lef $(VIEWS_CHECK_LEF) --netlist $(VIEWS_CHECK_NETLIST) --interface doc/interface.rst \
 	    --liberty SS=$(VIEWS_CHECK_LIB_SS) --liberty FF=$(VIEWS_CHECK_LIB_FF) \
-	    --sdc func=$$out/func.sdc --sdc shift=$$out/shift.sdc --sdc model=$$out/model.sdc \
+	    --sdc model=$$out/model.sdc \
 	    --flat SS=$$out/flat_SS.txt --flat FF=$$out/flat_FF.txt --chip SS=$$out/chip_SS.txt --chip FF=$$out/chip_FF.txt \
-	    $$(for run in flat_SS flat_FF func.sdc shift.sdc model.sdc chip_SS chip_FF; do \
+	    $$(for run in flat_SS flat_FF model.sdc chip_SS chip_FF; do \
 	        echo "--session $$out/$$run.log=$$(cat $$out/$$run.status 2>/dev/null || echo none)"; done) \
+	    $$(for mode in func shift; do echo "--plain $(VIEWS_CHECK_SDC)/pomelo_$$mode.sdc"; for corner in SS FF; do \
+	        run=constraints_$${mode}_$$corner; \
+	        echo "--sdc $${mode}_$$corner=$$out/$${mode}_$$corner.sdc --plain $(VIEWS_CHECK_SDC)/pomelo_$${mode}_$$corner.sdc"; \
+	        echo "--slacks $${mode}_$$corner=$$out/$${run}_views.txt,$$out/$${run}_block.txt"; \
+	        for side in views block; do \
+	          echo "--session $$out/$${run}_$$side.log=$$(cat $$out/$${run}_$$side.status 2>/dev/null || echo none)"; done; \
+	      done; done) \
 	    > $$out/result.txt; status=$$?; cat $$out/result.txt; exit $$status
 
 # Each part of the views check fails once on a doctored view.
@@ -240,4 +264,17 @@ check_views_bad:
 	@python3 checks/views_bad.py shift_insertion $(VIEWS_DIR)/pomelo_FF.lib $(VIEWS_BAD_DIR)/late_FF.lib clk 150
 	@$(MAKE) --no-print-directory -f checks/checks.mk check_views VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/insertion \
 	    VIEWS_CHECK_LIB_FF=$(VIEWS_BAD_DIR)/late_FF.lib | grep '^CHECK views_instance FAIL'
+	@echo "views, constraints: the functional SDC sources the sign-off helper"
+	@rm -rf $(VIEWS_BAD_DIR)/sourced; mkdir -p $(VIEWS_BAD_DIR)/sourced; cp $(VIEWS_DIR)/pomelo_*_*.sdc $(VIEWS_DIR)/pomelo_func.sdc \
+	    $(VIEWS_DIR)/pomelo_shift.sdc $(VIEWS_BAD_DIR)/sourced/
+	@sed -i '1i source /opt/signoff/sdc.tcl' $(VIEWS_BAD_DIR)/sourced/pomelo_func.sdc
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_views VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/sourced_check \
+	    VIEWS_CHECK_SDC=$(VIEWS_BAD_DIR)/sourced | grep '^CHECK views_constraints FAIL'
+	@echo "views, constraints: the SS port delays of arc_valid[3] left out"
+	@rm -rf $(VIEWS_BAD_DIR)/lost; mkdir -p $(VIEWS_BAD_DIR)/lost; cp $(VIEWS_DIR)/pomelo_*_*.sdc $(VIEWS_DIR)/pomelo_func.sdc \
+	    $(VIEWS_DIR)/pomelo_shift.sdc $(VIEWS_BAD_DIR)/lost/
+	@grep -q 'get_ports {arc_valid\[3\]}' $(VIEWS_BAD_DIR)/lost/pomelo_func_SS.sdc
+	@sed -i '/get_ports {arc_valid\[3\]}/d' $(VIEWS_BAD_DIR)/lost/pomelo_func_SS.sdc
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_views VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/lost_check \
+	    VIEWS_CHECK_SDC=$(VIEWS_BAD_DIR)/lost | grep '^CHECK views_constraints FAIL'
 	@echo "every part of the views check failed on its bad input"

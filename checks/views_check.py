@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'
 import liberty  # noqa: E402
 
 TOLERANCE = 5.0  # ps, between the model's arcs and the flat block's timing
+SLACK_TOLERANCE = 1.0  # ps, between the views' SDC and the block's own at every port
 
 parser = argparse.ArgumentParser()
 parser.add_argument('--lef', required=True)
@@ -19,6 +20,8 @@ parser.add_argument('--sdc', action='append', default=[], metavar='NAME=WRITTEN_
 parser.add_argument('--flat', action='append', default=[], metavar='CORNER=LISTING')
 parser.add_argument('--chip', action='append', default=[], metavar='CORNER=LISTING')
 parser.add_argument('--session', action='append', default=[], metavar='LOG=STATUS')
+parser.add_argument('--plain', action='append', default=[], metavar='SDC_VIEW')
+parser.add_argument('--slacks', action='append', default=[], metavar='MODE_CORNER=VIEWS_LISTING,BLOCK_LISTING')
 arguments = parser.parse_args()
 
 
@@ -54,7 +57,9 @@ for item in arguments.session:
     log, _, status = item.rpartition('=')
     text = open(log).read() if os.path.isfile(log) else ''
     if status != '0' or not re.search(r'^VIEWS ', text, re.M):
-        part = 'instance' if 'chip' in os.path.basename(log) else 'timing' if 'flat' in os.path.basename(log) else 'ports'
+        name = os.path.basename(log)
+        part = ('instance' if 'chip' in name else 'timing' if 'flat' in name
+                else 'constraints' if 'constraints' in name else 'ports')
         session_faults.append((part, f'session {os.path.basename(log)} ended with exit {status} or without its result'))
 
 
@@ -351,6 +356,101 @@ def check_instance(corner, path, expected):
     return faults, worst, len(timed)
 
 
+# CONSTRAINTS VIEW
+# Commands of plain SDC, and the only commands that a bracket may call.
+SDC_COMMANDS = {
+    'create_clock', 'create_generated_clock', 'set_clock_uncertainty', 'set_clock_latency', 'set_clock_transition',
+    'set_propagated_clock', 'set_clock_groups', 'set_case_analysis', 'set_timing_derate', 'set_input_delay',
+    'set_output_delay', 'set_load', 'set_driving_cell', 'set_input_transition', 'set_max_delay', 'set_min_delay',
+    'set_false_path', 'set_multicycle_path', 'set_disable_timing', 'set_max_transition', 'set_max_capacitance',
+    'set_max_fanout', 'set_units', 'current_design', 'set'}
+SDC_QUERIES = {'get_ports', 'get_pins', 'get_cells', 'get_nets', 'get_clocks', 'get_lib_cells', 'all_inputs',
+               'all_outputs', 'all_clocks', 'expr', 'list'}
+
+
+def netlist_objects(path):
+    cells, instances = set(), set()
+    for cell, instance in re.findall(r'^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\(', read(path), re.M):
+        cells.add(cell)
+        instances.add(instance.lstrip('\\'))
+    return cells, instances
+
+
+def check_plain(path, ports, cells, instances):
+    faults = []
+    defined = set()
+    text = read(path).replace('\\\n', ' ')
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith('#'):
+            continue
+        command = line.split()[0]
+        if command not in SDC_COMMANDS:
+            faults.append(f'{os.path.basename(path)} line {number} is not plain SDC: {line[:60]}')
+            continue
+        if command == 'set':
+            found = re.match(r'set (\w+) (-?[\d.]+)$', line)
+            if not found:
+                faults.append(f'{os.path.basename(path)} line {number} sets other than a number: {line[:60]}')
+                continue
+            defined.add(found.group(1))
+        for called in re.findall(r'\[\s*([^\s\]]+)', re.sub(r'\{[^{}]*\}', '{}', line)):
+            if called not in SDC_QUERIES:
+                faults.append(f'{os.path.basename(path)} line {number} calls {called}')
+        for variable in re.findall(r'\$(\w+)', line):
+            if variable not in defined:
+                faults.append(f'{os.path.basename(path)} line {number} reads ${variable}, which the file does not set')
+        for kind, names in re.findall(r'(get_ports|get_pins|get_cells|get_lib_cells) \{([^}]+)\}', line):
+            for name in names.split():
+                if kind == 'get_ports':
+                    known = name in ports
+                elif kind == 'get_pins':
+                    known = name.rpartition('/')[0] in instances
+                elif kind == 'get_cells':
+                    known = name in instances
+                else:
+                    known = name.rpartition('/')[2] in cells
+                if not known:
+                    faults.append(f'{os.path.basename(path)} line {number}: {kind} {name} is not in the netlist')
+        for cell in re.findall(r'-lib_cell \{?(\w+)', line):
+            if cell not in cells:
+                faults.append(f'{os.path.basename(path)} line {number}: cell {cell} is not in the netlist')
+    return faults
+
+
+def port_slacks(path):
+    found = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        words = line.split()
+        if len(words) != 7 or words[0] != 'PORT':
+            raise Failure(f'{path} line {number} cannot be read: {line}')
+        found[words[1]] = [math.inf if value == 'INF' else float(value) for value in words[3:7]]
+    return found
+
+
+def compare_slacks(name, views_path, block_path):
+    faults, worst = [], {'setup': (0.0, '-'), 'hold': (0.0, '-')}
+    views, block = port_slacks(views_path), port_slacks(block_path)
+    if set(views) != set(block):
+        faults.append(f'{name}: the listings name different ports ({sorted(set(views) ^ set(block))[:3]})')
+    for port in sorted(set(views) & set(block)):
+        for index, kind in enumerate(('setup', 'setup', 'hold', 'hold')):
+            ours, theirs = views[port][index], block[port][index]
+            if math.isinf(ours) or math.isinf(theirs):
+                if ours != theirs:
+                    faults.append(f'{name}: {port} {kind} is {"untimed" if math.isinf(ours) else f"{ours:.1f} ps"} '
+                                  f'with the views\' SDC and {"untimed" if math.isinf(theirs) else f"{theirs:.1f} ps"} '
+                                  f'with the block\'s')
+                continue
+            difference = ours - theirs
+            if abs(difference) > abs(worst[kind][0]):
+                worst[kind] = (difference, port)
+    for kind, (difference, port) in worst.items():
+        if abs(difference) > SLACK_TOLERANCE:
+            faults.append(f'{name}: {kind} of {port} differs by {difference:+.2f} ps')
+    return faults, worst, len(block)
+
+
 def report(part, faults, text):
     passed = not faults
     detail = text if passed else '; '.join(faults[:6]) + (f' (and {len(faults) - 6} more)' if len(faults) > 6 else '')
@@ -429,6 +529,35 @@ try:
     results.append(report('instance', faults, 'budgets met, no hold miss: ' + '; '.join(figures)))
 except Failure as failure:
     results.append(report('instance', [str(failure)], ''))
+
+# CONSTRAINTS
+try:
+    if ports is None:
+        raise Failure(netlist_fault)
+    if not arguments.plain or not arguments.slacks:
+        raise Failure('no SDC view or no port slacks given')
+    cells, instances = netlist_objects(arguments.netlist)
+    faults = []
+    for path in arguments.plain:
+        faults += check_plain(path, ports, cells, instances)
+    figures = []
+    for name, paths in sorted(pairs(arguments.slacks).items()):
+        views_path, _, block_path = paths.partition(',')
+        log = views_path.rsplit('.', 1)[0] + '.log'
+        if os.path.isfile(log):
+            unmatched = re.findall(r'^(?:Warning|Error).*(?:not found|no match).*$', open(log).read(), re.M)
+            if unmatched:
+                faults.append(f'{name}: the views\' SDC has patterns that match nothing: {unmatched[0]}')
+        pair_faults, worst, count = compare_slacks(name, views_path, block_path)
+        faults += pair_faults
+        figures.append(f'{name} setup {worst["setup"][0]:+.3f} ({worst["setup"][1]}) '
+                       f'hold {worst["hold"][0]:+.3f} ({worst["hold"][1]})')
+    faults += [fault for part, fault in session_faults if part == 'constraints']
+    results.append(report('constraints', faults, f'{len(arguments.plain)} SDC files plain, naming only the netlist\'s '
+                          f'objects; port slacks within {SLACK_TOLERANCE:g} ps of the block\'s SDC over {count} ports, '
+                          f'worst difference: ' + '; '.join(figures)))
+except Failure as failure:
+    results.append(report('constraints', [str(failure)], ''))
 
 print(f'views: {sum(results)} passed, {len(results) - sum(results)} failed')
 sys.exit(0 if all(results) else 1)

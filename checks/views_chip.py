@@ -9,9 +9,10 @@ import liberty  # noqa: E402
 # A chip-side netlist around one instance of the block, written from the block's LEF and Liberty.
 # Every budgeted port gets a neighbour register on the port's clock, clocked at the block's mean
 # insertion. A launching register's clock to output is annotated (by SDF) to the port's input
-# delay, and a capturing register's setup and hold to the port's output delay and its negated
-# minimum, as the block's SDC gives them, so the chip meets timing where the block meets its budgets.
-lef_path, lib_path, sdc_path, netlist_path, constraints_path, delays_path = sys.argv[1:7]
+# budget, and a capturing register's setup and hold to the port's output budget and its negated
+# minimum, as the views' SDC gives them, so the chip meets timing where the block meets its budgets.
+# The SDC view counts each budget from a clock arrival that it sets, and only the budget is taken.
+lef_path, lib_path, sdc_path, corner_sdc_path, netlist_path, constraints_path, ports_path, delays_path = sys.argv[1:9]
 NEIGHBOUR = 'DFFHQNx1_ASAP7_75t_R'
 
 
@@ -45,15 +46,21 @@ clock_lines = []
 for line in open(sdc_path):
     if re.match(r'(create_clock|set_clock_uncertainty) ', line):
         clock_lines.append(line.strip())
-    found = re.match(r'set_(input|output)_delay ([-\d.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) .*\[get_ports \{(.+)\}\]$', line)
-    if found:
-        side, value, clock, bound, port = found.groups()
-        budgets.setdefault(port, {'side': side, 'clock': clock})[bound] = float(value)
     found = re.match(r'set_load -pin_load ([\d.]+) \[get_ports \{(.+)\}\]$', line)
     if found:
         loads[found.group(2)] = float(found.group(1))
+delay = re.compile(r'set_(input|output)_delay \[expr \{([-\d.]+) [-+] \$\w+\}\] -clock \[get_clocks \{(\w+)\}\] '
+                   r'-(min|max)(?: -add_delay)? \[get_ports \{(.+)\}\]$')
+for line in open(corner_sdc_path):
+    if not line.startswith(('set_input_delay', 'set_output_delay')):
+        continue
+    found = delay.match(line)
+    if not found:
+        fail(f'cannot read the port delay "{line.strip()}" of {corner_sdc_path}')
+    side, value, clock, bound, port = found.groups()
+    budgets.setdefault(port, {'side': side, 'clock': clock})[bound] = float(value)
 if not budgets:
-    fail(f'no port delay in {sdc_path}')
+    fail(f'no port delay in {corner_sdc_path}')
 
 # NETLIST
 buses = {}
@@ -120,9 +127,10 @@ with open(constraints_path, 'w') as out:
     out.write('set_propagated_clock [all_clocks]\n')
     for name, side, instance, clock, budget in used:
         if side == 'capture' and name in loads:
-            out.write(f'set_load {loads[name]} [get_nets {wire(name)}]\n')
+            out.write(f'set_load {loads[name]} [get_nets {{{wire(name)}}}]\n')
+with open(ports_path, 'w') as out:
     for name, side, instance, clock, budget in used:
-        out.write(f'lappend ports [list {{{name}}} {side} {instance}]\n')
+        out.write(f'{name} {side} {instance}\n')
 with open(delays_path, 'w') as out:
     out.write('(DELAYFILE\n  (SDFVERSION "3.0")\n  (DESIGN "chip")\n  (TIMESCALE 1ps)\n')
     for clock, insertion in sorted(clocks.items()):

@@ -10,9 +10,11 @@ read_liberty $::env(VIEWS_LIBERTY)
 read_verilog $::env(VIEWS_CHIP)
 link_design chip
 
-set ports {}
-source $::env(VIEWS_CHIP_SDC)
+read_sdc $::env(VIEWS_CHIP_SDC)
 read_sdf $::env(VIEWS_CHIP_SDF)
+set channel [open $::env(VIEWS_CHIP_PORTS)]
+set ports [split [string trim [read $channel]] \n]
+close $channel
 
 # SLACK AT EVERY BUDGETED PORT
 set listing [open $::env(VIEWS_OUT) w]
