@@ -6,9 +6,10 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_STEPS := 0 1 2 3 4
 VIEWS_THREADS := 4
 VIEWS_STA = sta -no_splash -exit -threads $(VIEWS_THREADS)
-VIEWS_SCRIPTS = flow/views_abstract.tcl flow/views_lef.py flow/views_skeleton.tcl flow/views_timing.tcl \
+VIEWS_OPENROAD = openroad -no_splash -exit -threads $(VIEWS_THREADS)
+VIEWS_SCRIPTS = flow/views_abstract.tcl flow/views_extract.tcl flow/views_lef.py flow/views_skeleton.tcl flow/views_timing.tcl \
     flow/views_liberty.py flow/views_sdc.py flow/liberty.py flow/corner_libraries.tcl
-VIEWS_FILES = $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.gds $(FLOW)/scan_chains.txt \
+VIEWS_FILES = $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds $(FLOW)/scan_chains.txt \
     constraints/pomelo_func.sdc constraints/pomelo_shift.sdc runs/signoff.csv tools/views.mk $(VIEWS_SCRIPTS)
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/pomelo_$(corner).lib)
 VIEWS_PRODUCTS = $(VIEWS)/pomelo.gds $(VIEWS)/pomelo.lef $(VIEWS_LIBERTY) $(VIEWS)/pomelo.v $(VIEWS)/scan_chains.txt \
@@ -21,7 +22,7 @@ VIEWS_PRODUCTS = $(VIEWS)/pomelo.gds $(VIEWS)/pomelo.lef $(VIEWS_LIBERTY) $(VIEW
 # scripts change, as the flow's stages are.
 $(VIEWS)/views.inputs: $(FLOW)/final.gds FORCE
 	@mkdir -p $(VIEWS_WORK)
-	@{ echo '$(VIEWS_STA) $(VIEWS_PNR)'; sha256sum $(VIEWS_FILES); } > $@.new
+	@{ echo '$(VIEWS_STA) $(VIEWS_OPENROAD) $(VIEWS_PNR)'; sha256sum $(VIEWS_FILES); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: inputs changed"; fi
 
 # Each step writes its log beside its product, ends with the log's tail on an error, and names the
@@ -41,8 +42,7 @@ $(VIEWS_WORK)/measure.sdc: $(VIEWS)/views.inputs
 $(VIEWS)/pomelo_func.sdc $(VIEWS)/pomelo_shift.sdc: $(VIEWS)/pomelo_%.sdc: $(VIEWS)/views.inputs
 	cp constraints/pomelo_$*.sdc $@
 
-# GDS, NETLIST, SCAN CHAINS AND PARASITICS
-# The kit has one set of extraction rules, so the slow and fast SPEF are the same extraction.
+# GDS, NETLIST AND SCAN CHAINS
 $(VIEWS)/pomelo.gds: $(VIEWS)/views.inputs
 	cp $(FLOW)/final.gds $@
 
@@ -52,8 +52,18 @@ $(VIEWS)/pomelo.v: $(VIEWS)/views.inputs
 $(VIEWS)/scan_chains.txt: $(VIEWS)/views.inputs
 	cp $(FLOW)/scan_chains.txt $@
 
-$(VIEWS)/pomelo_SS.spef $(VIEWS)/pomelo_FF.spef: $(VIEWS)/views.inputs
-	cp $(FLOW)/final.spef $@
+# PARASITICS
+# The views take the open extractor's SPEF of the final DEF, with the platform's cut resistances,
+# which is how sign-off extracts. The router's own extraction, final.spef, gives 7% more wire
+# capacitance. The kit has one set of extraction rules, so the slow and fast SPEF are the same.
+$(VIEWS)/pomelo_SS.spef: $(VIEWS)/views.inputs
+	@$(call views_run,$(VIEWS_WORK)/extract.log,VIEWS_DEF=$(FLOW)/final.def VIEWS_SPEF=$@.part \
+	    $(VIEWS_OPENROAD) flow/views_extract.tcl,the extraction)
+	@$(call views_need,$@.part)
+	mv $@.part $@
+
+$(VIEWS)/pomelo_FF.spef: $(VIEWS)/pomelo_SS.spef
+	cp $< $@
 
 # ABSTRACT
 $(VIEWS)/pomelo.lef: $(VIEWS)/views.inputs
@@ -66,15 +76,15 @@ $(VIEWS)/pomelo.lef: $(VIEWS)/views.inputs
 # The router's model gives the pins, their loads and limits and the clocks' pulse and period
 # checks. Its clock to output left out some of the output wires and derates, so the open timer
 # measures every port arc, one session a corner and a load.
-$(VIEWS_WORK)/skeleton_%.lib: $(VIEWS)/pomelo_model.sdc
+$(VIEWS_WORK)/skeleton_%.lib: $(VIEWS)/pomelo_model.sdc $(VIEWS)/pomelo_SS.spef
 	@$(call views_run,$(VIEWS_WORK)/skeleton_$*.log,VIEWS_CORNER=$* VIEWS_DB=$(FLOW)/final.odb VIEWS_SDC=$< \
-	    VIEWS_SPEF=$(FLOW)/final.spef VIEWS_SKELETON=$@ $(VIEWS_PNR) flow/views_skeleton.tcl,the $* model)
+	    VIEWS_SPEF=$(VIEWS)/pomelo_SS.spef VIEWS_SKELETON=$@ $(VIEWS_PNR) flow/views_skeleton.tcl,the $* model)
 	@$(call views_need,$@)
 
 define views_step
-$(VIEWS_WORK)/timing_$(1)_$(2).txt: $(VIEWS_WORK)/measure.sdc
+$(VIEWS_WORK)/timing_$(1)_$(2).txt: $(VIEWS_WORK)/measure.sdc $(VIEWS)/pomelo_SS.spef
 	@$$(call views_run,$(VIEWS_WORK)/timing_$(1)_$(2).log,VIEWS_CORNER=$(1) VIEWS_STEP=$(2) VIEWS_SDC=$$< \
-	    VIEWS_NETLIST=$(FLOW)/final.v VIEWS_SPEF=$(FLOW)/final.spef VIEWS_TABLE=$$@ $(VIEWS_STA) flow/views_timing.tcl,\
+	    VIEWS_NETLIST=$(FLOW)/final.v VIEWS_SPEF=$(VIEWS)/pomelo_SS.spef VIEWS_TABLE=$$@ $(VIEWS_STA) flow/views_timing.tcl,\
 	    the $(1) measurement at load step $(2))
 	@grep '^VIEWS' $(VIEWS_WORK)/timing_$(1)_$(2).log || { echo "views: $(1) step $(2) ended early"; exit 1; }
 endef
