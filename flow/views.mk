@@ -91,7 +91,7 @@ endef
 $(foreach corner,$(VIEWS_CORNERS),$(foreach step,$(VIEWS_STEPS),$(eval $(call views_step,$(corner),$(step)))))
 
 $(VIEWS)/pomelo_%.lib: $(VIEWS_WORK)/skeleton_%.lib $(foreach step,$(VIEWS_STEPS),$(VIEWS_WORK)/timing_%_$(step).txt)
-	python3 flow/views_liberty.py --corner $* --figures runs/signoff.csv $< $@ $(filter-out $<,$^)
+	python3 flow/views_liberty.py --corner $* --figures runs/signoff.csv --netlist $(FLOW)/final.v $< $@ $(filter-out $<,$^)
 
 # MANIFEST
 $(VIEWS)/MANIFEST: $(VIEWS_PRODUCTS)

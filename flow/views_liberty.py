@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import glob
+import gzip
 import math
+import os
+import re
 import sys
 
 import liberty
@@ -12,6 +16,7 @@ parser.add_argument('output')
 parser.add_argument('measured', nargs='+')
 parser.add_argument('--corner', required=True)
 parser.add_argument('--figures', required=True)
+parser.add_argument('--netlist', required=True)
 arguments = parser.parse_args()
 
 
@@ -210,6 +215,62 @@ leakage_unit = library.value('leakage_power_unit')
 if leakage_unit != '1pW':
     fail(f'{arguments.skeleton} has leakage unit {leakage_unit}, not 1pW')
 cell.simple['cell_leakage_power'] = f'{leakage * 1e12:.1f}'
+
+# PIN CAPACITANCE
+# The skeleton gives each pin its whole net's capacitance. An output's arcs were measured with its
+# wire in place, so its pin carries none, or the chip would load the block's wire twice. An
+# input's lumped wire would time the chip's driver slower than the block's resistive wire lets
+# it, which is optimistic for hold, so the early end of its range is the capacitance of the
+# input pins of the cells on its net alone.
+def cell_pin_capacitance():
+    wanted = {}
+    text = open(arguments.netlist).read()
+    for statement in text.split(';'):
+        found = re.match(r'\s*(\w+)\s+(\S+)\s*\((.*)\)\s*$', statement, re.S)
+        if not found or found.group(1) in ('module', 'input', 'output', 'wire', 'inout', 'assign'):
+            continue
+        for pin, net in re.findall(r'\.(\w+)\(\s*([^()\s]+)\s*\)', found.group(3)):
+            if net in pins and pins[net][0].value('direction', pins[net][1].value('direction') if pins[net][1] else None) == 'input':
+                wanted.setdefault(net, []).append((found.group(1), pin))
+    masters = {master for ends in wanted.values() for master, pin in ends}
+    values = {}
+    library_dir = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'asap7', 'lib', 'NLDM')
+    for path in sorted(glob.glob(os.path.join(library_dir, f'asap7sc7p5t_*_{arguments.corner}_nldm_*.lib*'))):
+        text = (gzip.open(path, 'rt') if path.endswith('.gz') else open(path)).read()
+        for master in masters:
+            at = text.find(f'cell ({master})')
+            if at < 0:
+                continue
+            body = text[at:text.find('\n  cell (', at + 1) if text.find('\n  cell (', at + 1) > 0 else len(text)]
+            for pin, value in re.findall(r'pin \((\w+)\) \{[^{}]*?\n\s*capacitance : ([\d.]+);', body):
+                values[master, pin] = float(value)
+    found = {}
+    for net, ends in wanted.items():
+        missing = [end for end in ends if end not in values]
+        if missing:
+            fail(f'no capacitance of {missing[0][0]} pin {missing[0][1]} at {net} in the kit of {arguments.corner}')
+        found[net] = sum(values[end] for end in ends)
+    return found
+
+
+lower = cell_pin_capacitance()
+trimmed = 0
+for name, (pin, bus) in pins.items():
+    direction = pin.value('direction', bus.value('direction') if bus else None)
+    if direction == 'output':
+        for key in ('capacitance', 'rise_capacitance', 'fall_capacitance'):
+            pin.simple.pop(key, None)
+        pin.complex = [(key, value) for key, value in pin.complex if not key.endswith('capacitance_range')]
+    elif direction == 'input' and pin.value('clock') != 'true' and name in lower:
+        for edge in ('rise', 'fall'):
+            total = pin.value(f'{edge}_capacitance', pin.value('capacitance'))
+            if total is None:
+                fail(f'{name} has no capacitance in {arguments.skeleton}')
+            pin.complex = [(key, value) for key, value in pin.complex if key != f'{edge}_capacitance_range']
+            pin.complex.append((f'{edge}_capacitance_range', [f'{min(lower[name], float(total)):.6f}', f'{float(total):.6f}']))
+        trimmed += 1
+if not trimmed:
+    fail(f'no input of {arguments.netlist} reaches a cell pin of the kit')
 
 # UNUSED TEMPLATES
 used = set()
