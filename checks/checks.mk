@@ -175,8 +175,10 @@ checks-bad-clock:
 
 # HAND-OFF VIEWS
 # Ports of the abstract, the netlist, the SDC and each corner's Liberty; the Liberty's arcs against
-# the flat block at a 30 ps slew at every port; and a chip-side instance of the block from its LEF
-# and Liberty alone, with neighbour registers on the port budgets.
+# the flat block at a 30 ps slew at every port; a chip-side instance of the block from its LEF
+# and Liberty alone, with neighbour registers on the port budgets; and that instance with its
+# neighbours at sign-off's reference arrival and the SDC's driving cells, against every port's
+# slack in the whole sign-off run.
 VIEWS_DIR ?= build/views
 VIEWS_CHECK_DIR ?= $(CHECK_DIR)/views
 VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/pomelo.lef
@@ -184,6 +186,7 @@ VIEWS_CHECK_NETLIST ?= $(VIEWS_DIR)/pomelo.v
 VIEWS_CHECK_LIB_SS ?= $(VIEWS_DIR)/pomelo_SS.lib
 VIEWS_CHECK_LIB_FF ?= $(VIEWS_DIR)/pomelo_FF.lib
 VIEWS_CHECK_SLEW := 30
+VIEWS_CHECK_SIGNOFF ?= build/signoff/pomelo/timing/func
 VIEWS_CHECK_STA = timeout 1500 sta -no_splash -exit -threads $(CHECK_THREADS)
 VIEWS_CHECK_OPENROAD = timeout 600 openroad -no_splash -exit -threads $(CHECK_THREADS)
 
@@ -193,8 +196,10 @@ check_views:
 	@out=$(VIEWS_CHECK_DIR); rm -rf $$out; mkdir -p $$out; \
 	grep -v '^\s*set_driving_cell' $(VIEWS_DIR)/pomelo_model.sdc > $$out/flat.sdc; \
 	for corner in SS FF; do \
+	  reference=$$(grep -P '^reference\t' $(VIEWS_CHECK_SIGNOFF)/$$corner/sta.tsv | awk -F'\t' '{printf "%s {%s} ", $$2, $$3}'); \
 	  { VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_CHECK_NETLIST) VIEWS_SDC=$$out/flat.sdc \
 	      VIEWS_SPEF=$(VIEWS_DIR)/pomelo_$$corner.spef VIEWS_SLEW=$(VIEWS_CHECK_SLEW) VIEWS_OUT=$$out/flat_$$corner.txt \
+	      VIEWS_REFERENCE="$$reference" VIEWS_CLOCK_SDC=$(VIEWS_DIR)/pomelo_func.sdc \
 	      $(VIEWS_CHECK_STA) checks/views_flat.tcl > $$out/flat_$$corner.log 2>&1; echo $$? > $$out/flat_$$corner.status; } & \
 	done; \
 	for mode in func shift model; do \
@@ -210,12 +215,20 @@ check_views:
 	      VIEWS_CHIP_SDC=$$out/chip_$$corner.tcl VIEWS_CHIP_SDF=$$out/chip_$$corner.sdf VIEWS_OUT=$$out/chip_$$corner.txt \
 	      $(VIEWS_CHECK_OPENROAD) checks/views_chip.tcl; } > $$out/chip_$$corner.log 2>&1; \
 	  echo $$? > $$out/chip_$$corner.status; \
+	  { python3 checks/views_chip.py $(VIEWS_CHECK_LEF) $$library $$out/func.sdc $$out/signoff_$$corner.v \
+	      $$out/signoff_$$corner.tcl $$out/signoff_$$corner.sdf --reference $$out/flat_$$corner.txt.reference --driving-cells && \
+	    VIEWS_CORNER=$$corner VIEWS_LEF=$(VIEWS_CHECK_LEF) VIEWS_LIBERTY=$$library VIEWS_CHIP=$$out/signoff_$$corner.v \
+	      VIEWS_CHIP_SDC=$$out/signoff_$$corner.tcl VIEWS_CHIP_SDF=$$out/signoff_$$corner.sdf VIEWS_OUT=$$out/signoff_$$corner.txt \
+	      $(VIEWS_CHECK_OPENROAD) checks/views_chip.tcl; } > $$out/signoff_$$corner.log 2>&1; \
+	  echo $$? > $$out/signoff_$$corner.status; \
 	done; \
 	python3 checks/views_check.py --lef $(VIEWS_CHECK_LEF) --netlist $(VIEWS_CHECK_NETLIST) --interface doc/interface.rst \
 	    --liberty SS=$(VIEWS_CHECK_LIB_SS) --liberty FF=$(VIEWS_CHECK_LIB_FF) \
 	    --sdc func=$$out/func.sdc --sdc shift=$$out/shift.sdc --sdc model=$$out/model.sdc \
 	    --flat SS=$$out/flat_SS.txt --flat FF=$$out/flat_FF.txt --chip SS=$$out/chip_SS.txt --chip FF=$$out/chip_FF.txt \
-	    $$(for run in flat_SS flat_FF func.sdc shift.sdc model.sdc chip_SS chip_FF; do \
+	    --signoff SS=$(VIEWS_CHECK_SIGNOFF)/SS/sta.tsv --signoff FF=$(VIEWS_CHECK_SIGNOFF)/FF/sta.tsv \
+	    --compare SS=$$out/signoff_SS.txt --compare FF=$$out/signoff_FF.txt \
+	    $$(for run in flat_SS flat_FF func.sdc shift.sdc model.sdc chip_SS chip_FF signoff_SS signoff_FF; do \
 	        echo "--session $$out/$$run.log=$$(cat $$out/$$run.status 2>/dev/null || echo none)"; done) \
 	    > $$out/result.txt; status=$$?; cat $$out/result.txt; exit $$status
 
@@ -240,4 +253,8 @@ check_views_bad:
 	@python3 checks/views_bad.py shift_insertion $(VIEWS_DIR)/pomelo_FF.lib $(VIEWS_BAD_DIR)/late_FF.lib clk 150
 	@$(MAKE) --no-print-directory -f checks/checks.mk check_views VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/insertion \
 	    VIEWS_CHECK_LIB_FF=$(VIEWS_BAD_DIR)/late_FF.lib | grep '^CHECK views_instance FAIL'
+	@echo "views, sign-off: every input's SS setup and hold arcs 10 ps more optimistic"
+	@python3 checks/views_bad.py shift_inputs $(VIEWS_DIR)/pomelo_SS.lib $(VIEWS_BAD_DIR)/optimistic_SS.lib -10
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_views VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/signoff \
+	    VIEWS_CHECK_LIB_SS=$(VIEWS_BAD_DIR)/optimistic_SS.lib | grep '^CHECK views_signoff FAIL'
 	@echo "every part of the views check failed on its bad input"

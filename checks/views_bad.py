@@ -52,6 +52,23 @@ elif action == 'shift_arc':
     if not shifted:
         sys.exit(f'views_bad: {name} has no {kind} arc')
     write_liberty(library)
+elif action == 'shift_inputs':
+    # Setup and hold of every input move by the shift.
+    shift = float(sys.argv[4])
+    library = liberty.parse(open(source).read(), source).find('library')[0]
+    shifted = 0
+    for name, (pin, _) in liberty.cell_pins(library.find('cell')[0]).items():
+        for timing in pin.find('timing'):
+            if timing.value('timing_type') not in ('setup_rising', 'hold_rising'):
+                continue
+            for table in timing.groups:
+                rows = table.arguments('values')
+                table.set_complex('values', ['"' + ','.join(f'{float(x) + shift:.3f}' for x in row.split(',')) + '"'
+                                             for row in rows])
+                shifted += 1
+    if not shifted:
+        sys.exit(f'views_bad: {source} has no setup or hold arc')
+    write_liberty(library)
 elif action == 'shift_insertion':
     name, shift = sys.argv[4], float(sys.argv[5])
     library = liberty.parse(open(source).read(), source).find('library')[0]

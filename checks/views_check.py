@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'flow'))
 import liberty  # noqa: E402
+import views_signoff  # noqa: E402
 
 TOLERANCE = 5.0  # ps, between the model's arcs and the flat block's timing
 
@@ -18,6 +19,8 @@ parser.add_argument('--liberty', action='append', default=[], metavar='CORNER=FI
 parser.add_argument('--sdc', action='append', default=[], metavar='NAME=WRITTEN_SDC')
 parser.add_argument('--flat', action='append', default=[], metavar='CORNER=LISTING')
 parser.add_argument('--chip', action='append', default=[], metavar='CORNER=LISTING')
+parser.add_argument('--signoff', action='append', default=[], metavar='CORNER=SIGNOFF_TIMING_LISTING')
+parser.add_argument('--compare', action='append', default=[], metavar='CORNER=LISTING')
 parser.add_argument('--session', action='append', default=[], metavar='LOG=STATUS')
 arguments = parser.parse_args()
 
@@ -54,7 +57,8 @@ for item in arguments.session:
     log, _, status = item.rpartition('=')
     text = open(log).read() if os.path.isfile(log) else ''
     if status != '0' or not re.search(r'^VIEWS ', text, re.M):
-        part = 'instance' if 'chip' in os.path.basename(log) else 'timing' if 'flat' in os.path.basename(log) else 'ports'
+        part = ('instance' if 'chip' in os.path.basename(log) else 'signoff' if 'signoff' in os.path.basename(log)
+                else 'timing' if 'flat' in os.path.basename(log) else 'ports')
         session_faults.append((part, f'session {os.path.basename(log)} ended with exit {status} or without its result'))
 
 
@@ -429,6 +433,33 @@ try:
     results.append(report('instance', faults, 'budgets met, no hold miss: ' + '; '.join(figures)))
 except Failure as failure:
     results.append(report('instance', [str(failure)], ''))
+
+# AGAINST SIGN-OFF
+try:
+    faults, figures = [], []
+    compares, listings = pairs(arguments.compare), pairs(arguments.signoff)
+    faults += [f'{corner}: no chip-side listing against sign-off' for corner in sorted(set(libraries) - set(compares))]
+    faults += [fault for part, fault in session_faults if part == 'signoff']
+    for corner, path in sorted(compares.items()):
+        if corner not in listings:
+            raise Failure(f'{corner}: no sign-off listing')
+        signoff, references = views_signoff.signoff_slacks(listings[corner])
+        rows, corner_faults, hidden = views_signoff.compare(views_signoff.chip_slacks(path), signoff)
+        faults += [f'{corner}: {fault}' for fault in corner_faults]
+        if not rows:
+            raise Failure(f'{corner}: no slack to compare with sign-off')
+        for port, side, check, view, reference, difference in rows:
+            if difference > views_signoff.BOUND:
+                faults.append(f'{corner}: {port} {check} {view:+.1f} ps, {difference:.1f} ps above sign-off\'s {reference:+.1f}')
+        worst = max(rows, key=lambda row: row[5])
+        figures.append(f'{corner} {len(rows)} slacks, most optimistic {worst[5]:+.1f} ps ({worst[0]} {worst[2]})'
+                       + (f', not listed by sign-off: {", ".join(hidden)}' if hidden else ''))
+    if not figures:
+        raise Failure('no chip-side listing against sign-off')
+    results.append(report('signoff', faults, f'no port more than {views_signoff.BOUND:g} ps more optimistic than sign-off: '
+                          + '; '.join(figures)))
+except (Failure, views_signoff.Failure) as failure:
+    results.append(report('signoff', [str(failure)], ''))
 
 print(f'views: {sum(results)} passed, {len(results) - sum(results)} failed')
 sys.exit(0 if all(results) else 1)

@@ -11,7 +11,12 @@ import liberty  # noqa: E402
 # insertion. A launching register's clock to output is annotated (by SDF) to the port's input
 # delay, and a capturing register's setup and hold to the port's output delay and its negated
 # minimum, as the block's SDC gives them, so the chip meets timing where the block meets its budgets.
+# For the comparison with sign-off, --reference takes the flat block's listing of sign-off's
+# reference registers and clocks the neighbours as sign-off counts the budgets, and
+# --driving-cells drives each input from a chip port with the SDC's driving cell in place of its
+# launching register.
 lef_path, lib_path, sdc_path, netlist_path, constraints_path, delays_path = sys.argv[1:7]
+options = sys.argv[7:]
 NEIGHBOUR = 'DFFHQNx1_ASAP7_75t_R'
 
 
@@ -32,6 +37,29 @@ clocks = {name: float(pin.value('clock_insertion_mean'))
           for name, (pin, _) in pins.items() if pin.value('clock') == 'true'}
 if not clocks or any(value != value for value in clocks.values()):
     fail(f'{lib_path} gives no clock pin with clock_insertion_mean')
+arrivals = {clock: {'launch': (mean, mean), 'capture': (mean, mean)} for clock, mean in clocks.items()}
+slews = {}
+with_drivers = '--driving-cells' in options
+
+# REFERENCE ARRIVAL
+# Sign-off launches an input's budget at the reference register's late arrival for setup and its
+# early one for hold, and captures an output's the same way. Its clock reaches the block's pin
+# through the SDC's driving cell, early on one side of a check and late on the other, while the
+# chip-side clock reaches the pin at zero with the listed slew. Each neighbour therefore leaves
+# out the driving cell's early or late share, whichever sign-off counts on the block's side.
+if '--reference' in options:
+    path = options[options.index('--reference') + 1] if options.index('--reference') + 1 < len(options) else ''
+    lines = open(path).read().splitlines() if os.path.isfile(path) else []
+    for line in lines:
+        words = line.split()
+        if len(words) != 8 or words[0] != 'REFERENCE' or words[1] not in clocks:
+            fail(f'{path} line cannot be read: {line}')
+        register_early, register_late, pin_early, pin_late, slew = map(float, words[3:8])
+        arrivals[words[1]] = {'launch': (register_early - pin_late, register_late - pin_early),
+                              'capture': (register_early - pin_early, register_late - pin_late)}
+        slews[words[1]] = slew
+    if sorted(slews) != sorted(clocks):
+        fail(f'{path} gives the reference arrival of {sorted(slews)}, not of every clock {sorted(clocks)}')
 related = {}
 for name, (pin, _) in pins.items():
     for timing in pin.find('timing'):
@@ -41,6 +69,8 @@ for name, (pin, _) in pins.items():
 
 budgets = {}
 loads = {}
+drivers = {}
+derates = {}
 clock_lines = []
 for line in open(sdc_path):
     if re.match(r'(create_clock|set_clock_uncertainty) ', line):
@@ -52,6 +82,12 @@ for line in open(sdc_path):
     found = re.match(r'set_load -pin_load ([\d.]+) \[get_ports \{(.+)\}\]$', line)
     if found:
         loads[found.group(2)] = float(found.group(1))
+    found = re.match(r'(set_driving_cell -lib_cell (\S+) -pin \{?\w+\}? .*)\[get_ports \{(.+)\}\]$', line)
+    if found:
+        drivers[found.group(3)] = (found.group(1), found.group(2))
+    found = re.match(r'set_timing_derate -(early|late) ([\d.]+)$', line.strip())
+    if found:
+        derates[found.group(1)] = float(found.group(2))
 if not budgets:
     fail(f'no port delay in {sdc_path}')
 
@@ -70,6 +106,7 @@ def wire(name):
 
 used = []
 body = []
+driven = []
 for name in sorted(lef_pins):
     if lef_pins[name] == 'INOUT' or name in clocks:
         continue
@@ -83,7 +120,9 @@ for name in sorted(lef_pins):
         fail(f'{name} has no min and max delay in {sdc_path}')
     side = 'launch' if lef_pins[name] == 'INPUT' else 'capture'
     instance = f'{side}_{wire(name)[2:]}'
-    if side == 'launch':
+    if side == 'launch' and with_drivers and name in drivers:
+        driven.append(name)
+    elif side == 'launch':
         body.append(f'  {NEIGHBOUR} {instance} (.CLK({clock}), .D(), .QN({wire(name)}));')
     else:
         body.append(f'  {NEIGHBOUR} {instance} (.CLK({clock}), .D({wire(name)}), .QN());')
@@ -99,12 +138,13 @@ for bus, indices in sorted(buses.items()):
 for name in sorted(scalars):
     if name not in clocks:
         connections.append(f'.{name}({wire(name)})')
-wires = [wire(name) for name in sorted(lef_pins) if lef_pins[name] != 'INOUT' and name not in clocks]
+wires = [wire(name) for name in sorted(lef_pins) if lef_pins[name] != 'INOUT' and name not in clocks and name not in driven]
+inputs = sorted(clocks) + [wire(name) for name in driven]
 
 with open(netlist_path, 'w') as out:
-    out.write(f'module chip ({", ".join(sorted(clocks))});\n')
-    for clock in sorted(clocks):
-        out.write(f'  input {clock};\n')
+    out.write(f'module chip ({", ".join(inputs)});\n')
+    for name in inputs:
+        out.write(f'  input {name};\n')
     for name in wires:
         out.write(f'  wire {name};\n')
     out.write(f'  pomelo block ({", ".join(connections)});\n')
@@ -118,24 +158,46 @@ if not any(line.startswith('create_clock') for line in clock_lines):
 with open(constraints_path, 'w') as out:
     out.write('\n'.join(clock_lines) + '\n')
     out.write('set_propagated_clock [all_clocks]\n')
+    for clock, slew in sorted(slews.items()):
+        out.write(f'set_input_transition {slew:g} [get_ports {clock}]\n')
     for name, side, instance, clock, budget in used:
         if side == 'capture' and name in loads:
             out.write(f'set_load {loads[name]} [get_nets {wire(name)}]\n')
     for name, side, instance, clock, budget in used:
         out.write(f'lappend ports [list {{{name}}} {side} {instance}]\n')
+    # The driving cells are derated as the block's SDC derates its cells.
+    for cell in sorted({drivers[name][1] for name in driven}):
+        for side, value in sorted(derates.items()):
+            out.write(f'set_timing_derate -{side} {value} -cell_delay [get_lib_cells */{cell}]\n')
+    for name in driven:
+        early, late = arrivals[budgets[name]['clock']]['launch']
+        port = f'[get_ports {wire(name)}]'
+        out.write(f'{drivers[name][0]}{port}\n')
+        out.write(f'set_input_delay -clock {budgets[name]["clock"]} -max {late + budgets[name]["max"]:.3f} {port}\n')
+        out.write(f'set_input_delay -clock {budgets[name]["clock"]} -min {early + budgets[name]["min"]:.3f} -add_delay {port}\n')
+# The neighbours' clock arrival is folded into their delay and checks, since a capturing register
+# would take its clock's early arrival for setup and the late one for hold, and sign-off takes the
+# reference register's late arrival for setup and the early one for hold on both sides.
 with open(delays_path, 'w') as out:
     out.write('(DELAYFILE\n  (SDFVERSION "3.0")\n  (DESIGN "chip")\n  (TIMESCALE 1ps)\n')
-    for clock, insertion in sorted(clocks.items()):
-        sinks = ' '.join(f'(INTERCONNECT {clock} {instance}/CLK ({insertion:.3f}::{insertion:.3f}))'
-                         for name, side, instance, other, budget in used if other == clock)
+    for clock in sorted(clocks):
+        sinks = ' '.join(f'(INTERCONNECT {clock} {instance}/CLK (0::0))'
+                         for name, side, instance, other, budget in used if other == clock and name not in driven)
         out.write(f'  (CELL (CELLTYPE "chip") (INSTANCE) (DELAY (ABSOLUTE {sinks})))\n')
     for name, side, instance, clock, budget in used:
+        if name in driven:
+            continue
+        early, late = arrivals[clock][side]
         low, high = budget['min'], budget['max']
         out.write(f'  (CELL (CELLTYPE "{NEIGHBOUR}") (INSTANCE {instance})\n')
         if side == 'launch':
-            out.write(f'    (DELAY (ABSOLUTE (IOPATH (posedge CLK) QN ({low}::{high}) ({low}::{high})))))\n')
+            delay = f'({early + low:.3f}::{late + high:.3f})'
+            out.write(f'    (DELAY (ABSOLUTE (IOPATH (posedge CLK) QN {delay} {delay}))))\n')
         else:
-            out.write(f'    (TIMINGCHECK (SETUP D (posedge CLK) ({high}::{high})) (HOLD D (posedge CLK) ({-low}::{-low}))))\n')
+            out.write(f'    (TIMINGCHECK (SETUP D (posedge CLK) ({high - late:.3f}::{high - late:.3f})) '
+                      f'(HOLD D (posedge CLK) ({early - low:.3f}::{early - low:.3f}))))\n')
     out.write(')\n')
-print(f'VIEWS chip: {len(used)} neighbour registers around the block, '
-      f'{len(lef_pins) - len(used)} pins without a budget or an arc')
+print(f'VIEWS chip: {len(used) - len(driven)} neighbour registers and {len(driven)} driven ports around the block, '
+      f'{len(lef_pins) - len(used)} pins without a budget or an arc, neighbours at '
+      + ', '.join(f'{clock} {side} {early:.1f}:{late:.1f} ps' for clock, sides in sorted(arrivals.items())
+                  for side, (early, late) in sides.items()))

@@ -1,11 +1,12 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEWS_CORNER)
 
-# The block from its abstract and its model alone, with the kit's register beside it.
+# The block from its abstract and its model alone, with the kit's register and buffer beside it.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $::env(VIEWS_LEF)
 read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
 read_liberty $::env(VIEWS_LIBERTY)
 read_verilog $::env(VIEWS_CHIP)
 link_design chip

@@ -62,3 +62,51 @@ dict for {port entry} $port_clock {
 }
 close $listing
 puts "VIEWS flat timing of $corner: [dict size $port_clock] ports"
+
+# REFERENCE ARRIVAL
+# Sign-off counts the port budgets from one register's clock arrival, the late one for setup and
+# the early one for hold, with the SDC's driving cell on the clock ports. That register's arrival
+# is listed as sign-off has it, with the share of it that the driving cell adds over a clock pin
+# driven at this session's slew, as the chip-side instance drives it.
+proc rising_arrival {clock object} {
+    sta::redirect_string_begin
+    report_arrival -digits 4 $object
+    set report [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $report -> early late]} {
+        error "no rising arrival of $clock at [get_full_name $object] in:\n$report"
+    }
+    return [list $early $late]
+}
+# A fault here leaves no listing, which fails the comparison with sign-off alone.
+if {[info exists ::env(VIEWS_REFERENCE)] && [catch {
+    set references {}
+    foreach {clock pin} $::env(VIEWS_REFERENCE) {
+        set found [get_pins [string map {[ \\[ ] \\]} $pin]]
+        if {[llength $found] != 1} { error "no register clock pin $pin" }
+        lappend references $clock $pin $found [rising_arrival $clock $found]
+    }
+    if {![llength $references]} { error "no reference register given" }
+
+    set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+    set channel [open $::env(VIEWS_CLOCK_SDC)]
+    set drivers 0
+    foreach line [split [string map {"\\\n" " "} [read $channel]] \n] {
+        if {![regexp {^\s*set_driving_cell\s.*\[get_ports\s+\{?([\w\s]+?)\}?\]\s*$} $line -> named]} continue
+        if {[llength [lmap port $named { expr {$port in $clock_ports ? [continue] : $port} }]]} continue
+        eval $line
+        incr drivers
+    }
+    close $channel
+    if {!$drivers} { error "$::env(VIEWS_CLOCK_SDC) puts no driving cell on the clock ports $clock_ports" }
+
+    set listing [open $::env(VIEWS_OUT).reference w]
+    foreach {clock pin found pinned} $references {
+        lassign [rising_arrival $clock $found] early late
+        lassign $pinned pinned_early pinned_late
+        puts $listing "REFERENCE $clock $pin $early $late [format %.4f [expr {$early - $pinned_early}]] [format %.4f [expr {$late - $pinned_late}]] $::env(VIEWS_SLEW)"
+    }
+    close $listing
+} message]} {
+    file delete $::env(VIEWS_OUT).reference
+    puts "VIEWS no reference arrival: $message"
+}
