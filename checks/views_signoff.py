@@ -45,7 +45,6 @@ def signoff_slacks(path):
     for (port, check), value in slacks.items():
         if port in ports:
             found.setdefault(port, {})[check] = value
-
     return found, references
 
 
@@ -76,6 +75,8 @@ def compare(chip, signoff):
         for check in ('setup', 'hold'):
             view = figures[check]
             if math.isinf(view):
+                if check in signoff.get(port, {}):
+                    faults.append(f'the views time no {check} at {port}, which sign-off times')
                 continue
             if check not in signoff.get(port, {}):
                 if figures['side'] == 'launch' and signoff.get(port):
