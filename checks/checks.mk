@@ -187,6 +187,8 @@ VIEWS_CHECK_LIB_SS ?= $(VIEWS_DIR)/pomelo_SS.lib
 VIEWS_CHECK_LIB_FF ?= $(VIEWS_DIR)/pomelo_FF.lib
 VIEWS_CHECK_SLEW := 30
 VIEWS_CHECK_SIGNOFF ?= build/signoff/pomelo/timing/func
+VIEWS_CHECK_SIGNOFF_SPEF ?= build/signoff/pomelo/parasitics/SS.spef
+VIEWS_CHECK_SPEF ?= $(VIEWS_DIR)/pomelo_SS.spef
 VIEWS_CHECK_STA = timeout 1500 sta -no_splash -exit -threads $(CHECK_THREADS)
 VIEWS_CHECK_OPENROAD = timeout 600 openroad -no_splash -exit -threads $(CHECK_THREADS)
 
@@ -222,12 +224,14 @@ check_views:
 	      $(VIEWS_CHECK_OPENROAD) checks/views_chip.tcl; } > $$out/signoff_$$corner.log 2>&1; \
 	  echo $$? > $$out/signoff_$$corner.status; \
 	done; \
+	python3 flow/spef_compare.py $(VIEWS_CHECK_SIGNOFF_SPEF) $(VIEWS_CHECK_SPEF) --total-within 0.1 --net-within 0.01 \
+	    > $$out/spef.txt 2>&1; \
 	python3 checks/views_check.py --lef $(VIEWS_CHECK_LEF) --netlist $(VIEWS_CHECK_NETLIST) --interface doc/interface.rst \
 	    --liberty SS=$(VIEWS_CHECK_LIB_SS) --liberty FF=$(VIEWS_CHECK_LIB_FF) \
 	    --sdc func=$$out/func.sdc --sdc shift=$$out/shift.sdc --sdc model=$$out/model.sdc \
 	    --flat SS=$$out/flat_SS.txt --flat FF=$$out/flat_FF.txt --chip SS=$$out/chip_SS.txt --chip FF=$$out/chip_FF.txt \
 	    --signoff SS=$(VIEWS_CHECK_SIGNOFF)/SS/sta.tsv --signoff FF=$(VIEWS_CHECK_SIGNOFF)/FF/sta.tsv \
-	    --compare SS=$$out/signoff_SS.txt --compare FF=$$out/signoff_FF.txt \
+	    --compare SS=$$out/signoff_SS.txt --compare FF=$$out/signoff_FF.txt --spef $$out/spef.txt \
 	    $$(for run in flat_SS flat_FF func.sdc shift.sdc model.sdc chip_SS chip_FF signoff_SS signoff_FF; do \
 	        echo "--session $$out/$$run.log=$$(cat $$out/$$run.status 2>/dev/null || echo none)"; done) \
 	    > $$out/result.txt; status=$$?; cat $$out/result.txt; exit $$status
@@ -257,4 +261,7 @@ check_views_bad:
 	@python3 checks/views_bad.py shift_inputs $(VIEWS_DIR)/pomelo_SS.lib $(VIEWS_BAD_DIR)/optimistic_SS.lib -10
 	@$(MAKE) --no-print-directory -f checks/checks.mk check_views VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/signoff \
 	    VIEWS_CHECK_LIB_SS=$(VIEWS_BAD_DIR)/optimistic_SS.lib | grep '^CHECK views_signoff FAIL'
+	@echo "views, sign-off: the router's own final.spef in place of the views' SPEF"
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_views VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/spef \
+	    VIEWS_CHECK_SPEF=$(LAYOUT_DIR)/final.spef | grep '^CHECK views_signoff FAIL'
 	@echo "every part of the views check failed on its bad input"

@@ -21,6 +21,7 @@ parser.add_argument('--flat', action='append', default=[], metavar='CORNER=LISTI
 parser.add_argument('--chip', action='append', default=[], metavar='CORNER=LISTING')
 parser.add_argument('--signoff', action='append', default=[], metavar='CORNER=SIGNOFF_TIMING_LISTING')
 parser.add_argument('--compare', action='append', default=[], metavar='CORNER=LISTING')
+parser.add_argument('--spef', help='comparison of the views\' SPEF with sign-off\'s')
 parser.add_argument('--session', action='append', default=[], metavar='LOG=STATUS')
 arguments = parser.parse_args()
 
@@ -440,6 +441,11 @@ try:
     compares, listings = pairs(arguments.compare), pairs(arguments.signoff)
     faults += [f'{corner}: no chip-side listing against sign-off' for corner in sorted(set(libraries) - set(compares))]
     faults += [fault for part, fault in session_faults if part == 'signoff']
+
+    # Sign-off's slacks stand for the views' layout only where its extraction is the views' own.
+    agreement = read(arguments.spef)
+    if not re.search(r'^SPEF AGREE', agreement, re.M):
+        faults.append(f'the views\' SPEF is not sign-off\'s: {(agreement.strip().splitlines() or ["no comparison"])[-1]}')
     for corner, path in sorted(compares.items()):
         if corner not in listings:
             raise Failure(f'{corner}: no sign-off listing')
@@ -456,8 +462,8 @@ try:
                        + (f', not listed by sign-off: {", ".join(hidden)}' if hidden else ''))
     if not figures:
         raise Failure('no chip-side listing against sign-off')
-    results.append(report('signoff', faults, f'no port more than {views_signoff.BOUND:g} ps more optimistic than sign-off: '
-                          + '; '.join(figures)))
+    results.append(report('signoff', faults, f'SPEF equal to sign-off\'s per net, no port more than '
+                          f'{views_signoff.BOUND:g} ps more optimistic than sign-off: ' + '; '.join(figures)))
 except (Failure, views_signoff.Failure) as failure:
     results.append(report('signoff', [str(failure)], ''))
 
