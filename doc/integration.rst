@@ -105,12 +105,11 @@ Clock
 ``clk`` enters at the centre of the north edge, and ``cfg_clk`` on the south
 edge. The insertion figures below come from the own clock check on the
 extracted final layout. The Liberty views give each clock pin's earliest and
-latest register arrival and the mean register arrival from which the port
-budgets count: for ``clk`` 323.0 ps at SS, 250.0 ps at TT and 211.4 ps at FF,
-and for ``cfg_clk`` 72.0, 55.6 and 46.6 ps. These are timed from the clock
-pin with no driving cell, so they lie about 15 to 20 ps below the figures of
-the table, which include the BUFx2 that the block's SDC puts on each clock
-port.
+latest register arrival and the mean register arrival: for ``clk`` 326.2 ps
+at SS, 253.5 ps at TT and 215.0 ps at FF, and for ``cfg_clk`` 71.6, 55.4 and
+46.5 ps. These are timed from the clock pin with no driving cell, so they lie
+about 15 to 20 ps below the figures of the table, which include the BUFx2 that
+the block's SDC puts on each clock port.
 
 .. list-table::
    :header-rows: 1
@@ -132,11 +131,11 @@ port.
      - 90 flops
 
 The neighbours' registers at the arc, token, AXI and test ports must be
-clocked at the block's mean ``clk`` arrival, since every port budget counts
-from it. A neighbour balanced to anything else takes the difference out of
-the budget, for setup on one side and for hold on the other. The register
-host must likewise capture near the block's mean ``cfg_clk`` arrival: the
-block's ``cfg_clk`` tree is short, and a host with a 380 ps tree would miss
+clocked as sign-off counts the port budgets, at the arrivals that Port timing
+against sign-off gives. A neighbour balanced to anything else takes the
+difference out of the budget, for setup on one side and for hold on the
+other. The register host must likewise capture near those ``cfg_clk``
+arrivals: the block's ``cfg_clk`` tree is short, and a host with a 380 ps tree would miss
 hold on ``cfg_ack``, ``cfg_err`` and ``cfg_rdata`` by about 250 ps at FF.
 
 Port budgets
@@ -260,9 +259,10 @@ What was not checked
 - DRC was run on samples of the die's windows, not on the whole die.
 - The views were checked as listed under Views; mirrored instances and a chip
   grid with the block's straps were not.
-- The views' input arcs are optimistic against sign-off's port timing, by
-  about 27 ps at SS and up to about 80 ps at eight long port wires (see
-  Views). The views were not changed to count from sign-off's reference.
+- The views were compared with sign-off's port timing of the release layout
+  only, where sign-off lists a slack for the port. Sign-off lists no setup
+  slack for ``axi_bresp[0]`` and ``axi_bresp[1]``, whose endpoints' worst
+  paths start at ``axi_bvalid``.
 
 
 Views
@@ -291,15 +291,16 @@ their inputs change, and ``MANIFEST`` lists each file with its SHA-256.
    * - timing models
      - ``pomelo_SS.lib``, ``pomelo_TT.lib``, ``pomelo_FF.lib``
      - pins, loads, limits and clock checks from the router's model; every
-       port arc measured by the open timer on the final netlist and SPEF, one
-       session per corner and load
+       port arc measured by the open timer on the final netlist and the views'
+       SPEF, one session per corner and load
    * - netlist
      - ``pomelo.v``, ``scan_chains.txt``
      - the final scan-inserted netlist and the chain listing
    * - parasitics
      - ``pomelo_SS.spef``, ``pomelo_FF.spef``
-     - the final extraction; the kit has one set of extraction rules, so both
-       are the same extraction
+     - the open extractor's extraction of the final DEF, made as sign-off
+       makes its own (see Extraction); the kit has one set of extraction
+       rules, so both are the same extraction
    * - constraints
      - ``pomelo_func.sdc``, ``pomelo_shift.sdc``, ``pomelo_model.sdc``
      - both modes' SDC, read with the netlist and SPEF; the model's SDC is the
@@ -315,7 +316,14 @@ path off at the block's pin. The resets carry a setup arc only, ``scan_en``
 has no arc in the functional mode, and there is no shift-mode model. Power in
 the models is leakage only.
 
-``make check_views`` checks the views in three parts, each within one corner's
+An output pin carries no capacitance, since its arcs were measured with the
+block's own wire on it. An input pin gives its whole net's capacitance for
+the late analysis and only that of the input pins on its net for the early
+one (``rise_capacitance_range``). A long pin wire is resistive, and a driver
+into the lumped capacitance would be timed slower than on the wire itself,
+which is optimistic for hold.
+
+``make check_views`` checks the views in four parts, each within one corner's
 session:
 
 - Ports: the LEF, the netlist, both modes' SDC and each Liberty name the same
@@ -326,6 +334,10 @@ session:
 - Instance: a chip-side netlist instances the block from its LEF and Liberty
   alone, with a register on every budgeted port clocked at the mean insertion
   and the port delays of the SDC, and must meet setup and hold at SS and FF.
+- Sign-off: the views' SPEF must equal sign-off's per net (within 0.01 fF),
+  and the same instance, timed as sign-off counts the budgets (see Port
+  timing against sign-off), must give no port a setup or hold slack at SS or
+  FF more than 2 ps above the whole sign-off run's own slack for that port.
 
 On the views that the release run built from a clean checkout of 1e91395 (the
 layout of 65a22a6) the check passed all three parts:
@@ -346,30 +358,228 @@ layout of 65a22a6) the check passed all three parts:
      - +217.7 ps (``axi_bvalid``)
      - +13.4 ps (``scan_in[8]``)
 
+The views rebuilt on sign-off's extraction (run record Hand-off views on
+sign-off's extraction, and their port timing against sign-off) passed all four
+parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst difference from the flat block (setup, hold, late, early)
+     - Chip-side worst setup
+     - Chip-side worst hold
+     - Most optimistic against sign-off
+   * - SS
+     - -0.44, -0.29, -0.49, -0.44 ps
+     - +69.9 ps (``axi_awaddr[19]``)
+     - +35.6 ps (``scan_in[8]``)
+     - +1.2 ps (``axi_awaddr[29]`` hold)
+   * - FF
+     - -0.44, +0.35, -0.26, -0.24 ps
+     - +208.2 ps (``axi_bvalid``)
+     - +8.7 ps (``scan_in[8]``)
+     - +0.9 ps (``axi_awaddr[29]`` hold)
+
 ``make check_views_bad`` shows each part failing once: a LEF pin moved to the
 wrong edge and a port renamed in the netlist fail the ports part, a setup arc
-shifted by 20 ps fails the timing part, and a clock insertion 150 ps late fails
-the instance with a hold miss of 112.5 ps.
+shifted by 20 ps fails the timing part, a clock insertion 150 ps late fails
+the instance with a hold miss of 112.2 ps, and both an SS Liberty whose every
+input has its setup and hold 10 ps more optimistic and the router's own
+``final.spef`` in place of the views' SPEF fail the comparison with sign-off.
 
-Sign-off times the ports on its own extraction of the layout, and counts each
-budget from the timed arrival at the SDC's reference register, the late one
-for setup and the early one for hold. The views count from the mean arrival on
-the flow's extraction. We compared sign-off's per-endpoint slacks with the
-views' port timing of the same netlist by reading both reports; no timer was
-run for the comparison.
+Extraction
+----------
 
-- At the outputs the views are pessimistic. Sign-off's output setup at SS is
-  6.6 to 33.9 ps better than the views' (median 25.0 ps), and its output hold
-  15 to 39 ps better.
-- At the inputs the views are optimistic. Sign-off's input setup and hold at
-  SS are about 27 ps worse at the median (about 14 to 23 ps at TT and FF). At
-  the eight ``clk`` inputs with more than 8 fF of pin capacitance its setup is
-  up to about 80 ps worse, because sign-off counts the BUFx2 driving cell's
-  delay into the port wire and the views leave the driving cell to the chip.
+The views' SPEF is the open extractor's (OpenRCX in OpenROAD) extraction of
+the final DEF, made as sign-off makes its own: the platform's rules file
+``rcx_patterns.rules``, one process corner on the rules' only model, and the
+cut resistances of the platform's ``setRC.tcl`` (V1 to V3 17.2 ohm, V4 and V5
+11.8 ohm, V6 and V7 8.2 ohm, V8 6.3 ohm). ``setRC.tcl`` gives them in kilohms
+for the timer's estimates, and the technology LEF gives the cuts none, so the
+extraction step converts them to ohms on the technology's layers. The SPEF of
+the release layout equals sign-off's ``parasitics/SS.spef`` of the release
+run in every line but the date.
 
-About 24 ps of each difference at SS is the reference arrival. The rest, up to
-about 18 ps either way, follows the two extractions, whose wire capacitance
-differs by 7% in all (334.6 pF in the flow's, 312.1 pF in sign-off's). The chip
-should therefore hold each input to the budget of Port budgets, including the
-driver's delay into the pin capacitance that the Liberty gives, and not add the
-views' input slack to it.
+The router's own extraction, which the flow writes as ``final.spef`` in the
+router's session at the slew stage, is not used by the views. It gives 7% more
+wire capacitance. We compared the two per net with ``flow/spef_compare.py``
+(release build's ``final.spef`` against the release sign-off run's
+``SS.spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Over the 141,080 common nets
+     - Router
+     - Sign-off
+   * - wire capacitance
+     - 334.6 pF
+     - 312.1 pF
+   * - grounded part
+     - 201.7 pF
+     - 127.6 pF
+   * - coupling part
+     - 132.9 pF
+     - 184.5 pF
+   * - resistors
+     - 1,828,559
+     - 1,507,049
+   * - resistance
+     - 62.5 Mohm
+     - 63.6 Mohm
+
+Extractions of the same layout separate the causes:
+
+- OpenRCX on the final DEF without cut resistances and without a process
+  corner gives every net exactly sign-off's capacitance, and 41% less
+  resistance. The cut resistances and the corner change resistance only.
+- The router on ``final.odb``, outside the flow's session, gives
+  ``final.spef`` again (capacitance equal per net, resistance within 234 ohm
+  in 62.5 Mohm). Neither the cut resistances nor the corner change its
+  result, since it works out the cuts' resistance from their sizes and the
+  rules hold one model. The session and the database are not the cause
+  either.
+
+The difference is therefore the extractor itself, with the same rules and
+layout. The router's extractor keeps less as coupling and grounds more, and a
+fit over all nets gives its excess as 0.07 fF a net plus 4.0% of the net's
+capacitance. Nets below 1 fF come out 19% higher, nets above 20 fF 3.6%. Its
+14 further nets are unconnected input ports (0.2 fF). The five largest
+differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Router
+     - Sign-off
+     - Difference
+   * - ``net17092``
+     - 21.78 fF
+     - 17.83 fF
+     - +3.96 fF
+   * - ``net10043``
+     - 21.89 fF
+     - 18.10 fF
+     - +3.79 fF
+   * - ``net20762``
+     - 26.62 fF
+     - 22.86 fF
+     - +3.77 fF
+   * - ``net17006``
+     - 25.30 fF
+     - 21.79 fF
+     - +3.51 fF
+   * - ``g_cluster[4].u_cluster.u_links._0708_``
+     - 43.41 fF
+     - 40.13 fF
+     - +3.28 fF
+
+Port timing against sign-off
+----------------------------
+
+Sign-off times the ports on its own extraction, with the BUFx2 driving cell
+of the SDC on every input, clocks included, and counts each budget from the
+arrival at the SDC's reference register: the late arrival for setup and the
+early one for hold, at inputs and outputs alike. The chip-side comparison
+(the fourth part of ``check_views``) times the block from its LEF and Liberty
+the same way. The
+neighbours are clocked at sign-off's reference arrival less the share of the
+clock's driving cell that sign-off counts on the block's side of each check,
+every input is a chip port with the SDC's driving cell and derate, and the
+block's clock pins take a 30 ps slew. The reference arrivals come from the
+flat block on the views' SPEF (``checks/views_flat.tcl``), and sign-off's
+slacks from its timing listing (``timing/func/SS/sta.tsv`` and ``FF``), where
+an input's slack is the worst of the endpoint paths that start at it.
+
+The neighbours' clock arrivals at which the views and sign-off agree, counted
+from the clock edge at the block's pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Launching neighbour (hold, setup)
+     - Capturing neighbour (hold, setup)
+     - Liberty's mean arrival
+   * - ``clk``, SS
+     - 305.0, 359.6 ps
+     - 308.3, 356.3 ps
+     - 326.2 ps
+   * - ``clk``, FF
+     - 202.6, 235.1 ps
+     - 203.8, 234.0 ps
+     - 215.0 ps
+   * - ``cfg_clk``, SS
+     - 69.7, 90.3 ps
+     - 73.9, 86.0 ps
+     - 71.6 ps
+   * - ``cfg_clk``, FF
+     - 46.9, 57.4 ps
+     - 48.5, 55.8 ps
+     - 46.5 ps
+
+One timer run for each cause shows what it contributes. Each row below adds
+one change to the one above it. The figures are the median and the most
+optimistic difference of the views' slack from sign-off's at SS, in ps, where
+a positive figure is a view more optimistic than sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip-side run
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - release views, neighbours at the mean arrival
+     - +21.9, +47.2
+     - +32.7, +36.4
+     - -30.0, -9.0
+     - -18.0, +23.9
+   * - neighbours at sign-off's reference arrival
+     - -9.0, +16.2
+     - +8.6, +12.4
+     - -4.0, +10.8
+     - +2.2, +44.1
+   * - views on sign-off's extraction
+     - -4.6, +20.6
+     - +4.3, +4.9
+     - -4.5, -1.1
+     - +2.9, +47.1
+   * - SDC's driving cell on the inputs, in place of the launching registers
+     - -0.4, +0.7
+     - +0.8, +7.0
+     - -4.5, -1.1
+     - +2.9, +47.1
+   * - pin capacitance as in these views
+     - -0.4, +0.7
+     - -1.9, +0.6
+     - -1.5, -0.7
+     - +0.8, +1.2
+
+The reference arrival was most of the difference: sign-off launches an input
+and captures an output about 35 ps later than the mean arrival for setup and
+about 20 ps earlier for hold. The extraction moved inputs by about 4 ps, and
+the driving cell about 20 ps at the eight long input wires (``arc_data[3]``
+setup +20.6 ps before it). The remaining optimism at long outputs
+(``tok_data[82]`` hold +47.1 ps) came from the views themselves: the outputs'
+pin capacitance, the block's own wire, was added a second time to the chip's
+load. At FF the rows run from +14.9 and +18.2 ps (input setup and hold
+medians) to at most +0.9 ps with these views.
+
+Long pin wires
+--------------
+
+Eight ``clk`` inputs and 41 outputs of the release views had more than 8 fF
+on their pins. ``runs/port_wires.csv`` lists each with its routed length in
+the final DEF, the cell at the other end and the module that cell serves. The
+inputs are ``arc_data`` bits of lane 0 at the north end of the west edge,
+45 to 61 um long. Their input buffers sit beside lane 0's skid buffer, whose
+cells centre 51 to 66 um from the pins, since the rest of the lane lies
+further south. The outputs are 40 bits of ``tok_data`` of token port 1, 56 to
+136 um long, and ``axi_wdata[222]`` on the east edge. The token port's output
+registers belong to the streamer's port buffer, which is placed with the
+streamer along the south edge. The last buffer of most of these bits sits
+near the south-west corner, so the wire runs up the west edge to the pin.

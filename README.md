@@ -22,8 +22,9 @@ the layout and ran the sign-off command in its release form, which ended with
 **SIGNOFF PASS** (29 checks passed, none pending). The own checks and the
 hand-off views' check passed in the same call. The record is
 `runs/2026-12-24-release.rst`, and the figures below come from that run unless
-the row says otherwise. Later commits change only documents, records and
-pictures. The pending list is empty.
+the row says otherwise. Later commits change documents, records and pictures,
+and the hand-off views and their check; the layout is unchanged. The pending
+list is empty.
 
 A whole run needs more memory than the machine's 47 GB. In the release run the
 RTL proof's reader and the sign-off process together filled the memory and
@@ -57,7 +58,7 @@ floorplan check holds.
 | coverage 90% of lines and branches | 100% of 1,686 lines, 99.75% of 814 branches | release run, 1e91395 |
 | mutants | 48 of 50 caught (29 of 30 and 19 of 20); the two survivors are proved equivalent from a zero start | release run, 1e91395; `make prove-backward` |
 | netlist equal to the RTL | final netlist proved equal to the synthesized one; the RTL proof passes with 19 of 99,489 points on random cycles (multi-operand sums that need more SAT conflicts than the command allows) | release run, 1e91395 |
-| hand-off views | ports alike in every view, arcs within 0.5 ps of the flat block, chip-side instance meets the budgets at SS and FF | `check_views`, release run, 1e91395 |
+| hand-off views | ports alike in every view, arcs within 0.5 ps of the flat block, chip-side instance meets the budgets at SS and FF; on sign-off's extraction no port more than 1.2 ps more optimistic than sign-off | `check_views`, release run, 1e91395; the run record Hand-off views on sign-off's extraction |
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply. The sign-off run times the whole block flat.
@@ -89,10 +90,9 @@ Open, with the reason:
 - Two mutants of the backward pipe survive. They are proved equivalent from a
   zero start by `make prove-backward`, and the command's own equivalence step
   did not finish within its time limit.
-- The views' input arcs are optimistic against sign-off's port timing, by
-  about 27 ps at SS and up to about 80 ps at eight long port wires, and their
-  output arcs pessimistic by up to 34 ps. The views were not changed; the
-  integration notes tell the chip team to hold the inputs to the budgets.
+- Sign-off lists no setup slack for two inputs (`axi_bresp[0]` and `[1]`),
+  so the views' check against sign-off's port timing cannot compare them
+  there.
 - The protocol models document lists directed bench tests for its faults.
   Faults 3 and 7 have one, faults 1, 2 and 5 are covered in part, and faults 4
   and 6 have none yet.
@@ -107,9 +107,9 @@ committed. The chip team's notes on them are in `doc/integration.rst`.
 |---|---|
 | `pomelo.gds` | the flow's merged GDS of the final database |
 | `pomelo.lef` | the router's abstract of the final database, with obstructions over M1 to M7 and the supplies on the M8 and M9 straps |
-| `pomelo_SS.lib`, `pomelo_TT.lib`, `pomelo_FF.lib` | the router's model for pins, limits and clock checks; every port arc measured by the open timer on the final netlist and SPEF, one session per corner |
+| `pomelo_SS.lib`, `pomelo_TT.lib`, `pomelo_FF.lib` | the router's model for pins, limits and clock checks; every port arc measured by the open timer on the final netlist and the views' SPEF, one session per corner |
 | `pomelo.v`, `scan_chains.txt` | the final scan-inserted netlist and the flow's chain listing |
-| `pomelo_SS.spef`, `pomelo_FF.spef` | the final extraction (the kit has one set of RC rules) |
+| `pomelo_SS.spef`, `pomelo_FF.spef` | the open extractor's extraction of the final DEF, made as sign-off makes its own (the kit has one set of RC rules) |
 | `pomelo_func.sdc`, `pomelo_shift.sdc`, `pomelo_model.sdc` | the constraints of both modes, and the functional one without the clock ports' driving cell |
 
 A full rebuild from an empty `build/` took 12.6 minutes to the merged GDS at
@@ -171,5 +171,5 @@ checks, and `make checks-bad` shows each of them failing on a doctored input.
 | `check_slvt` | the SLVT share of the final layout's cells at most 35% |
 | `check_stages` | exactly five register stages from each lane's request register to each bank's compare register |
 | `check_scan_shift`, `check_scan_chains` | a pattern shifted through every chain of the final netlist, and the chains' order against the flow's listing |
-| `check_views` | the hand-off views: ports alike in the LEF, netlist, SDC and Liberty, pins on their edges in bus order, the Liberty's arcs within 5 ps of the flat block at SS and FF, and a chip-side instance meeting the port budgets; `make check_views_bad` shows each part failing |
+| `check_views` | the hand-off views: ports alike in the LEF, netlist, SDC and Liberty, pins on their edges in bus order, the Liberty's arcs within 5 ps of the flat block at SS and FF, a chip-side instance meeting the port budgets, and the views' SPEF and every port's slack within 2 ps of sign-off's own; `make check_views_bad` shows each part failing |
 | `check_route_gate` | the final layout against the pending list: unconstrained endpoints, constraints that match nothing, macro faults, supply pins off VDD or VSS, unrouted nets, router violations and negative slack each fail unless the row of the sign-off check that judges them is pending |
