@@ -259,7 +259,8 @@ What was not checked
 
 - DRC was run on samples of the die's windows, not on the whole die.
 - The views were checked as listed under Views; mirrored instances and a chip
-  grid with the block's straps were not.
+  grid with the block's straps were not. The SDC views were read by the open
+  timer only.
 - The views' input arcs are optimistic against sign-off's port timing, by
   about 27 ps at SS and up to about 80 ps at eight long port wires (see
   Views). The views were not changed to count from sign-off's reference.
@@ -301,9 +302,16 @@ their inputs change, and ``MANIFEST`` lists each file with its SHA-256.
      - the final extraction; the kit has one set of extraction rules, so both
        are the same extraction
    * - constraints
-     - ``pomelo_func.sdc``, ``pomelo_shift.sdc``, ``pomelo_model.sdc``
-     - both modes' SDC, read with the netlist and SPEF; the model's SDC is the
-       functional one without the clock ports' driving cell
+     - ``pomelo_func.sdc``, ``pomelo_shift.sdc``, ``pomelo_func_SS.sdc``,
+       ``pomelo_func_FF.sdc``, ``pomelo_shift_SS.sdc``, ``pomelo_shift_FF.sdc``
+     - both modes' SDC in plain form, written by the open timer from the
+       block's own SDC on the final netlist and SPEF; the port delays of each
+       corner in a file of their own (see below)
+   * - model constraints
+     - ``pomelo_model.sdc``
+     - the block's functional SDC without the clock ports' driving cell, from
+       which the models were measured; it sources sign-off's SDC procedures and
+       is not meant for the chip
 
 The models' arcs count from the clock edge at the block's clock pin. They
 carry the block's derates and leave out clock uncertainty, so the chip applies
@@ -315,7 +323,59 @@ path off at the block's pin. The resets carry a setup arc only, ``scan_en``
 has no arc in the functional mode, and there is no shift-mode model. Power in
 the models is leakage only.
 
-``make check_views`` checks the views in three parts, each within one corner's
+The block's own SDC counts each port budget from the clock arrival at one
+register, which sign-off's SDC procedures pick once the tree is built: the
+register nearest the mean arrival of the clock at the corner being timed. A
+chip's timer has neither those procedures nor the built-tree setting, so the
+views give the budgets as plain SDC. The open timer reads the block's SDC on
+the final netlist and SPEF with the tree built, one session for each mode and
+corner, and writes every clock, uncertainty, derate, case setting, load,
+driving cell and exception into ``pomelo_func.sdc`` or ``pomelo_shift.sdc``.
+The port delays go to a file for each mode and corner
+(``pomelo_func_SS.sdc``, for example), because the reference register and its
+arrival differ between SS and FF. The chip reads the mode's file and then the
+corner's. No file sources another or calls anything but SDC commands, and
+every name in them is a port, instance or cell of ``pomelo.v``. There is no
+TT file, since the views have no TT extraction.
+
+Each corner's file sets the arrivals from which its budgets count in four
+variables at its top, ``pomelo_clk_arrival_early``,
+``pomelo_clk_arrival_late`` and the same two for ``cfg_clk`` (ps). An input
+delay is the budget plus the arrival and an output delay the budget less the
+arrival, with the late arrival for ``-max`` and the early one for ``-min``,
+which is how the timer counts from a reference pin. The values written are the
+block's own arrivals at its reference register, derates included, so the
+views give exactly the port slacks of the block's SDC. A chip that clocks the
+neighbouring registers at other arrivals sets these four variables to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - ``clk`` arrival, early and late
+     - ``cfg_clk`` arrival, early and late
+   * - func, SS
+     - 314.3, 365.4 ps
+     - 83.4, 99.7 ps
+   * - func, FF
+     - 203.6, 234.5 ps
+     - 51.0, 59.8 ps
+   * - shift, SS
+     - 317.3, 367.4 ps
+     - 84.6, 100.2 ps
+   * - shift, FF
+     - 206.8, 236.6 ps
+     - 52.0, 60.4 ps
+
+We chose numbers over ``-reference_pin`` for three reasons:
+
+- The reference register is a different one at SS and at FF, so a file with
+  reference pins would still be needed for each corner.
+- The reference is an inner register's clock pin, whose flat name holds
+  brackets and a dollar sign that timers do not all read alike.
+- The numbers leave the chip one place to set its own neighbours' arrival.
+
+``make check_views`` checks the views in four parts, each within one corner's
 session:
 
 - Ports: the LEF, the netlist, both modes' SDC and each Liberty name the same
@@ -325,7 +385,12 @@ session:
   with the flat block timed on the same netlist, SPEF and SDC at 30 ps slews.
 - Instance: a chip-side netlist instances the block from its LEF and Liberty
   alone, with a register on every budgeted port clocked at the mean insertion
-  and the port delays of the SDC, and must meet setup and hold at SS and FF.
+  and the budgets of the SDC's port delays, and must meet setup and hold at SS
+  and FF. Its session reads only the views and the kit's register.
+- Constraints: the SDC files are plain and name only the netlist's objects,
+  and the open timer gives every port the same setup and hold slack, within
+  1 ps, from the views' netlist, SPEF and SDC alone as from the block's own SDC
+  on the same netlist and SPEF, in both modes at SS and FF.
 
 On the views that the release run built from a clean checkout of 1e91395 (the
 layout of 65a22a6) the check passed all three parts:
@@ -346,10 +411,39 @@ layout of 65a22a6) the check passed all three parts:
      - +217.7 ps (``axi_bvalid``)
      - +13.4 ps (``scan_in[8]``)
 
+The constraints part was added after the release. On views built from the
+release layout, with the other views equal to the release's by their SHA-256,
+it passed, and the other three parts gave the figures above again. No port's
+slack moved by more than 0.001 ps between the views' SDC and the block's, and
+every port that one left untimed the other left untimed too. These are 65
+outputs in the functional mode and all but 31 ports in the shift mode, so the
+shift figures rest on those 31:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst setup difference
+     - Worst hold difference
+   * - func, SS
+     - +0.001 ps (``cfg_ack``)
+     - 0.000 ps
+   * - func, FF
+     - 0.000 ps
+     - 0.000 ps
+   * - shift, SS
+     - +0.001 ps (``cfg_req``)
+     - 0.000 ps
+   * - shift, FF
+     - +0.001 ps (``cfg_ack``)
+     - 0.000 ps
+
 ``make check_views_bad`` shows each part failing once: a LEF pin moved to the
 wrong edge and a port renamed in the netlist fail the ports part, a setup arc
-shifted by 20 ps fails the timing part, and a clock insertion 150 ps late fails
-the instance with a hold miss of 112.5 ps.
+shifted by 20 ps fails the timing part, a clock insertion 150 ps late fails
+the instance with a hold miss of 112.0 ps, and a functional SDC that sources
+sign-off's procedures or has lost the SS port delays of ``arc_valid[3]`` fails
+the constraints part.
 
 Sign-off times the ports on its own extraction of the layout, and counts each
 budget from the timed arrival at the SDC's reference register, the late one

@@ -110,7 +110,9 @@ committed. The chip team's notes on them are in `doc/integration.rst`.
 | `pomelo_SS.lib`, `pomelo_TT.lib`, `pomelo_FF.lib` | the router's model for pins, limits and clock checks; every port arc measured by the open timer on the final netlist and SPEF, one session per corner |
 | `pomelo.v`, `scan_chains.txt` | the final scan-inserted netlist and the flow's chain listing |
 | `pomelo_SS.spef`, `pomelo_FF.spef` | the final extraction (the kit has one set of RC rules) |
-| `pomelo_func.sdc`, `pomelo_shift.sdc`, `pomelo_model.sdc` | the constraints of both modes, and the functional one without the clock ports' driving cell |
+| `pomelo_func.sdc`, `pomelo_shift.sdc` | the constraints of both modes as plain SDC, written by the open timer from the block's SDC on the final netlist and SPEF with the tree built |
+| `pomelo_func_SS.sdc`, `pomelo_func_FF.sdc`, `pomelo_shift_SS.sdc`, `pomelo_shift_FF.sdc` | each mode's port delays at one corner, counted from the clock arrivals that the file sets at its top |
+| `pomelo_model.sdc` | the block's functional SDC without the clock ports' driving cell, from which the models were measured (not for the chip) |
 
 A full rebuild from an empty `build/` took 12.6 minutes to the merged GDS at
 six threads and 18 minutes for the views at three jobs, with at most 7.7 GB of
@@ -171,5 +173,5 @@ checks, and `make checks-bad` shows each of them failing on a doctored input.
 | `check_slvt` | the SLVT share of the final layout's cells at most 35% |
 | `check_stages` | exactly five register stages from each lane's request register to each bank's compare register |
 | `check_scan_shift`, `check_scan_chains` | a pattern shifted through every chain of the final netlist, and the chains' order against the flow's listing |
-| `check_views` | the hand-off views: ports alike in the LEF, netlist, SDC and Liberty, pins on their edges in bus order, the Liberty's arcs within 5 ps of the flat block at SS and FF, and a chip-side instance meeting the port budgets; `make check_views_bad` shows each part failing |
+| `check_views` | the hand-off views: ports alike in the LEF, netlist, SDC and Liberty, pins on their edges in bus order, the Liberty's arcs within 5 ps of the flat block at SS and FF, a chip-side instance meeting the port budgets, and the SDC plain and giving every port's slack within 1 ps of the block's own SDC in both modes at SS and FF; `make check_views_bad` shows each part failing |
 | `check_route_gate` | the final layout against the pending list: unconstrained endpoints, constraints that match nothing, macro faults, supply pins off VDD or VSS, unrouted nets, router violations and negative slack each fail unless the row of the sign-off check that judges them is pending |
