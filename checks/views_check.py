@@ -431,13 +431,15 @@ def port_slacks(path):
 def compare_slacks(name, views_path, block_path):
     faults, worst = [], {'setup': (0.0, '-'), 'hold': (0.0, '-')}
     views, block = port_slacks(views_path), port_slacks(block_path)
+    untimed = set()
     if set(views) != set(block):
         faults.append(f'{name}: the listings name different ports ({sorted(set(views) ^ set(block))[:3]})')
     for port in sorted(set(views) & set(block)):
         for index, kind in enumerate(('setup', 'setup', 'hold', 'hold')):
             ours, theirs = views[port][index], block[port][index]
             if math.isinf(ours) or math.isinf(theirs):
-                if ours != theirs:
+                if ours != theirs and (port, kind) not in untimed:
+                    untimed.add((port, kind))
                     faults.append(f'{name}: {port} {kind} is {"untimed" if math.isinf(ours) else f"{ours:.1f} ps"} '
                                   f'with the views\' SDC and {"untimed" if math.isinf(theirs) else f"{theirs:.1f} ps"} '
                                   f'with the block\'s')
