@@ -306,7 +306,7 @@ their inputs change, and ``MANIFEST`` lists each file with its SHA-256.
      - ``pomelo_func.sdc``, ``pomelo_shift.sdc``, ``pomelo_func_SS.sdc``,
        ``pomelo_func_FF.sdc``, ``pomelo_shift_SS.sdc``, ``pomelo_shift_FF.sdc``
      - both modes' SDC in plain form, written by the open timer from the
-       block's own SDC on the final netlist and SPEF; the port delays of each
+       block's own SDC on the final netlist and the views' SPEF; the port delays of each
        corner in a file of their own (see below)
    * - model constraints
      - ``pomelo_model.sdc``
@@ -336,7 +336,7 @@ register, which sign-off's SDC procedures pick once the tree is built: the
 register nearest the mean arrival of the clock at the corner being timed. A
 chip's timer has neither those procedures nor the built-tree setting, so the
 views give the budgets as plain SDC. The open timer reads the block's SDC on
-the final netlist and SPEF with the tree built, one session for each mode and
+the final netlist and the views' SPEF with the tree built, one session for each mode and
 corner, and writes every clock, uncertainty, derate, case setting, load,
 driving cell and exception into ``pomelo_func.sdc`` or ``pomelo_shift.sdc``.
 The port delays go to a file for each mode and corner
