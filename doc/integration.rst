@@ -355,6 +355,9 @@ which is how the timer counts from a reference pin. The values written are the
 block's own arrivals at its reference register, derates included, so the
 views give exactly the port slacks of the block's SDC. A chip that clocks the
 neighbouring registers at other arrivals sets these four variables to them.
+The figures below are those of the views built from the release layout; at SS
+the functional ones are sign-off's own reference arrival (317.1 and 368.5 ps
+in its listing).
 
 .. list-table::
    :header-rows: 1
@@ -363,17 +366,17 @@ neighbouring registers at other arrivals sets these four variables to them.
      - ``clk`` arrival, early and late
      - ``cfg_clk`` arrival, early and late
    * - func, SS
-     - 314.3, 365.4 ps
-     - 83.4, 99.7 ps
+     - 317.1, 368.5 ps
+     - 83.6, 100.0 ps
    * - func, FF
-     - 203.6, 234.5 ps
-     - 51.0, 59.8 ps
+     - 206.9, 238.2 ps
+     - 51.0, 59.9 ps
    * - shift, SS
-     - 317.3, 367.4 ps
-     - 84.6, 100.2 ps
+     - 320.2, 370.4 ps
+     - 84.9, 100.6 ps
    * - shift, FF
-     - 206.8, 236.6 ps
-     - 52.0, 60.4 ps
+     - 210.3, 240.7 ps
+     - 52.1, 60.6 ps
 
 We chose numbers over ``-reference_pin`` for three reasons:
 
