@@ -356,8 +356,8 @@ block's own arrivals at its reference register, derates included, so the
 views give exactly the port slacks of the block's SDC. A chip that clocks the
 neighbouring registers at other arrivals sets these four variables to them.
 The figures below are those of the views built from the release layout; at SS
-the functional ones are sign-off's own reference arrival (317.1 and 368.5 ps
-in its listing).
+the functional ones are the early and late arrival at sign-off's own
+reference register, whose mean is the 342.8 ps of its listing.
 
 .. list-table::
    :header-rows: 1
