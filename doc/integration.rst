@@ -386,59 +386,29 @@ We chose numbers over ``-reference_pin`` for three reasons:
   brackets and a dollar sign that timers do not all read alike.
 - The numbers leave the chip one place to set its own neighbours' arrival.
 
-``make check_views`` checks the views in four parts, each within one corner's
+``make check_views`` checks the views in five parts, each within one corner's
 session:
 
-- Ports: the LEF, the netlist, both modes' SDC and each Liberty name the same
+- Ports: the LEF, the netlist, the SDC files and each Liberty name the same
   ports with the same directions and widths, and every LEF pin lies on the
   edge that the interface assigns, in bus order.
 - Timing: each Liberty's setup, hold and clock-to-output agree within 5 ps
   with the flat block timed on the same netlist, SPEF and SDC at 30 ps slews.
 - Instance: a chip-side netlist instances the block from its LEF and Liberty
   alone, with a register on every budgeted port clocked at the mean insertion
-  and the port delays of the SDC, and must meet setup and hold at SS and FF.
-- Sign-off: the views' SPEF must equal sign-off's per net (within 0.01 fF),
-  and the same instance, timed as sign-off counts the budgets (see Port
-  timing against sign-off), must give no port a setup or hold slack at SS or
-  FF more than 2 ps above the whole sign-off run's own slack for that port.
-
-  and the budgets of the SDC's port delays, and must meet setup and hold at SS
-  and FF. Its session reads only the views and the kit's register.
+  and the budgets of the SDC views' port delays, and must meet setup and hold
+  at SS and FF. Its session reads only the views and the kit's register.
 - Constraints: the SDC files are plain and name only the netlist's objects,
   and the open timer gives every port the same setup and hold slack, within
   1 ps, from the views' netlist, SPEF and SDC alone as from the block's own SDC
   on the same netlist and SPEF, in both modes at SS and FF.
+- Sign-off: the views' SPEF must equal sign-off's per net (within 0.01 fF),
+  and the chip-side instance, timed as sign-off counts the budgets (see Port
+  timing against sign-off), must give no port a setup or hold slack at SS or
+  FF more than 2 ps above the whole sign-off run's own slack for that port.
 
-On the views that the release run built from a clean checkout of 1e91395 (the
-layout of 65a22a6) the check passed all three parts:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Worst difference from the flat block (setup, hold, late, early)
-     - Chip-side worst setup
-     - Chip-side worst hold
-   * - SS
-     - -0.44, +0.27, -0.49, -0.44 ps
-     - +73.4 ps (``axi_bvalid``)
-     - +44.1 ps (``cfg_wdata[1]``)
-   * - FF
-     - -0.47, +0.37, -0.26, -0.24 ps
-     - +217.7 ps (``axi_bvalid``)
-     - +13.4 ps (``scan_in[8]``)
-
-The views rebuilt on sign-off's extraction (run record Hand-off views on
-sign-off's extraction, and their port timing against sign-off) passed all four
-parts:
-
-The constraints part was added after the release. On views built from the
-release layout, with the other views equal to the release's by their SHA-256,
-it passed, and the other three parts gave the figures above again. No port's
-slack moved by more than 0.001 ps between the views' SDC and the block's, and
-every port that one left untimed the other left untimed too. These are 65
-outputs in the functional mode and all but 31 ports in the shift mode, so the
-shift figures rest on those 31:
+On views built from the release layout, whose GDS, LEF, netlist and scan
+listing equal release 1.0's by their SHA-256, the check passed all five parts:
 
 .. list-table::
    :header-rows: 1
@@ -459,32 +429,26 @@ shift figures rest on those 31:
      - +8.7 ps (``scan_in[8]``)
      - +0.9 ps (``axi_awaddr[29]`` hold)
 
-   * - Mode and corner
-     - Worst setup difference
-     - Worst hold difference
-   * - func, SS
-     - +0.001 ps (``cfg_ack``)
-     - 0.000 ps
-   * - func, FF
-     - 0.000 ps
-     - 0.000 ps
-   * - shift, SS
-     - +0.001 ps (``cfg_req``)
-     - 0.000 ps
-   * - shift, FF
-     - +0.001 ps (``cfg_ack``)
-     - 0.000 ps
+No port's slack moved by more than 0.001 ps between the views' SDC and the
+block's, in either mode at either corner, and every port that one left
+untimed the other left untimed too. These are 65 outputs in the functional
+mode and all but 31 ports in the shift mode, where scan enable blocks the
+functional paths, so the shift figures rest on those 31. Among them, scan
+enable itself, the eight reserved ``arc_data`` bits, ``axi_bid`` and
+``cfg_addr[1:0]`` show a setup slack of -2,367 ps at SS in both sessions,
+although they are held constant or drive nothing and sign-off's shift timing
+shows no violation. We have not found where the timer takes that figure from.
+Sign-off lists no setup slack for ``axi_bresp[0]`` and ``axi_bresp[1]``, whose
+endpoints' worst paths start at ``axi_bvalid``, so those two are not compared.
 
 ``make check_views_bad`` shows each part failing once: a LEF pin moved to the
 wrong edge and a port renamed in the netlist fail the ports part, a setup arc
 shifted by 20 ps fails the timing part, a clock insertion 150 ps late fails
-the instance with a hold miss of 112.2 ps, and both an SS Liberty whose every
-input has its setup and hold 10 ps more optimistic and the router's own
-``final.spef`` in place of the views' SPEF fail the comparison with sign-off.
-
-the instance with a hold miss of 112.0 ps, and a functional SDC that sources
-sign-off's procedures or has lost the SS port delays of ``arc_valid[3]`` fails
-the constraints part.
+the instance with a hold miss, a functional SDC that sources sign-off's
+procedures or has lost the SS port delays of ``arc_valid[3]`` fails the
+constraints part, and both an SS Liberty whose every input has its setup and
+hold 10 ps more optimistic and the router's own ``final.spef`` in place of the
+views' SPEF fail the comparison with sign-off.
 
 Extraction
 ----------
@@ -581,7 +545,7 @@ Sign-off times the ports on its own extraction, with the BUFx2 driving cell
 of the SDC on every input, clocks included, and counts each budget from the
 arrival at the SDC's reference register: the late arrival for setup and the
 early one for hold, at inputs and outputs alike. The chip-side comparison
-(the fourth part of ``check_views``) times the block from its LEF and Liberty
+(the sign-off part of ``check_views``) times the block from its LEF and Liberty
 the same way. The
 neighbours are clocked at sign-off's reference arrival less the share of the
 clock's driving cell that sign-off counts on the block's side of each check,
@@ -681,3 +645,10 @@ further south. The outputs are 40 bits of ``tok_data`` of token port 1, 56 to
 registers belong to the streamer's port buffer, which is placed with the
 streamer along the south edge. The last buffer of most of these bits sits
 near the south-west corner, so the wire runs up the west edge to the pin.
+
+A port's first and last cell belong at its pin. Moving these input buffers and
+output drivers to the pins, with the skid buffer of lane 0 and the streamer's
+port buffer of token port 1 placed nearer their edge, is a layout change and is
+listed for a later release. In release 1.0's views these pins carried their
+wires' capacitance, 8.4 to 11.8 fF at the inputs and up to 22.0 fF at the
+outputs, against medians of 1.25 and 0.77 fF.
