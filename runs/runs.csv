@@ -8,3 +8,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-24-grid-clock,route+eco+slew,0.0246,0.000,0.0088,1724,0,45908
 2026-12-24-closure,route+eco+slew,0.0090,0.000,0.0072,0,0,45836
 2026-12-24-release,rebuild+signoff,0.0090,0.000,0.0072,0,0,45836
+2026-12-25-release-1.0.1,rebuild+signoff,0.0090,0.000,0.0072,0,0,45836

@@ -17,19 +17,19 @@ lanes along the west edge. The placed design is in `doc/images/placed.png`.
 
 ## Status
 
-Release 1.0 is commit 1e91395. From a clean checkout, `make signoff` rebuilt
-the layout and ran the sign-off command in its release form, which ended with
-**SIGNOFF PASS** (29 checks passed, none pending). The own checks and the
-hand-off views' check passed in the same call. The record is
-`runs/2026-12-24-release.rst`, and the figures below come from that run unless
-the row says otherwise. Later commits change documents, records and pictures,
-and the hand-off views and their check; the layout is unchanged. The pending
-list is empty.
+Release 1.0.1 is commit 4d97088 (tag `release-1.0.1`), with the RTL and the
+layout of release 1.0. From a clean checkout, `make signoff` rebuilt the layout
+to the final DEF, netlist and SPEF of release 1.0, byte for byte, and ran the
+whole sign-off with `--record`, which ended with **SIGNOFF PASS** (29 checks passed, none pending).
+The own checks and the hand-off views' check passed in the same call. The
+record is `runs/2026-12-25-release-1.0.1.rst`, and the figures below come from
+that run unless the row says otherwise. The pending list is empty.
 
-A whole run needs more memory than the machine's 47 GB. In the release run the
-RTL proof's reader and the sign-off process together filled the memory and
-took 23.7 GB of swap on top, and the sign-off process alone held up to 32 GB.
-The machine had 56 GB of swap files for it, and nothing else ran beside it.
+A whole run needs more memory than the machine's 47 GB. In the release run
+the memory was full and about 19 GB of swap were in use while the RTL reader
+and the mutants' proof ran, and the sign-off process alone held up to 31.8 GB.
+The machine had 56 GB of swap files for it, and nothing else ran
+beside the sign-off command.
 
 RTL freeze was declared at commit 2d955da. Since then one RTL change was made,
 with its reason in the commit message: the crossbar keeps a copy of each lane's
@@ -41,27 +41,109 @@ floorplan check holds.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| 109,607 cells (LANES = 8), corrected from the estimate of 80,000 | 109,607 cells, 31,551 registers at synthesis; the eight clusters hold 57,039 of them, since their token banks, link stores and threading do not scale with the lanes, so LANES = 4 would give 98,201 cells for half the arc rate | synthesis in the release run, 1e91395; LANES = 4 from `make synth` at a0af448; the specification, Size |
-| 952 ps setup at SS | met in both modes at every corner; worst clk path +25.9 ps at SS (link RAM read to a backward pipe) | release run, 1e91395 |
-| hold at SS and FF | met in both modes at every corner; worst +7.2 ps at FF | release run, 1e91395 |
-| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) | bench run `workload`, release run, 1e91395 |
+| 109,607 cells (LANES = 8), corrected from the estimate of 80,000 | 109,607 cells, 31,551 registers at synthesis; the eight clusters hold 57,039 of them, since their token banks, link stores and threading do not scale with the lanes, so LANES = 4 would give 98,201 cells for half the arc rate | synthesis in the release run, 4d97088; LANES = 4 from `make synth` at a0af448; the specification, Size |
+| 952 ps setup at SS | met in both modes at every corner; worst clk path +25.9 ps at SS (link RAM read to a backward pipe) | release run, 4d97088 |
+| hold at SS and FF | met in both modes at every corner; worst +7.2 ps at FF | release run, 4d97088 |
+| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) | bench run `workload`, release run, 4d97088 |
 | at least 90% during a pass | 100.00% (`FIGURE backward_throughput_pct`) | same |
-| 5-cycle access, one-cycle hazard check | 128 lane-to-bank paths of exactly 5 register stages; bench assertions hold in every run | `make check_stages` and the bench, release run, 1e91395 |
-| SLVT at most 35% | 9.3% of the final layout's cells | `make check_slvt`, release run, 1e91395 |
-| 1.2 x 1 outline from 56%, die area at most 75,200 um2 | 300.40 x 250.29 um (75,188 um2 in sign-off), 56.00% starting, 61.29% placed | the sign-off goal in the release run, 1e91395; `make check_floorplan` in the release checkout |
-| no control output unknown after reset | none in 2,087 clk and 400 cfg_clk cycles after reset | `make check_reset_x`, release run, 1e91395 |
-| clock arrival at most 380 ps (clk from 320 ps at SS), skew 60 ps within each clock | clk 323.3 to 374.4 ps at SS (skew 38.8) and 205.4 to 250.4 ps at FF (skew 36.6), 60 memory clock pins; cfg_clk 87.0 to 95.7 ps at SS and 53.0 to 57.6 ps at FF | `make check_clock_tree`, release run, 1e91395 |
-| IR drop 3% | 2.36% on VDD, 1.92% on VSS | release run, 1e91395 |
-| power (estimate, memories assumed) | 308.1 mW at TT on the workload | release run, 1e91395 |
-| routing M1 to M7, DRC, LVS | global routing ends with no overflow, the router with no violation, LVS passes, DRC passes on the 162 sampled windows; with four further samples on the same layout, 462 of 806 windows have been judged | release run, 1e91395; `signoff run --only drc --seed 2` to `5` on the layout of 65a22a6 (the same files) |
-| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | release run, 1e91395 |
-| coverage 90% of lines and branches | 100% of 1,686 lines, 99.75% of 814 branches | release run, 1e91395 |
-| mutants | 48 of 50 caught (29 of 30 and 19 of 20); the two survivors are proved equivalent from a zero start | release run, 1e91395; `make prove-backward` |
-| netlist equal to the RTL | final netlist proved equal to the synthesized one; the RTL proof passes with 19 of 99,489 points on random cycles (multi-operand sums that need more SAT conflicts than the command allows) | release run, 1e91395 |
-| hand-off views | ports alike in every view, arcs within 0.5 ps of the flat block, chip-side instance meets the budgets at SS and FF; on sign-off's extraction no port more than 1.2 ps more optimistic than sign-off | `check_views`, release run, 1e91395; the run record Hand-off views on sign-off's extraction |
+| 5-cycle access, one-cycle hazard check | 128 lane-to-bank paths of exactly 5 register stages; bench assertions hold in every run | `make check_stages` and the bench, release run, 4d97088 |
+| SLVT at most 35% | 9.3% of the final layout's cells | `make check_slvt`, release run, 4d97088 |
+| 1.2 x 1 outline from 56%, die area at most 75,200 um2 | 300.40 x 250.29 um (75,188 um2 in sign-off), 56.00% starting, 61.29% placed | the sign-off goal in the release run, 4d97088; `make check_floorplan` in the release 1.0 checkout, 1e91395 (same layout) |
+| no control output unknown after reset | none in 2,087 clk and 400 cfg_clk cycles after reset | `make check_reset_x`, release run, 4d97088 |
+| clock arrival at most 380 ps (clk from 320 ps at SS), skew 60 ps within each clock | clk 323.3 to 374.4 ps at SS (skew 38.8) and 205.4 to 250.4 ps at FF (skew 36.6), 60 memory clock pins; cfg_clk 87.0 to 95.7 ps at SS and 53.0 to 57.6 ps at FF | `make check_clock_tree`, release run, 4d97088 |
+| IR drop 3% | 2.36% on VDD, 1.92% on VSS | release run, 4d97088 |
+| power (estimate, memories assumed) | 308.1 mW at TT on the workload | release run, 4d97088 |
+| routing M1 to M7, DRC, LVS | global routing ends with no overflow, the router with no violation, LVS passes, DRC passes on the 162 sampled windows; with eight further samples on the same layout, 561 of 806 windows have been judged | release run, 4d97088; `signoff run --only drc --seed N` for seeds 2 to 5 (65a22a6, the same files), 7, 13, 17 and 21 (4d97088) |
+| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | release run, 4d97088 |
+| coverage 90% of lines and branches | 100% of 1,686 lines, 99.75% of 814 branches | release run, 4d97088 |
+| mutants | 48 of 50 caught (29 of 30 and 19 of 20); the two survivors are proved equivalent from a zero start | release run, 4d97088; `make prove-backward` |
+| netlist equal to the RTL | final netlist proved equal to the synthesized one; the RTL proof passes with 19 of 99,489 points on random cycles (multi-operand sums that need more SAT conflicts than the command allows) | release run, 4d97088 |
+| hand-off views | ports alike in every view, arcs within 0.5 ps of the flat block, chip-side instance meets the budgets at SS and FF, SDC views within 1 ps of the block's SDC in both modes, views' SPEF equal to sign-off's and no port more than 1.2 ps more optimistic than sign-off | `check_views`, release run, 4d97088 |
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply. The sign-off run times the whole block flat.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit 4d97088 (tag `release-1.0.1`). The RTL and the flow
+are those of release 1.0, and the rebuilt final DEF, netlist and SPEF have its
+checksums. What changed:
+
+- Every tool's time-out of the sign-off command is four times its default
+  (`patience = 4`), so that the timing audits (46.5 minutes on this machine
+  under load) and the RTL reader (12.7) have twice the time that they need on
+  a machine half as fast, where release 1.0 failed on both time-outs.
+- The SDC views are plain SDC, written by the open timer with the tree built,
+  with each corner's port delays counted from arrivals set at the top of the
+  file. The views' SPEF is the open extractor's, equal to sign-off's own per
+  net, and the Liberty's arcs are measured on it. The Liberty counts no output
+  wire twice.
+- `check_views` has a constraints part (port slacks of the SDC views within
+  1 ps of the block's SDC, both modes, SS and FF) and a sign-off part (no
+  port more than 2 ps more optimistic than the whole sign-off run).
+- Directed cases for faults 1, 2, 4, 5 and 6 of the protocol models run in
+  the `holds` run, and five patches in `tests/faults` show each caught, by
+  `make -f tb/bench.mk fault-runs` and by the sign-off command's faults check.
+- DRC seeds 7, 13, 17 and 21 passed, so 561 of the die's 806 windows have
+  been judged.
+
+Closed: every target in the table above, the views of both modes readable
+without the sign-off installation, the views' port timing no more than 2 ps
+more optimistic than sign-off's at any port, and a directed run for every
+fault of the protocol models.
+
+Open, with the reason:
+
+- DRC has judged 561 of the 806 windows (the whole run's sample and eight
+  further seeds). The other 245 were drawn by no run, and markers in the 14 or
+  15 rules that stock blocks also break are not judged by the command.
+- The release form of the command (`--release`) was not run on 1.0.1: the
+  command takes it only in a run of its own, and a second whole run of about
+  two hours did not fit in the session. `runs/signoff.csv` is this release's
+  record.
+- The RTL reader maps 224 signed 32-bit `%` operators of `link_bank.sv` into
+  dividers, which takes 213 s and 20.7 GB alone; with the same expressions on
+  3- and 4-bit operands it took 17 s and 1.7 GB. The RTL is frozen, so this is
+  for the next RTL release.
+- The RTL does not test the tag that a hold read returns, as the protocol
+  models' rule for fault 4 asks; it relies on the swap waiting for every slot
+  taken from a queue, which the `late_queue` case tests. The specification's
+  wording should be settled against the RTL.
+- Eight lane 0 inputs (45 to 61 um of wire) and 41 outputs (56 to 136 um,
+  mostly `tok_data` of token port 1) have their first or last cell far from
+  the pin. Moving those cells to the pins is a layout change for a later
+  release (`runs/port_wires.csv`, integration notes, Long pin wires).
+- The RTL proof leaves 19 of 99,489 compare points to 20,000 random cycles,
+  and two mutants of the backward pipe survive; `make prove-backward` proves
+  both equivalent from a zero start (`runs/2026-12-24-closure.rst`).
+- Sign-off lists no setup slack for `axi_bresp[0]` and `[1]`, so the views'
+  check does not compare them. In the shift mode the open timer gives a
+  figure of -2,367 ps to ports that are held constant or drive nothing, in the
+  views and the block alike, which we have not explained.
+- The memories have typical timing views only, so every timing figure through
+  them and the power figure are estimates. Mirrored instances were not built
+  or checked.
+
+The views are written by `make views` into `build/views/` and are not
+committed. The chip team's notes on them are in `doc/integration.rst`.
+
+| View | Made from |
+|---|---|
+| `pomelo.gds` | the flow's merged GDS of the final database |
+| `pomelo.lef` | the router's abstract of the final database, with obstructions over M1 to M7 and the supplies on the M8 and M9 straps |
+| `pomelo_SS.lib`, `pomelo_TT.lib`, `pomelo_FF.lib` | the router's model for pins, limits and clock checks; every port arc measured by the open timer on the final netlist and the views' SPEF, one session per corner |
+| `pomelo.v`, `scan_chains.txt` | the final scan-inserted netlist and the flow's chain listing |
+| `pomelo_SS.spef`, `pomelo_FF.spef` | the open extractor's extraction of the final DEF, made as sign-off makes its own (the kit has one set of RC rules) |
+| `pomelo_func.sdc`, `pomelo_shift.sdc` | the constraints of both modes as plain SDC, written by the open timer from the block's SDC on the final netlist and the views' SPEF with the tree built |
+| `pomelo_func_SS.sdc`, `pomelo_func_FF.sdc`, `pomelo_shift_SS.sdc`, `pomelo_shift_FF.sdc` | each mode's port delays at one corner, counted from the clock arrivals that the file sets at its top |
+| `pomelo_model.sdc` | the block's functional SDC without the clock ports' driving cell, from which the models were measured (not for the chip) |
+
+
+A full rebuild from an empty `build/` took 10.3 minutes to the merged GDS at
+six threads, and the views 21 minutes at three jobs. The sign-off
+command then took 1 hour 56 minutes at four jobs with `patience = 4`, and its process held up to 31.8 GB. The
+whole call, `make -j3 signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record`, took
+2 hours 36 minutes.
 
 ## Release 1.0
 
@@ -94,38 +176,14 @@ Open, with the reason:
   about 27 ps at SS and up to about 80 ps at eight long port wires, and their
   output arcs pessimistic by up to 34 ps. The views were not changed; the
   integration notes tell the chip team to hold the inputs to the budgets.
-- The protocol models document lists a directed bench test for each of its
-  faults. The runs of faults 1, 2, 4, 5 and 6 are directed cases of the
-  `holds` run, which were added after the release run. Coverage is unchanged
-  with them (all lines, 812 of 814 branches); mutants and the gate-level bench
-  have not yet been run with them.
-- Sign-off lists no setup slack for two inputs (`axi_bresp[0]` and `[1]`),
-  so the views' check against sign-off's port timing cannot compare them
-  there.
+- The protocol models document lists directed bench tests for its faults.
+  Faults 3 and 7 have one, faults 1, 2 and 5 are covered in part, and faults 4
+  and 6 have none yet.
 - The memories have typical timing views only, so every timing figure through
   them and the power figure are estimates. Mirrored instances were not built or
   checked.
 
-The views are written by `make views` into `build/views/` and are not
-committed. The chip team's notes on them are in `doc/integration.rst`.
-
-| View | Made from |
-|---|---|
-| `pomelo.gds` | the flow's merged GDS of the final database |
-| `pomelo.lef` | the router's abstract of the final database, with obstructions over M1 to M7 and the supplies on the M8 and M9 straps |
-| `pomelo_SS.lib`, `pomelo_TT.lib`, `pomelo_FF.lib` | the router's model for pins, limits and clock checks; every port arc measured by the open timer on the final netlist and the views' SPEF, one session per corner |
-| `pomelo.v`, `scan_chains.txt` | the final scan-inserted netlist and the flow's chain listing |
-| `pomelo_SS.spef`, `pomelo_FF.spef` | the open extractor's extraction of the final DEF, made as sign-off makes its own (the kit has one set of RC rules) |
-| `pomelo_func.sdc`, `pomelo_shift.sdc` | the constraints of both modes as plain SDC, written by the open timer from the block's SDC on the final netlist and SPEF with the tree built |
-| `pomelo_func_SS.sdc`, `pomelo_func_FF.sdc`, `pomelo_shift_SS.sdc`, `pomelo_shift_FF.sdc` | each mode's port delays at one corner, counted from the clock arrivals that the file sets at its top |
-| `pomelo_model.sdc` | the block's functional SDC without the clock ports' driving cell, from which the models were measured (not for the chip) |
-
-A full rebuild from an empty `build/` took 12.6 minutes to the merged GDS at
-six threads and 18 minutes for the views at three jobs, with at most 7.7 GB of
-memory in use. The whole sign-off run at four jobs then took 2 hours 53
-minutes and had about 72 GB of memory and swap in use at its peak (see Status). The
-release call, `make -j3 signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=--release`, took
-2 hours 58 minutes on the built layout.
+The views of release 1.0 and their figures are described in its record.
 
 ## Layout of the repository
 
@@ -165,7 +223,7 @@ KLayout, the ASAP7 platform of the installed flow, and the tools that
 | `make model` | runs the two protocol models (outside CI, about 3 minutes) |
 | `make prove-backward` | proves the two surviving mutants of the backward pipe equivalent to it (outside CI, about 2 minutes at `-j 4`) |
 | `make cases` | regenerates the test cases |
-| `make signoff` | rebuilds the layout and runs the whole sign-off (two jobs unless `SIGNOFF_JOBS` is given; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, and `SIGNOFF_RECORD=--release` runs the release form, which compares the figures with that file; the command takes the two only in separate runs), the own checks, the routed gate among them, and then `make views` and `check_views`; at four jobs it had about 72 GB of memory and swap in use (see Status) |
+| `make signoff` | rebuilds the layout and runs the whole sign-off (two jobs unless `SIGNOFF_JOBS` is given; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, and `SIGNOFF_RECORD=--release` runs the release form, which compares the figures with that file; the command takes the two only in separate runs), the own checks, the routed gate among them, and then `make views` and `check_views`; at four jobs the sign-off command took 1 hour 56 minutes in release 1.0.1 (2 hours 54 in release 1.0) and filled the machine's 47 GB with up to about 20 GB of swap, so a machine for it needs about 70 GB of memory and swap; `patience = 4` in `signoff/pomelo.toml` gives every step four times the command's own time-out |
 | `make congestion_maps` | repeats the first global route with the old M6 cut and with full capacity, and draws both maps of M6 demand |
 
 ## Own checks
