@@ -28,7 +28,8 @@ def window_boxes(folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="+", help="NAME=FOLDER of a sign-off drc run's drc folder")
+    parser.add_argument("runs", nargs="*", help="NAME=FOLDER of a sign-off drc run's drc folder")
+    parser.add_argument("--keep", help="an earlier listing whose runs are kept, for runs whose folders are gone")
     parser.add_argument("--out", required=True)
     parser.add_argument("--die", nargs=2, type=float, default=(300.402, 250.29))
     parser.add_argument("--grid", nargs=2, type=int, default=(31, 26), help="windows across and up the die")
@@ -38,6 +39,17 @@ def main():
         step_x = arguments.die[0] / arguments.grid[0]
         step_y = arguments.die[1] / arguments.grid[1]
         cells = {}
+        names = [run.split("=", 1)[0] for run in arguments.runs]
+        if arguments.keep:
+            with open(arguments.keep) as earlier:
+                for line in list(earlier)[1:]:
+                    name, window, column, row = line.split(",")[:4]
+                    if name in names:
+                        continue
+                    cells.setdefault(name, set()).add((int(column), int(row)))
+                    out.write(line if line.endswith("\n") else line + "\n")
+        if not cells and not arguments.runs:
+            raise SystemExit("no runs given")
         for run in arguments.runs:
             name, folder = run.split("=", 1)
             for window, (x0, y0, x1, y1) in sorted(window_boxes(folder).items()):
