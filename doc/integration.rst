@@ -263,7 +263,8 @@ What was not checked
 - The views were compared with sign-off's port timing of the release layout
   only, where sign-off lists a slack for the port. Sign-off lists no setup
   slack for ``axi_bresp[0]`` and ``axi_bresp[1]``, whose endpoints' worst
-  paths start at ``axi_bvalid``.
+  paths start at ``axi_bvalid`` (their own are +76.2 and +75.4 ps at SS, from
+  a timer session of the release form's layout).
 
 
 Views
@@ -432,14 +433,29 @@ listing equal release 1.0's by their SHA-256, the check passed all five parts:
 No port's slack moved by more than 0.001 ps between the views' SDC and the
 block's, in either mode at either corner, and every port that one left
 untimed the other left untimed too. These are 65 outputs in the functional
-mode and all but 31 ports in the shift mode, where scan enable blocks the
-functional paths, so the shift figures rest on those 31. Among them, scan
-enable itself, the eight reserved ``arc_data`` bits, ``axi_bid`` and
-``cfg_addr[1:0]`` show a setup slack of -2,367 ps at SS in both sessions,
-although they are held constant or drive nothing and sign-off's shift timing
-shows no violation. We have not found where the timer takes that figure from.
-Sign-off lists no setup slack for ``axi_bresp[0]`` and ``axi_bresp[1]``, whose
-endpoints' worst paths start at ``axi_bvalid``, so those two are not compared.
+mode and all but 31 ports in the shift mode. In the shift mode that is a
+weakness of the check, not of the views: it reads the kit's sequential
+libraries as they are, whose clock gate has a ``when`` condition on its clock
+arc, and with scan enable held the open timer then takes ``clk`` through no
+gate. Sign-off reads copies without the condition and times those ports. So
+the shift comparison rests on few ports until the check reads such copies too.
+
+Scan enable, the eight reserved ``arc_data`` bits, ``axi_bid`` and
+``cfg_addr[1:0]`` show a setup slack of about -2,370 ps at SS in the shift
+mode in both sessions (-2,370.4 ps in the release form's check). No path
+starts at them: the reserved bits, ``axi_bid`` and ``cfg_addr[1:0]`` connect
+to nothing, and scan enable is held by the case analysis. The timer's slack
+property gives such a port 0 minus its arrival, that is the 2,000 ps input
+delay plus the reference arrival, and -2,000 ps with a plain ``-clock``
+delay. The functional mode shows the same on the same ports with its smaller
+budgets. The chip's timer may list these ports in the same way, and they can
+be ignored.
+
+Sign-off lists no setup slack for ``axi_bresp[0]`` and ``axi_bresp[1]``
+because its listing keeps the worst path into each endpoint, and at each of
+their 32 endpoints a path from ``axi_bvalid`` (30) or ``axi_awready`` (2) is
+worse. Their own worst setup slacks at SS are +76.2 and +75.4 ps, into the
+spill unit's clock gate, so those two are not compared.
 
 ``make check_views_bad`` shows each part failing once: a LEF pin moved to the
 wrong edge and a port renamed in the netlist fail the ports part, a setup arc

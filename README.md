@@ -23,7 +23,12 @@ to the final DEF, netlist and SPEF of release 1.0, byte for byte, and ran the
 whole sign-off with `--record`, which ended with **SIGNOFF PASS** (29 checks passed, none pending).
 The own checks and the hand-off views' check passed in the same call. The
 record is `runs/2026-12-25-release-1.0.1.rst`, and the figures below come from
-that run unless the row says otherwise. The pending list is empty.
+that run unless the row says otherwise. The pending list is empty. The same
+commit then ran once more from a clean checkout on another machine of the same
+kind, in the release form (`SIGNOFF_RECORD=--release`), which compares every
+recorded figure with `runs/signoff.csv`: it rebuilt the same layout and ended
+with **SIGNOFF PASS** (30 checks passed, record 26 of 26), and the own checks
+and the views' check passed in the same call.
 
 A whole run needs more memory than the machine's 47 GB. In the release run
 the memory was full and about 19 GB of swap were in use while the RTL reader
@@ -53,7 +58,7 @@ floorplan check holds.
 | clock arrival at most 380 ps (clk from 320 ps at SS), skew 60 ps within each clock | clk 323.3 to 374.4 ps at SS (skew 38.8) and 205.4 to 250.4 ps at FF (skew 36.6), 60 memory clock pins; cfg_clk 87.0 to 95.7 ps at SS and 53.0 to 57.6 ps at FF | `make check_clock_tree`, release run, 4d97088 |
 | IR drop 3% | 2.36% on VDD, 1.92% on VSS | release run, 4d97088 |
 | power (estimate, memories assumed) | 308.1 mW at TT on the workload | release run, 4d97088 |
-| routing M1 to M7, DRC, LVS | global routing ends with no overflow, the router with no violation, LVS passes, DRC passes on the 162 sampled windows; with twelve further samples on the same layout, 607 of 806 windows have been judged | release run, 4d97088; `signoff run --only drc --seed N` for seeds 2 to 5 (65a22a6, the same files), 7, 11, 13, 17, 19, 21, 22 and 24 (4d97088) |
+| routing M1 to M7, DRC, LVS | global routing ends with no overflow, the router with no violation, LVS passes, DRC passes on the 162 sampled windows; with twenty further samples on the same layout, 666 of 806 windows have been judged | release run, 4d97088; `signoff run --only drc --seed N` for seeds 2 to 5 (65a22a6, the same files), 6, 7, 10, 11, 12, 13, 17, 19, 21, 22, 24, 26, 30, 31, 34 and 40 (4d97088) |
 | gate-level bench | passes on the synthesized and the final netlist (24 of 24) | release run, 4d97088 |
 | coverage 90% of lines and branches | 100% of 1,686 lines, 99.75% of 814 branches | release run, 4d97088 |
 | mutants | 48 of 50 caught (29 of 30 and 19 of 20); the two survivors are proved equivalent from a zero start | release run, 4d97088; `make prove-backward` |
@@ -84,8 +89,11 @@ checksums. What changed:
 - Directed cases for faults 1, 2, 4, 5 and 6 of the protocol models run in
   the `holds` run, and five patches in `tests/faults` show each caught, by
   `make -f tb/bench.mk fault-runs` and by the sign-off command's faults check.
-- DRC seeds 7, 11, 13, 17, 19, 21, 22 and 24 passed, so 607 of the die's 806
-  windows have been judged.
+- DRC seeds 6, 7, 10, 11, 12, 13, 17, 19, 21, 22, 24, 26, 30, 31, 34 and 40
+  passed, so 666 of the die's 806 windows have been judged.
+- The release form of the sign-off command passed on this commit, on another
+  machine about 1.4 times slower, where each slow step still had at least 2.5
+  times its time before the time-out.
 
 Closed: every target in the table above, the views of both modes readable
 without the sign-off installation, the views' port timing no more than 2 ps
@@ -94,13 +102,9 @@ fault of the protocol models.
 
 Open, with the reason:
 
-- DRC has judged 607 of the 806 windows (the whole run's sample and twelve
-  further seeds). The other 199 were drawn by no run, and markers in the 14 to
+- DRC has judged 666 of the 806 windows (the whole run's sample and twenty
+  further seeds). The other 140 were drawn by no run, and markers in the 14 to
   16 rules that stock blocks also break are not judged by the command.
-- The release form of the command (`--release`) was not run on 1.0.1: the
-  command takes it only in a run of its own, and a second whole run of about
-  two hours did not fit in the session. `runs/signoff.csv` is this release's
-  record.
 - The RTL reader maps 224 signed 32-bit `%` operators of `link_bank.sv` into
   dividers, which takes 213 s and 20.7 GB alone; with the same expressions on
   3- and 4-bit operands it took 17 s and 1.7 GB. The RTL is frozen, so this is
@@ -116,10 +120,17 @@ Open, with the reason:
 - The RTL proof leaves 19 of 99,489 compare points to 20,000 random cycles,
   and two mutants of the backward pipe survive; `make prove-backward` proves
   both equivalent from a zero start (`runs/2026-12-24-closure.rst`).
-- Sign-off lists no setup slack for `axi_bresp[0]` and `[1]`, so the views'
-  check does not compare them. In the shift mode the open timer gives a
-  figure of -2,367 ps to ports that are held constant or drive nothing, in the
-  views and the block alike, which we have not explained.
+- Sign-off lists no setup slack for `axi_bresp[0]` and `[1]`, since its
+  listing keeps each endpoint's worst path, which starts elsewhere, so the
+  views' check does not compare them (their own are +76.2 and +75.4 ps at SS).
+- The views check reads the kit's sequential libraries with the clock gate's
+  `when` condition, under which the open timer takes `clk` through no gate in
+  the shift mode, so its shift comparison covers few ports (1,361 of 1,390 are
+  untimed on both sides). Sign-off reads copies without the condition; the
+  check should read such copies too.
+- Ports that drive nothing or are held constant show a slack of about
+  -2,370 ps in the shift mode in a timer's port property (0 minus the port's
+  arrival), although no path starts at them (integration notes, Views).
 - The memories have typical timing views only, so every timing figure through
   them and the power figure are estimates. Mirrored instances were not built
   or checked.
@@ -223,7 +234,7 @@ KLayout, the ASAP7 platform of the installed flow, and the tools that
 | `make model` | runs the two protocol models (outside CI, about 3 minutes) |
 | `make prove-backward` | proves the two surviving mutants of the backward pipe equivalent to it (outside CI, about 2 minutes at `-j 4`) |
 | `make cases` | regenerates the test cases |
-| `make signoff` | rebuilds the layout and runs the whole sign-off (two jobs unless `SIGNOFF_JOBS` is given; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, and `SIGNOFF_RECORD=--release` runs the release form, which compares the figures with that file; the command takes the two only in separate runs), the own checks, the routed gate among them, and then `make views` and `check_views`; at four jobs the sign-off command took 1 hour 56 minutes in release 1.0.1 (2 hours 54 in release 1.0) and filled the machine's 47 GB with up to about 20 GB of swap, so a machine for it needs about 70 GB of memory and swap; `patience = 4` in `signoff/pomelo.toml` gives every step four times the command's own time-out |
+| `make signoff` | rebuilds the layout and runs the whole sign-off (two jobs unless `SIGNOFF_JOBS` is given; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, and `SIGNOFF_RECORD=--release` runs the release form, which compares the figures with that file; the command takes the two only in separate runs), the own checks, the routed gate among them, and then `make views` and `check_views`; at four jobs the sign-off command took 1 hour 56 minutes in release 1.0.1 (2 hours 54 in release 1.0), and 3 hours 27 minutes in the release form on a machine about 1.4 times slower, where the whole call took 4 hours 29 minutes; it filled the machine's 47 GB with up to about 20 GB of swap, so a machine for it needs about 70 GB of memory and swap; `patience = 4` in `signoff/pomelo.toml` gives every step four times the command's own time-out, which left the slowest step, the mutants' proof reader at 23.8 minutes, 2.5 times its time |
 | `make congestion_maps` | repeats the first global route with the old M6 cut and with full capacity, and draws both maps of M6 demand |
 
 ## Own checks
