@@ -58,7 +58,7 @@ floorplan check holds.
 | clock arrival at most 380 ps (clk from 320 ps at SS), skew 60 ps within each clock | clk 323.3 to 374.4 ps at SS (skew 38.8) and 205.4 to 250.4 ps at FF (skew 36.6), 60 memory clock pins; cfg_clk 87.0 to 95.7 ps at SS and 53.0 to 57.6 ps at FF | `make check_clock_tree`, release run, 4d97088 |
 | IR drop 3% | 2.36% on VDD, 1.92% on VSS | release run, 4d97088 |
 | power (estimate, memories assumed) | 308.1 mW at TT on the workload | release run, 4d97088 |
-| routing M1 to M7, DRC, LVS | global routing ends with no overflow, the router with no violation, LVS passes, DRC passes on the 162 sampled windows; with twenty further samples on the same layout, 666 of 806 windows have been judged | release run, 4d97088; `signoff run --only drc --seed N` for seeds 2 to 5 (65a22a6, the same files), 6, 7, 10, 11, 12, 13, 17, 19, 21, 22, 24, 26, 30, 31, 34 and 40 (4d97088) |
+| routing M1 to M7, DRC, LVS | global routing ends with no overflow, the router with no violation, LVS passes, DRC passes on the 162 sampled windows; with 25 further samples on the same layout, 682 of 806 windows have been judged | release run, 4d97088; `signoff run --only drc --seed N` for seeds 2 to 5 (65a22a6, the same files), 6, 7, 10 to 13, 17, 19 to 24, 26, 30, 31, 34, 36, 39, 40 and 42 (4d97088) |
 | gate-level bench | passes on the synthesized and the final netlist (24 of 24) | release run, 4d97088 |
 | coverage 90% of lines and branches | 100% of 1,686 lines, 99.75% of 814 branches | release run, 4d97088 |
 | mutants | 48 of 50 caught (29 of 30 and 19 of 20); the two survivors are proved equivalent from a zero start | release run, 4d97088; `make prove-backward` |
@@ -89,8 +89,8 @@ checksums. What changed:
 - Directed cases for faults 1, 2, 4, 5 and 6 of the protocol models run in
   the `holds` run, and five patches in `tests/faults` show each caught, by
   `make -f tb/bench.mk fault-runs` and by the sign-off command's faults check.
-- DRC seeds 6, 7, 10, 11, 12, 13, 17, 19, 21, 22, 24, 26, 30, 31, 34 and 40
-  passed, so 666 of the die's 806 windows have been judged.
+- DRC seeds 6, 7, 10 to 13, 17, 19 to 24, 26, 30, 31, 34, 36, 39, 40 and 42
+  passed, so 682 of the die's 806 windows have been judged.
 - The release form of the sign-off command passed on this commit, on another
   machine about 1.4 times slower, where each slow step still had at least 2.5
   times its time before the time-out.
@@ -102,8 +102,8 @@ fault of the protocol models.
 
 Open, with the reason:
 
-- DRC has judged 666 of the 806 windows (the whole run's sample and twenty
-  further seeds). The other 140 were drawn by no run, and markers in the 14 to
+- DRC has judged 682 of the 806 windows (the whole run's sample and 25
+  further seeds). The other 124 were drawn by no run, and markers in the 14 to
   16 rules that stock blocks also break are not judged by the command.
 - The RTL reader maps 224 signed 32-bit `%` operators of `link_bank.sv` into
   dividers, which takes 213 s and 20.7 GB alone; with the same expressions on
