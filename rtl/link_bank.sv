@@ -167,7 +167,8 @@ module link_bank
   end
 
   assign lowest = (!beats[0][1] && !beats[0][2]) ? 2'd0 : ((!beats[1][0] && !beats[1][2]) ? 2'd1 : 2'd2);
-  assign avoid = oldest_valid && (expected[ram_after(oldest_ram, 2'd1)] != 5'd0) &&
+  assign avoid = oldest_valid && pending[oldest_source] &&
+                 (expected[ram_after(oldest_ram, 2'd1)] != 5'd0) &&
                  (expected[ram_after(oldest_ram, 2'd2)] != 5'd0);
   assign left_out = avoid ? oldest_ram : lowest;
   assign first_choice = beats[ram_after(left_out, 2'd1)][ram_after(left_out, 2'd2)] ?
