@@ -43,8 +43,9 @@ bench: $(BENCH_BIN)
 	exit $$status
 
 # FAULT RUNS
-# Each patch in tests/faults takes one ordering rule out of a copy of the RTL. The bench run of
-# the directed cases must fail on that copy, in the case that the patch names.
+# Each patch in tests/faults puts a fault into a copy of the RTL. Its header names the case
+# (# case:), and may name the run (# run:, default the holds run) and a pattern of the log that
+# shows the fault caught (# expect:, default a failure in that case). The run must not pass.
 FAULT_DIR     := build/faults
 FAULT_NAMES   := $(basename $(notdir $(wildcard tests/faults/*.patch)))
 FAULT_BENCH   := $(shell python3 -c 'import json; print([run for run in json.load(open("design.json"))["bench"]["plusargs"] if run.startswith("+test=holds ")][0])' 2>/dev/null)
@@ -61,12 +62,14 @@ $(addprefix fault-,$(FAULT_NAMES)): fault-%: tests/faults/%.patch $(BENCH_FILES)
 	  --top-module $(BENCH_TOP) -Mdir $(FAULT_DIR)/$*/obj -o V$(BENCH_TOP) \
 	  $(addprefix +incdir+,$(BENCH_INC)) $(patsubst rtl/%,$(FAULT_DIR)/$*/rtl/%,$(BENCH_RTL)) $(BENCH_FILES) \
 	  > $(FAULT_DIR)/$*/build.log 2>&1 || { echo "$*: the patched copy does not build"; tail -20 $(FAULT_DIR)/$*/build.log; exit 1; }
-	@$(FAULT_DIR)/$*/obj/V$(BENCH_TOP) $(FAULT_BENCH) +period_ns=$(BENCH_PERIOD) > $(FAULT_DIR)/$*/run.log 2>&1; \
-	case=$$(sed -n 's/^# case: //p' $<); \
+	@run=$$(sed -n 's/^# run: //p' $<); [ -n "$$run" ] || run='$(FAULT_BENCH)'; \
+	$(FAULT_DIR)/$*/obj/V$(BENCH_TOP) $$run +period_ns=$(BENCH_PERIOD) > $(FAULT_DIR)/$*/run.log 2>&1; \
+	case=$$(sed -n 's/^# case: //p' $<); expect=$$(sed -n 's/^# expect: //p' $<); \
+	[ -n "$$expect" ] || expect="^FAIL .*tests/cases/$$case: "; \
 	last=$$(grep -v "^- " $(FAULT_DIR)/$*/run.log | tail -1); \
-	line=$$(grep -m 1 "^FAIL .*tests/cases/$$case: " $(FAULT_DIR)/$*/run.log); \
-	if [ -n "$$case" ] && [ "$$last" = "BENCH FAIL" ] && [ -n "$$line" ]; then \
+	line=$$(grep -m 1 -E "$$expect" $(FAULT_DIR)/$*/run.log); \
+	if [ -n "$$case" ] && [ "$$last" != "BENCH PASS" ] && [ -n "$$line" ]; then \
 	  printf '%-28s caught: %s\n' "$*" "$$line"; \
 	else \
-	  printf '%-28s NOT CAUGHT (last line "%s", no failure in tests/cases/%s)\n' "$*" "$$last" "$$case"; exit 1; \
+	  printf '%-28s NOT CAUGHT (last line "%s", nothing matches "%s")\n' "$*" "$$last" "$$expect"; exit 1; \
 	fi
