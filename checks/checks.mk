@@ -164,6 +164,12 @@ checks-bad-clock:
 	    CLOCK_SDC=$(BAD_DIR)/clock_late.sdc | tee $(BAD_DIR)/clock_late.txt
 	@grep -q '^CHECK clock_tree PASS clk ' $(BAD_DIR)/clock_late.txt
 	@grep -q '^CHECK clock_tree FAIL cfg_clk ' $(BAD_DIR)/clock_late.txt
+	@echo "clock tree: cfg_clk given -100 ps of source latency in $(CLOCK_SDC)"
+	@{ cat $(CLOCK_SDC); echo 'set_clock_latency -source -100 [get_clocks cfg_clk]'; } > $(BAD_DIR)/clock_early.sdc
+	@$(MAKE) --no-print-directory -f checks/checks.mk check_clock_tree CHECK_DIR=$(BAD_DIR)/early \
+	    CLOCK_SDC=$(BAD_DIR)/clock_early.sdc | tee $(BAD_DIR)/clock_early.txt
+	@grep -q '^CHECK clock_tree PASS clk ' $(BAD_DIR)/clock_early.txt
+	@grep -q '^CHECK clock_tree FAIL cfg_clk ' $(BAD_DIR)/clock_early.txt
 	@echo "clock tree: the clock pin of one cfg_clk flop disconnected in $(CLOCK_DB)"
 	@CLOCK_DB=$(CLOCK_DB) BAD_DB=$(BAD_DIR)/cfg_clock.odb $(CHECK_PNR) checks/bad_cfg_clock.tcl > $(BAD_DIR)/cfg_clock.log 2>&1; \
 	status=$$?; \

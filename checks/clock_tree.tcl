@@ -2,9 +2,7 @@ set clocks {clk cfg_clk}
 set latest 380.0
 set skew_limit 60.0
 set memory_pins_least 60
-# cfg_clk has no lower bound, because the register port and chain 8 are timed against its own
-# mean arrival and both crossings are bounded without clock latency.
-set earliest [dict create clk 320.0]
+set earliest [dict create clk 320.0 cfg_clk 320.0]
 set checks_dir [file dirname [info script]]
 
 # Misses are kept per clock too, under all for those of neither clock

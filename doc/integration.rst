@@ -135,8 +135,7 @@ clocked as sign-off counts the port budgets, at the arrivals that Port timing
 against sign-off gives. A neighbour balanced to anything else takes the
 difference out of the budget, for setup on one side and for hold on the
 other. The register host must likewise capture near those ``cfg_clk``
-arrivals: the block's ``cfg_clk`` tree is short, and a host with a 380 ps tree would miss
-hold on ``cfg_ack``, ``cfg_err`` and ``cfg_rdata`` by about 250 ps at FF.
+arrivals, which lie in the same window as those of ``clk``.
 
 Port budgets
 ------------

@@ -762,13 +762,12 @@ south pin feeds the flops of the configuration side, which form chain 8. In
 each tree every arrival is at most 380 ps and the skew is at most 60 ps, at SS
 and at FF.
 
-A ``clk`` arrival at SS is also at least 320 ps, because the neighbours are
-balanced to 380 ps and port budgets count from the mean arrival: a tree that
-is much earlier would give hold misses at the token output and lose setup on
-the arc inputs in every instance. The lower bound does not apply to
-``cfg_clk``. The register port and chain 8 are timed against the mean
-``cfg_clk`` arrival of the block, and both crossings are bounded without clock
-latency, so no budget depends on how early the ``cfg_clk`` tree is.
+Every arrival at SS is also at least 320 ps, in both trees, because the
+neighbours are balanced to 380 ps and port budgets count from the mean
+arrival: a tree that is much earlier would give hold misses at the outputs and
+lose setup on the inputs in every instance. The ``cfg_clk`` tree is only two
+levels deep, so a chain of buffers between its pin and its root delays it into
+this window.
 
 Our own script measures these bounds for each clock from the routed database.
 It fails outside them, on fewer than 60 SRAM clock pins on ``clk``, and when
