@@ -178,9 +178,10 @@ dict for {name memory_loads} $feeds {
 puts "CTS $upsized tree drivers upsized under memory buffers"
 
 # ROOT DELAY
-# The routed SLVT tree reached the flops in 284 to 333 ps at SS, under the 320 ps that the
-# neighbouring blocks are balanced to, so a buffer between the clock port and the root delays the
-# whole tree alike. Three LVT ones gave 55 ps, and one SLVT one is to give about 15.
+# The routed SLVT tree reached the flops in 284 to 333 ps at SS, under the floor of 320 ps that
+# keeps the ports' hold and setup against neighbours balanced to 380 ps, so a buffer between the
+# clock port and the root delays the whole tree alike. Three LVT ones gave 55 ps, and one SLVT one
+# is to give about 15.
 set port_net [[$block findBTerm clk] getNet]
 set port_sinks [$port_net getITerms]
 lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] root_x root_y
@@ -200,7 +201,102 @@ foreach iterm $port_sinks {
     $iterm connect $feed
 }
 detailed_placement
-puts "CTS [llength $port_sinks] clock root pins behind a delay buffer"
+
+# The routed tree lay within 2 ps of the placement estimate at its ends, and its spread leaves
+# about 12 ps of the window, so the delay buffer takes the threshold that centres the estimate
+# without derates in the window.
+unset_timing_derate
+set_propagated_clock [all_clocks]
+proc clock_window {clock} {
+    estimate_parasitics -placement
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -scenes slow -digits 1
+    set report [sta::redirect_string_end]
+    if {![regexp {\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency} $report -> low high]} { error "no latency of $clock" }
+    list $low $high
+}
+set best {}
+foreach name {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R} {
+    $buffer swapMaster [$db findMaster $name]
+    lassign [clock_window clk] low high
+    set distance [expr {abs(($low + $high) / 2.0 - 350.0)}]
+    puts [format "CTS clk root delay %s: %.1f to %.1f ps at SS on the placement estimate" $name $low $high]
+    if {![llength $best] || $distance < [lindex $best 1]} { set best [list $name $distance] }
+}
+$buffer swapMaster [$db findMaster [lindex $best 0]]
+detailed_placement
+puts "CTS [llength $port_sinks] clock root pins behind a [lindex $best 0]"
+
+# CONFIGURATION CLOCK ROOT DELAY
+# The cfg_clk tree is two levels deep and reached its 90 flops in under 100 ps at SS, so a chain
+# of buffers between its port and its root brings it into the window of clk. Buffers are added
+# until the earliest flop lies at the aim, without the derates, on the placement estimate.
+proc clock_sinks {net} {
+    set sinks {}
+    set level [list $net]
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set kind [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|CKINV)} $kind]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[string match ICG* $kind]} {
+                    lappend next [[$inst findITerm GCLK] getNet]
+                } elseif {[regexp {^(DFF|SDF)} $kind]} {
+                    lappend sinks [$iterm getName]
+                }
+            }
+        }
+        set level $next
+    }
+    return $sinks
+}
+proc sink_arrivals {sinks} {
+    set values {}
+    foreach name $sinks {
+        sta::redirect_string_begin
+        report_arrival -scene slow -digits 1 [sta::find_pin $name]
+        set report [sta::redirect_string_end]
+        if {![regexp {\(cfg_clk \^\) r\s+(-?[\d.]+):(-?[\d.]+)} $report -> low high]} {
+            error "no cfg_clk arrival at $name"
+        }
+        lappend values $high
+    }
+    lsort -real $values
+}
+set configuration_port [$block findBTerm cfg_clk]
+set port_net [$configuration_port getNet]
+set port_sinks [$port_net getITerms]
+set configuration_sinks [clock_sinks $port_net]
+if {[llength $configuration_sinks] < 80} { error "[llength $configuration_sinks] cfg_clk flops found" }
+lassign [centre [[lindex [$configuration_port getBPins] 0] getBBox]] root_x root_y
+set side [expr {$root_y > ([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2 ? -1 : 1}]
+set master [$db findMaster BUFx2_ASAP7_75t_R]
+set configuration_aim 350.0
+set feed $port_net
+for {set index 0} {$index < 24} {incr index} {
+    estimate_parasitics -placement
+    set arrivals [sink_arrivals $configuration_sinks]
+    if {[lindex $arrivals 0] >= $configuration_aim} break
+    set buffer [odb::dbInst_create $block $master cfg_clkbuf_root_delay_$index]
+    $buffer setLocation [expr {round($root_x - 2 * $unit)}] [expr {round($root_y + $side * (8 + 1.08 * $index) * $unit)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $block cfg_clknet_root_delay_$index]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+    foreach iterm $port_sinks {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+}
+if {[lindex $arrivals 0] < $configuration_aim} { error "cfg_clk reaches [lindex $arrivals 0] ps behind 24 buffers" }
+detailed_placement
+puts [format "CTS cfg_clk behind %d delay buffers, %.1f to %.1f ps at SS on the placement estimate" \
+    $index [lindex $arrivals 0] [lindex $arrivals end]]
 
 # PORT BUDGETS FROM THE TREE
 set ::clock_tree_built 1

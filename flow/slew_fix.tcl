@@ -75,10 +75,23 @@ if {[dict size $drivers]} {
         replace_cell $name [$master getName]
         incr resized
     }
+    # Cells within 3 um of a resized driver may move too, because a grown driver between locked
+    # neighbours was once left overlapping one of them.
+    set grown {}
+    dict for {name _} $drivers { lappend grown [[$block findInst $name] getLocation] }
+    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+    set freed 0
     foreach inst $unchanged {
         if {[dict exists $drivers [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach point $grown {
+            if {abs($x - [lindex $point 0]) < $reach && abs($y - [lindex $point 1]) < $reach} { set near 1; break }
+        }
+        if {$near} { incr freed; continue }
         $inst setPlacementStatus LOCKED
     }
+    puts "SLEW $freed cells beside the resized drivers may move"
     detailed_placement
     foreach inst $unchanged {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
