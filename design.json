@@ -66,7 +66,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=tests/cases/workload",
+      "+test=workload +case=tests/cases/sustained",
       "+test=conflicts +case=tests/cases/conflicts",
       "+test=overflow +case=tests/cases/overflow",
       "+test=spill +case=tests/cases/workload +seed=5",

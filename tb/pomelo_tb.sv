@@ -170,6 +170,7 @@ module pomelo_tb;
   bit          host_late     = 0;
   int unsigned host_delay    = 0;
   bit          arcs_after_readout = 0;   // offer a frame's arcs only once its readout has ended
+  bit          lanes_in_step      = 0;   // arc k of lane i to bank (2i + k) mod 16
 
   // CASE DATA
   logic [31:0] case_states  [0:16383];
@@ -414,7 +415,41 @@ module pomelo_tb;
     end
   endfunction
 
+  // Lane i offers its arcs of the frame in bank order from bank 2i, one of
+  // each bank in a round. Lanes with the same count of arcs in every bank then
+  // never meet on a bank while they take an arc a cycle.
+  function automatic void step_lanes();
+    for (int i = 0; i < LANES; i++) begin
+      logic [95:0] by_bank [16][$];
+      int          first;
+      int unsigned most;
+      first = 0;
+      foreach (lane_queue[i][n])
+        if (lane_queue[i][n][0])
+          first = n + 1;
+      while (lane_queue[i].size() > first) begin
+        logic [95:0] word;
+        word = lane_queue[i].pop_back();
+        by_bank[hash_bank(word[69:50], hash_seed)].push_front(word);
+      end
+      most = 0;
+      foreach (by_bank[b])
+        if (by_bank[b].size() > most)
+          most = by_bank[b].size();
+      foreach (by_bank[b])
+        check(by_bank[b].size() == most,
+              $sformatf("lanes in step: lane %0d has %0d arcs to bank %0d and %0d to another bank in frame %0d", i,
+                        by_bank[b].size(), b, most, current_frame));
+      for (int round = 0; round < most; round++)
+        for (int k = 0; k < 16; k++)
+          if (by_bank[(2 * i + k) % 16].size() > 0)
+            lane_queue[i].push_back(by_bank[(2 * i + k) % 16].pop_front());
+    end
+  endfunction
+
   function automatic void end_of_frame();
+    if (lanes_in_step)
+      step_lanes();
     if (current_frame == last_frame) begin
       last_markers_taken = 1;
     end else begin
@@ -1454,10 +1489,17 @@ module pomelo_tb;
   endtask
 
   // TESTS
+  // With lane policy 3 the lanes run in step on distinct banks, and each
+  // offers its arcs of a frame once the readout of the frame has ended.
   task automatic test_workload();
     load_case(case_path);
-    if (case_params[1] != 0)
+    if (case_params[1] == 3) begin
+      arcs_after_readout  = 1;
+      lanes_in_step       = 1;
+      memory.b_delay_min  = 1;
+    end else if (case_params[1] != 0) begin
       note("the workload case does not route lanes by bank, so it has bank conflicts");
+    end
     start_case();
     start_poller();
     wait_case_end();

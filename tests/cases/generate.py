@@ -313,6 +313,58 @@ def workload():
                 purpose="sustained workload, no bank conflicts or row collisions, token cap 64")
 
 
+# Lanes in step on distinct banks. Each lane takes two arcs of every bank in a
+# frame, and the testbench offers arc k of lane i to bank (2i + k) mod 16, so
+# no two lanes meet on a bank. Every state of a frame takes at least one arc,
+# so all 64 are emitted and the lanes stay balanced.
+SUSTAINED_STATES = 4     # a bank, in every frame
+SUSTAINED_DEGREE = 4
+SUSTAINED_LAST = 40
+
+
+def sustained():
+    graph = Graph("sustained19", 0x1A3C1B2)
+    layers = {0: [graph.state([0])]}
+    for frame in range(1, SUSTAINED_LAST + 1):
+        layers[frame] = [graph.state([frame], bank=bank) for bank in range(model.BANKS)
+                         for _ in range(SUSTAINED_STATES)]
+    arcs_a_frame = SUSTAINED_STATES * model.BANKS * SUSTAINED_DEGREE
+    count = 0
+    for frame in range(1, SUSTAINED_LAST + 1):
+        pairs = [(lane, bank) for lane in range(LANES) for bank in range(model.BANKS)
+                 for _ in range(arcs_a_frame // (LANES * model.BANKS))]
+        graph.random.shuffle(pairs)
+        sources = layers[frame - 1]
+        targets = defaultdict(list)
+        for state in layers[frame]:
+            targets[model.slot_of(state, graph.seed)[0]].append(state)
+        destinations = {}
+        for bank, states in targets.items():
+            while True:
+                picks = [graph.random.choice(states) for _ in range(arcs_a_frame // model.BANKS)]
+                if set(picks) == set(states):
+                    break
+            destinations[bank] = picks
+        for index, (lane, bank) in enumerate(pairs):
+            source = sources[index * len(sources) // len(pairs)]
+            label = LANES * (count % 0x1FFF + 1) + lane
+            count += 1
+            graph.arc(source, destinations[bank].pop(), graph.random.randint(0, 99),
+                      graph.random.randrange(model.LABELS), label=label)
+    graph.random_scores(SUSTAINED_LAST, (0, 99))
+    settings = model.Settings(start_state=layers[0][0], hash_seed=graph.seed, lane_beam=0x800, frame_beam=0x400,
+                              lattice_beam=0x100, token_cap=64, cap_shift=4)
+
+    def check(result):
+        for frame in range(1, SUSTAINED_LAST + 1):
+            assert set(result.frames[frame].emitted) == set(layers[frame])
+            assert len(result.frames[frame].links) == arcs_a_frame
+
+    return Spec("sustained", graph, settings, SUSTAINED_LAST, POLICY_LABEL, 0x1003, checks=[check],
+                purpose=f"sustained load: {SUSTAINED_STATES * model.BANKS} tokens a frame with "
+                        f"{SUSTAINED_DEGREE} arcs each, lanes in step on distinct banks, token cap 64")
+
+
 # BANK CONFLICTS AND ROW COLLISIONS
 def conflicts():
     graph = Graph("conflicts", 0x13B7E05)
@@ -1122,8 +1174,8 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
-    builders = [workload, conflicts, overflow, cap, review_r1, review_pass, review_beams, burst, holds, reuse,
-                bypass, hold_lanes, hold_release, late_swap, late_queue]
+    builders = [workload, sustained, conflicts, overflow, cap, review_r1, review_pass, review_beams, burst, holds,
+                reuse, bypass, hold_lanes, hold_release, late_swap, late_queue]
     for builder in builders:
         if arguments.cases and builder.__name__ not in arguments.cases:
             continue
