@@ -124,3 +124,9 @@ fails = "bench:run/test=holds,cases=late_queue"
 [[fault]]
 patch = "tests/faults/fault6_swap_at_list_write.patch"
 fails = "bench:run/test=holds,cases=late_queue"
+
+# The link allocation's check that the oldest recorded operation is still requested; the sustained
+# load of the workload run must catch its loss.
+[[fault]]
+patch = "tests/faults/lanes.patch"
+fails = "bench:run/test=workload,case=sustained"
