@@ -45,6 +45,8 @@ module axi_memory
   int unsigned b_delay_max   = 0;
   int unsigned error_burst   = 0;    // burst number since arm() that gets SLVERR, 0 for none
   int unsigned error_count   = 1;    // bursts in a row from error_burst that get SLVERR
+  int unsigned hold_burst    = 0;    // burst number since arm() whose response waits hold_cycles, 0 for none
+  int unsigned hold_cycles   = 0;
   logic [31:0] ring_base     = '0;
   logic [31:0] ring_size     = 32'd65536;
   logic [31:0] next_offset   = '0;
@@ -63,6 +65,8 @@ module axi_memory
   int unsigned     failed_link_records = 0;
   logic [31:0]     error_address   = '0;
   logic [31:0]     first_error_address = '0;
+  logic [31:0]     failed_addresses[$];
+  bit              hold_overtaken  = 0;  // the next burst was written whole while the held response waited
   burst_t          done[$];
   logic [31:0]     address_queue[$];
   logic [16*256-1:0] data_queue[$];
@@ -98,6 +102,8 @@ module axi_memory
     errors_sent     = 0;
     failed_link_records = 0;
     spill_stopped   = 0;
+    hold_overtaken  = 0;
+    failed_addresses.delete();
     done.delete();
   endfunction
 
@@ -208,6 +214,7 @@ module axi_memory
           error_address = ring_base + response.offset;
           if (errors_sent == 1)
             first_error_address = error_address;
+          failed_addresses.push_back(error_address);
           spill_stopped = 1;
         end
       end
@@ -216,7 +223,10 @@ module axi_memory
       if (!axi_bvalid || axi_bready) begin
         if (response_queue.size() > 0 && response_queue[0].ready_cycle <= cycle
             && !(error_count > 1 && response_queue[0].number == error_burst && response_queue.size() < 2
-                 && cycle < response_queue[0].ready_cycle + 4000)) begin
+                 && cycle < response_queue[0].ready_cycle + 4000)
+            && !(response_queue[0].number == hold_burst && cycle < response_queue[0].ready_cycle + hold_cycles)) begin
+          if (response_queue[0].number == hold_burst && response_queue.size() > 1)
+            hold_overtaken = 1;
           axi_bvalid <= 1'b1;
           axi_bresp  <= response_queue[0].okay ? 2'b00 : 2'b10;
         end else begin

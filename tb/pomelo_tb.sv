@@ -1831,7 +1831,8 @@ module pomelo_tb;
     swap_watch = 0;
   endtask
 
-  // Register decode, then two failed bursts that are outstanding together.
+  // Register decode, two failed bursts that are outstanding together, then the failed places
+  // that the host finds from the registers.
   task automatic test_errors();
     logic [31:0] data;
     logic [31:0] status;
@@ -1885,7 +1886,7 @@ module pomelo_tb;
     end while (!status[STATUS_SPILL_ERR] && cycle < limit);
     check(status[STATUS_SPILL_ERR], "STATUS.SPILL_ERR not set after two error responses");
     host.read(REG_SPILL_ERR_ADDR, address);
-    check(address == failed_first || address == memory.error_address,
+    check(address == (memory.error_address | 32'h1),
           $sformatf("SPILL_ERR_ADDR 0x%08h, the failed bursts were at 0x%08h and 0x%08h", address, failed_first,
                     memory.error_address));
 
@@ -1906,6 +1907,75 @@ module pomelo_tb;
                    memory.error_address, failed_links, address));
     wait_case_end();
     check_case("errors", failed_links);
+
+    // failed places found from the registers
+    // A core reset before each scenario brings the ring offset back to 0, so that the fourth burst,
+    // whose response is held until the fifth is written whole, is at 0x10600.
+    load_case("tests/cases/overflow");
+    ring_base = 32'h0001_0000;
+    ring_size = 32'h0000_4000;
+    memory.hold_burst = 4;
+    memory.hold_cycles = 3000;
+    for (int scenario = 0; scenario < 3; scenario++) begin
+      string       what;
+      string       found_text;
+      string       failed_text;
+      logic [31:0] found[$];
+      logic [31:0] failed[$];
+      logic [31:0] offset;
+      int unsigned errors_expected;
+      bit          same;
+
+      what = scenario == 0 ? "fourth and fifth bursts failed" : scenario == 1 ? "fourth burst failed"
+                                                                               : "fifth burst failed";
+      memory.error_burst = scenario == 2 ? 5 : 4;
+      memory.error_count = scenario == 0 ? 2 : 1;
+      errors_expected = memory.error_count;
+      core_reset();
+      wait_init();
+      start_case();
+      limit = cycle + 400_000;
+      while ((memory.errors_sent < errors_expected || memory.outstanding != 0) && cycle < limit)
+        @(posedge clk);
+      check(memory.errors_sent == errors_expected,
+            $sformatf("%s: %0d error responses sent, %0d expected", what, memory.errors_sent, errors_expected));
+      check(memory.hold_overtaken, $sformatf("%s: the fifth burst was not written whole while the fourth waited",
+                                             what));
+      do begin
+        host.read(REG_STATUS, status);
+      end while (!status[STATUS_SPILL_ERR] && cycle < limit);
+      check(status[STATUS_SPILL_ERR], $sformatf("%s: STATUS.SPILL_ERR not set", what));
+
+      // The host skips the recorded place and, with bit 0 set, the place before it.
+      host.read(REG_SPILL_ERR_ADDR, address);
+      found.delete();
+      offset = {address[31:1], 1'b0} - ring_base;
+      found.push_back(ring_base + offset);
+      if (address[0])
+        found.push_back(ring_base + (offset + ring_size - 512) % ring_size);
+      found.sort();
+      failed = memory.failed_addresses;
+      failed.sort();
+      same = found.size() == failed.size();
+      found_text = "";
+      foreach (found[i])
+        found_text = {found_text, $sformatf(" 0x%08h", found[i])};
+      failed_text = "";
+      foreach (failed[i])
+        failed_text = {failed_text, $sformatf(" 0x%08h", failed[i])};
+      foreach (found[i])
+        same &= i < failed.size() && found[i] == failed[i];
+      check(same, $sformatf("%s: SPILL_ERR_ADDR 0x%08h gives the failed places%s, the failed bursts were at%s",
+                            what, address, found_text, failed_text));
+
+      failed_links = memory.failed_link_records;
+      memory.spill_stopped = 0;
+      host.write(REG_CTRL, CTRL_CLEAR_ERR);
+      note($sformatf("%s: SPILL_ERR_ADDR 0x%08h, failed places%s", what, address, found_text));
+      wait_case_end();
+      check_case(what, failed_links);
+    end
+    memory.hold_burst = 0;
   endtask
 
   // Follow the host side of the handshake for one cfg_clk cycle.
