@@ -474,7 +474,10 @@ directory is full (32 frames not yet passed), when the half swap waits too.
 
 A write response other than OKAY stops the spill after the bursts already
 issued, sets ``STATUS.SPILL_ERR`` and records the burst's address in
-``SPILL_ERR_ADDR``. The links of a failed burst are not freed until the host
+``SPILL_ERR_ADDR``. If the other outstanding burst then fails too, before
+``CTRL.CLEAR_ERR``, its address is recorded instead and bit 0 is set. The
+failed places are therefore the recorded one and, when bit 0 is set, the
+place before it in the ring. The links of a failed burst are not freed until the host
 writes ``CTRL.CLEAR_ERR``. They are then freed and counted in ``LOST_LINKS``,
 and the spill goes on at the next ring position. The failed burst's place in
 the ring is skipped.
@@ -585,7 +588,8 @@ could not carry out because it was in reset. Reads of write-only fields give 0.
      - ``SPILL_ERR_ADDR``
      - RO
      - 0
-     - address of the failed burst
+     - bits 31:9 address of the last burst answered with an error, bit 0 set
+       when the burst before it failed too before ``CLEAR_ERR``
    * - 0x044
      - ``ARCS``
      - RO

@@ -256,6 +256,7 @@ module spill
   logic              b_fail;
   logic [22:0]       wptr_offset;
   logic [22:0]       error_offset;
+  logic              error_pair;               // the burst before the recorded one failed too
 
   // A failed response stops the next address in its own cycle too, so no address follows it.
   assign aw_push = beat_want && !burst_open && !slot_held[burst_slot] && ring_room && aw_in_ready && !error &&
@@ -403,22 +404,24 @@ module spill
     end
   end
 
+  // A failure while the error is held can only be that of the burst issued after the recorded one,
+  // because no address is issued meanwhile. It takes the record and sets bit 0.
   always_ff @(posedge gclk) begin
     if (rst) begin
       error <= 1'b0;
       error_offset <= '0;
+      error_pair <= 1'b0;
     end else if (b_fail) begin
       error <= 1'b1;
-      if (!error || clear_error) begin
-        error_offset <= slot_addr[answer_slot];
-      end
+      error_offset <= slot_addr[answer_slot];
+      error_pair <= error && !clear_error;
     end else if (clear_error) begin
       error <= 1'b0;
     end
   end
 
   assign ring_wptr = {wptr_offset, 9'd0};
-  assign error_addr = {error_offset, 9'd0};
+  assign error_addr = {error_offset, 8'd0, error_pair};
 
   // RELEASE
   // A failed burst is released one link a cycle, so that every lost link gives its own pulse.
