@@ -103,8 +103,9 @@ to = ["u_cfg.cfg_rdata", "u_cfg.cfg_err"]
 reason = "read data and error are held stable from before the acknowledge toggles, and cfg_clk takes them only on the synchronised acknowledge"
 
 # FAULTS
-# Each patch takes one ordering rule of the protocol models out of the RTL; the directed cases of
-# the holds run must catch it.
+# The first five patches each take one ordering rule of the protocol models out of the RTL, and the
+# directed cases of the holds run must catch them. The last one makes SPILL_ERR_ADDR keep the
+# first of two failed bursts, which the errors run must catch.
 [[fault]]
 patch = "tests/faults/fault1_no_bypass.patch"
 fails = "bench:run/test=holds,cases=late_queue"
@@ -124,3 +125,7 @@ fails = "bench:run/test=holds,cases=late_queue"
 [[fault]]
 patch = "tests/faults/fault6_swap_at_list_write.patch"
 fails = "bench:run/test=holds,cases=late_queue"
+
+[[fault]]
+patch = "tests/faults/spillerr.patch"
+fails = "bench:run/test=errors,case=review_r1"
