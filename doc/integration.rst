@@ -187,8 +187,8 @@ synchronised in its own domain by two registers.
      - 4 ``cfg_clk`` cycles and 8 ``clk`` cycles
 
 The two may be released in either order. After ``rst_n`` rises, the core
-leaves reset three ``clk`` cycles later and then takes a START, which
-initialises it for 288 ``clk`` cycles. The host must not reset the block with
+leaves reset three ``clk`` cycles later and initialises for 288 ``clk``
+cycles. A START initialises it again. The host must not reset the block with
 AXI bursts outstanding.
 
 Scan

@@ -653,18 +653,20 @@ A reset of one domain alone:
 - ``rst_n`` alone: the core returns to its reset state and the registers in
   the core domain take their reset values. The configuration side answers an
   access that is in flight, or that arrives while the core is in reset, with
-  ``cfg_ack`` and ``cfg_err`` both high. After reset the core side waits to see
-  the request low before it accepts a new one, so no access is carried out
-  twice.
+  ``cfg_ack`` and ``cfg_err`` both high. An access up to four ``clk`` and
+  three ``cfg_clk`` cycles after ``rst_n`` rises may still be answered with
+  ``cfg_err``. After reset the core side waits to see the request low before
+  it accepts a new one, so no access is carried out twice.
 - ``cfg_rst_n`` alone: ``cfg_ack`` and ``cfg_err`` are low and the
   configuration side returns to idle. An access that the core had already
   accepted is completed in the core, and its answer is discarded. After reset
   the configuration side waits to see ``cfg_req`` low before it accepts a
   request, so a request held high across the reset is not answered; the host
   lowers it and asks again. The configuration side leaves reset three
-  ``cfg_clk`` cycles after ``cfg_rst_n`` rises, so a request that was low in
-  any of the last four cycles of that reset counts as new: a request raised
-  in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises is served.
+  ``cfg_clk`` cycles after ``cfg_rst_n`` rises, so a request that is low at
+  either of the last two ``cfg_clk`` edges before ``cfg_rst_n`` rises, or at
+  a later edge, counts as new. One high at all of those edges is not
+  answered.
 
 Where requests meet
 -------------------
