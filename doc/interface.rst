@@ -240,9 +240,10 @@ Valid/ready transfers
 
 A transfer happens on a rising edge of ``clk`` at which both valid and ready
 are high. A valid output, once high, stays high with its data unchanged until
-the transfer. The block never waits for a ready input before it raises a valid
-output. On the arc port, ``arc_ready`` may fall while ``arc_valid`` is low or
-high; graph fetch must keep ``arc_valid`` and ``arc_data`` until the transfer.
+the transfer. A START withdraws a word that a token port still presents. The
+block never waits for a ready input before it raises a valid output. On the
+arc port, ``arc_ready`` may fall while ``arc_valid`` is low or high; graph
+fetch must keep ``arc_valid`` and ``arc_data`` until the transfer.
 
 Arc word
 --------
@@ -369,7 +370,8 @@ the last frame. The host must give it before graph fetch sends the markers of
 the arcs that build the last frame. The last frame is read out like any other,
 its tokens are emitted, and its markers have bit 62 set; graph fetch sends no
 arcs and no lane markers for it. The block then runs the final pass and goes idle
-(``STATUS.DONE``).
+(``STATUS.DONE``). FINISH has no effect while BUSY is low or once the last
+frame is current.
 
 Token cap
 ---------
@@ -390,7 +392,8 @@ Every 16 frames, once frame ``c`` with ``c mod 16 = 15`` has been read out, the
 window of frames ``c - 15`` to ``c`` is passed backward. Frame 0 holds only the
 start token, so the first window has frames 1 to 15. A pass writes every
 surviving link of the window to the ring, newest frame first, with a marker beat
-after each frame. The final pass covers the frames after the last full window.
+after each frame. The final pass covers the frames after the last full window,
+and a window that the last frame ends is passed as the final pass.
 
 A link leads from a source token of frame ``f - 1`` to a destination token of
 frame ``f`` and has the cost of the arc's path (the lane's sum, relative to the
@@ -446,14 +449,17 @@ A beat holds four 64-bit records; record ``i`` is in bits ``64*i+63 : 64*i``.
    * - 45:33
      - surviving links of the frame (13 bits)
    * - 32:17
-     - the frame's offset
+     - the frame's offset (0xFFFF for a frame without tokens)
    * - 16:0
      - 0
 
 A marker beat holds the marker record in record 0 and empty records in 1 to 3.
-The frame of a link record is that of the next marker beat in the ring. The
-links of one frame fill the records of its beats in any order, with empty
-records in the last beat before the marker; the lattice is compared as a set.
+The frame of a link record is that of the next marker beat in the ring.
+Records before a skipped place belong to the frame one below that of the last
+marker of their pass before them, or to the pass's newest frame when there is
+none. The links of one frame fill the records of its beats in any order, with
+empty records in the last beat before the marker; the lattice is compared as
+a set.
 
 Ring
 ^^^^
@@ -467,20 +473,22 @@ it while one burst of space stays free::
     used  = (issue_offset - RING_RPTR) mod RING_SIZE
     issue only if used <= RING_SIZE - 1024
 
-``RING_WPTR`` advances by 512 when a burst's write response is OKAY. At most
-two bursts are outstanding. The host advances ``RING_RPTR`` as it reads. When
-the ring is full the pass waits, and decoding goes on until the frame
-directory is full (32 frames not yet passed), when the half swap waits too.
+``RING_WPTR`` is the offset after the last burst answered OKAY. At most two
+bursts are outstanding, an offered address counting as one. The host
+advances ``RING_RPTR`` as it reads. When the ring is full the pass waits, and
+decoding goes on until the frame directory is full (32 frames not yet
+passed), when the half swap waits too.
 
 A write response other than OKAY stops the spill after the bursts already
 issued, sets ``STATUS.SPILL_ERR`` and records the burst's address in
 ``SPILL_ERR_ADDR``. If the other outstanding burst then fails too, before
 ``CTRL.CLEAR_ERR``, its address is recorded instead and bit 0 is set. The
 failed places are therefore the recorded one and, when bit 0 is set, the
-place before it in the ring. The links of a failed burst are not freed until the host
-writes ``CTRL.CLEAR_ERR``. They are then freed and counted in ``LOST_LINKS``,
-and the spill goes on at the next ring position. The failed burst's place in
-the ring is skipped.
+place before it in the ring. The links of a failed burst are not freed until
+the host writes ``CTRL.CLEAR_ERR``. They are then freed and counted in
+``LOST_LINKS``, and the spill goes on at the next ring position. The place of
+a failed burst is skipped, and after ``CLEAR_ERR`` the host moves
+``RING_RPTR`` past it.
 
 Registers
 ---------
@@ -518,12 +526,17 @@ could not carry out because it was in reset. Reads of write-only fields give 0.
      - RO
      - 0
      - bit 0 INIT, bit 1 BUSY, bit 2 PASS, bit 3 SPILL_ERR, bit 4 OVERFLOW
-       (sticky), bit 5 DONE, bit 6 FINISH_PENDING, bit 7 SWAP_HELD
+       (sticky), bit 5 DONE, bit 6 FINISH_PENDING, bit 7 SWAP_HELD. INIT
+       while the core initialises. BUSY from a START to DONE. PASS from the
+       swap that completes a window, or the end of the pass before, until the
+       beta store is cleared after the pass's last response. DONE from the
+       end of the final pass to the next START.
    * - 0x00C
      - ``FRAME``
      - RO
      - 0
-     - bits 15:0 current frame number
+     - bits 15:0 current frame number, kept during INIT, 0 from the start
+       token on, the last frame after DONE
    * - 0x010
      - ``START_STATE``
      - RW
@@ -568,7 +581,7 @@ could not carry out because it was in reset. Reads of write-only fields give 0.
      - ``RING_WPTR``
      - RO
      - 0
-     - byte offset after the last acknowledged burst
+     - byte offset after the last burst answered OKAY
    * - 0x034
      - ``RING_RPTR``
      - RW
@@ -610,11 +623,15 @@ could not carry out because it was in reset. Reads of write-only fields give 0.
 START while ``BUSY`` is set restarts the block: it drops the frames in
 progress, initialises the token table, the link store and the backward store,
 and begins frame 0. START while the ring or beams are being changed takes the
-values that have been written. START does not reset the registers; a host
-that wants the reset values of the beams writes them. RING_RPTR, RING_BASE
-and RING_SIZE are read by the spill at each burst. The ring offset carries on
-across START, so the host takes the first position from ``RING_WPTR``. ``CTRL`` bits written together act in the order
-CLEAR_ERR, CLEAR_OVERFLOW, START, FINISH. CLEAR_OVERFLOW clears
+values that have been written. START_STATE, HASH_SEED, LANE_BEAM,
+FRAME_BEAM, LATTICE_BEAM and TOKEN_CAP are read as they are used, so the host
+writes them only while BUSY is low, or before a START. START does not reset
+the registers; a host that wants the reset values of the beams writes them.
+RING_BASE, RING_RPTR and RING_SIZE are read when a burst is issued, except
+that its offset wraps to 0 by the RING_SIZE held when the burst before it
+was issued. The ring offset carries on across START, so the host takes the
+first position from ``RING_WPTR``. ``CTRL`` bits written together act in the
+order CLEAR_ERR, CLEAR_OVERFLOW, START, FINISH. CLEAR_OVERFLOW clears
 ``STATUS.OVERFLOW`` and leaves ``LOST_LINKS`` as it is. The counters are
 cleared by a core reset only.
 
