@@ -75,14 +75,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_core.u_sync.stage1"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through its two-register synchroniser on clk"
+reason = "the core reset is asserted and released through the same two-register synchroniser on clk, and then acts synchronously (interface, Resets)"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_rst_cfg.u_sync.stage1"]
 modes = ["func"]
-reason = "the register port's reset is asserted asynchronously and released through its synchroniser on cfg_clk"
+reason = "the register port's reset is asserted and released through the same two-register synchroniser on cfg_clk, and then acts synchronously (interface, Resets)"
 
 [[crossing]]
 scheme = "reset"
