@@ -75,14 +75,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_core.u_sync.stage1"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through its two-register synchroniser on clk"
+reason = "the core reset is asserted and released through the same two-register synchroniser on clk, and then acts synchronously (interface, Resets)"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_rst_cfg.u_sync.stage1"]
 modes = ["func"]
-reason = "the register port's reset is asserted asynchronously and released through its synchroniser on cfg_clk"
+reason = "the register port's reset is asserted and released through the same two-register synchroniser on cfg_clk, and then acts synchronously (interface, Resets)"
 
 [[crossing]]
 scheme = "reset"
@@ -103,8 +103,9 @@ to = ["u_cfg.cfg_rdata", "u_cfg.cfg_err"]
 reason = "read data and error are held stable from before the acknowledge toggles, and cfg_clk takes them only on the synchronised acknowledge"
 
 # FAULTS
-# Each patch takes one ordering rule of the protocol models out of the RTL; the directed cases of
-# the holds run must catch it.
+# The first five patches each take one ordering rule of the protocol models out of the RTL, and the
+# directed cases of the holds run must catch them. The last one makes SPILL_ERR_ADDR keep the
+# first of two failed bursts, which the errors run must catch.
 [[fault]]
 patch = "tests/faults/fault1_no_bypass.patch"
 fails = "bench:run/test=holds,cases=late_queue"
@@ -128,5 +129,9 @@ fails = "bench:run/test=holds,cases=late_queue"
 # The link allocation's check that the oldest recorded operation is still requested; the sustained
 # load of the workload run must catch its loss.
 [[fault]]
-patch = "tests/faults/lanes.patch"
+patch = "tests/faults/allocation_stale_oldest.patch"
 fails = "bench:run/test=workload,case=sustained"
+
+[[fault]]
+patch = "tests/faults/spill_error_first.patch"
+fails = "bench:run/test=errors,case=review_r1"
