@@ -613,9 +613,11 @@ module backward_pipe
 
   // LIVE COMPACTION
   // The hold is asked for the head of a queue and the slot is popped with the grant, so no
-  // slot leaves a queue without being held.
+  // slot leaves a queue without being held. The last free of a compaction can still wait in
+  // idle, and compact_side steers it, so idle loads nothing and asks no hold until it is taken.
   assign compact_pick = compact_valid[compact_turn] ? compact_turn : !compact_turn;
-  assign hold_req_valid = (compact_state == COMPACT_IDLE) && pass_running && (|compact_valid);
+  assign hold_req_valid = (compact_state == COMPACT_IDLE) && !compact_free_valid && pass_running &&
+                          (|compact_valid);
   assign hold_req_slot = compact_slot[compact_pick];
   assign compact_pop[0] = hold_req_valid && hold_grant && !compact_pick;
   assign compact_pop[1] = hold_req_valid && hold_grant && compact_pick;
@@ -704,8 +706,10 @@ module backward_pipe
   always_ff @(posedge gclk) begin
     case (compact_state)
       COMPACT_IDLE: begin
-        compact_token <= hold_req_slot;
-        compact_side <= compact_pick;
+        if (!compact_free_valid) begin
+          compact_token <= hold_req_slot;
+          compact_side <= compact_pick;
+        end
       end
       COMPACT_TOKEN_WAIT: begin
         compact_limit <= {1'b0, entry_cost(tok_rsp_data)} + {6'd0, lattice_beam};
