@@ -71,8 +71,8 @@
       "+test=overflow +case=tests/cases/overflow",
       "+test=spill +case=tests/cases/workload +seed=5",
       "+test=stalls +case=tests/cases/conflicts +seed=7",
-      "+test=cases +cases=tests/cases/cap,tests/cases/review_r1,tests/cases/review_beams,tests/cases/reuse",
-      "+test=cases +cases=tests/cases/review_pass,tests/cases/review_pass,tests/cases/review_pass +ring_size=150528",
+      "+test=cases +cases=tests/cases/cap,tests/cases/review_r1,tests/cases/review_beams,tests/cases/reuse,tests/cases/compact",
+      "+test=cases +cases=tests/cases/review_pass,tests/cases/review_pass,tests/cases/review_pass,tests/cases/compact_queue +ring_size=150528",
       "+test=resets +case=tests/cases/cap",
       "+test=restart +case=tests/cases/cap +seed=3",
       "+test=burst +case=tests/cases/burst",

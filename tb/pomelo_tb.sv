@@ -1609,6 +1609,8 @@ module pomelo_tb;
         if (i > first) begin
           path = list.substr(first, i - 1);
           load_case(path);
+          memory.b_delay_min = case_params[23][15:0];
+          memory.b_delay_max = case_params[23][31:16];
           run_case(path);
         end
         first = i + 1;

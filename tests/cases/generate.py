@@ -241,7 +241,8 @@ def write_case(spec, root):
               "frame of each window whose arcs wait for the passes before it",
               "frame whose arcs to the held state are counted", "held state", "lanes that must stall on it",
               "frame whose swap must be seen held", "frame whose pairs of arcs to one state are counted",
-              "frame of the late-queued token", "late-queued state"]
+              "frame of the late-queued token", "late-queued state",
+              "write response delay, {most[15:0], least[15:0]} cycles after the last beat (0: none)"]
     comments = [spec.purpose,
                 f"{numbers['frames']} frames, {numbers['emitted_per_frame']:.1f} emitted and "
                 f"{numbers['created_per_frame']:.1f} created tokens a frame, "
@@ -882,6 +883,64 @@ def reuse():
                         f"three times, then every cluster filled to {CLUSTER_LINKS - REUSE_MARGIN} links")
 
 
+# LIVE COMPACTION UNDER SLOW WRITE RESPONSES
+# Every lane sends COMPACT_ARCS arcs a frame from random tokens of the frame
+# before, each COMPACT_STEP cheaper than the lane's arc before it, to a few
+# states of a few banks, so that most inserts during a pass lower a token with
+# links and queue it for compaction. Half of each lane's arcs go to each
+# cluster, so the clusters fill alike. Word 23 of params.hex has the testbench
+# answer each burst 30 to 200 cycles after its last beat. A compaction's last
+# free then waits in idle while the other cluster's slot is next only at some
+# timings, so the beams are the ones that showed it in their own runs.
+COMPACT_ARCS = 8
+COMPACT_STEP = 40
+COMPACT_LAST = 47
+COMPACT_DELAY = (30, 200)
+
+
+def compact(name="compact", banks=range(4), per_bank=3, lattice_beam=7):
+    graph = Graph(name, 0x2C0A700)
+    start = graph.state()
+    layers = {0: [start]}
+    for frame in range(1, COMPACT_LAST + 1):
+        layers[frame] = [graph.state([frame], bank=bank) for bank in banks for _ in range(per_bank)]
+    sent = 0
+    for frame in range(1, COMPACT_LAST + 1):
+        halves = [[state for state in layers[frame] if cluster_of(state, graph.seed) == cluster]
+                  for cluster in sorted({cluster_of(state, graph.seed) for state in layers[frame]})]
+        targets = [state for pair in zip(*halves) for state in pair]
+        for lane in range(LANES):
+            for index in range(COMPACT_ARCS):
+                if lane * COMPACT_ARCS + index < len(targets):
+                    destination = targets[lane * COMPACT_ARCS + index]
+                else:
+                    destination = graph.random.choice(halves[index % len(halves)])
+                source = graph.random.choice(layers[frame - 1])
+                cost = 20 + COMPACT_STEP * (COMPACT_ARCS - 1 - index)
+                graph.arc(source, destination, cost, graph.random.randrange(model.LABELS), label=lane + LANES * sent)
+                sent += 1
+    graph.random_scores(COMPACT_LAST, (0, 20))
+    settings = model.Settings(start_state=start, hash_seed=graph.seed, lane_beam=0x1000, frame_beam=0x400,
+                              lattice_beam=lattice_beam, token_cap=0, cap_shift=4)
+
+    def check(result):
+        assert sent * LANES <= 0xFFFF
+        for frame in result.frames[1:]:
+            assert len(frame.emitted) == len(layers[frame.number])
+            assert frame.arcs_sent == LANES * COMPACT_ARCS
+
+    return Spec(name, graph, settings, COMPACT_LAST, POLICY_LABEL, 0xC00C, checks=[check],
+                extra={23: COMPACT_DELAY[1] << 16 | COMPACT_DELAY[0]},
+                purpose=f"{len(layers[1])} tokens in banks {banks[0]} to {banks[-1]}, every lane "
+                        f"{COMPACT_ARCS} arcs a frame with costs falling by {COMPACT_STEP}, lattice beam "
+                        f"{lattice_beam}, write responses {COMPACT_DELAY[0]} to {COMPACT_DELAY[1]} cycles late")
+
+
+# Eight tokens a cluster, twice what the compaction queue holds
+def compact_queue():
+    return compact("compact_queue", banks=range(4, 8), per_bank=4, lattice_beam=9)
+
+
 # DIRECTED CASES
 # One token a frame sends every arc of the next frame, and the output label
 # picks the lane. Arcs are laid out by position: at each position every lane
@@ -1123,7 +1182,7 @@ def main():
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
     builders = [workload, conflicts, overflow, cap, review_r1, review_pass, review_beams, burst, holds, reuse,
-                bypass, hold_lanes, hold_release, late_swap, late_queue]
+                bypass, hold_lanes, hold_release, late_swap, late_queue, compact, compact_queue]
     for builder in builders:
         if arguments.cases and builder.__name__ not in arguments.cases:
             continue
