@@ -124,3 +124,12 @@ fails = "bench:run/test=holds,cases=late_queue"
 [[fault]]
 patch = "tests/faults/fault6_swap_at_list_write.patch"
 fails = "bench:run/test=holds,cases=late_queue"
+
+# A compaction's waiting free steered to the other cluster, once in each list of cases
+[[fault]]
+patch = "tests/faults/fault7_compact_free_side.patch"
+fails = "bench:run/test=cases,cases=compact"
+
+[[fault]]
+patch = "tests/faults/fault8_compact_free_side_queue.patch"
+fails = "bench:run/test=cases,cases=compact_queue,ring_size=150528"
