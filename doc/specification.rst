@@ -596,6 +596,11 @@ drops the request. The pair's pipe takes a queued slot and:
 4. writes back head and tail with a list write through the hub, then releases
    the hold.
 
+A freed link goes to the free port of its own cluster. The pipe asks no new
+hold, and keeps the side and slot of the compaction, until the last free of
+the compaction has been taken, since the two clusters of the pair share its
+free path.
+
 Such a link would also fail the window test, because ``G(T)`` is never below
 the best cost at the window end, so the spilled lattice does not depend on
 timing. The queue is cleared at the swap. The queued bits need no clear, because

@@ -135,3 +135,12 @@ fails = "bench:run/test=workload,case=sustained"
 [[fault]]
 patch = "tests/faults/spill_error_first.patch"
 fails = "bench:run/test=errors,case=review_r1"
+
+# A compaction's waiting free steered to the other cluster, once in each list of cases
+[[fault]]
+patch = "tests/faults/compact_free_side.patch"
+fails = "bench:run/test=cases,cases=compact"
+
+[[fault]]
+patch = "tests/faults/compact_free_side_queue.patch"
+fails = "bench:run/test=cases,cases=compact_queue,ring_size=150528"

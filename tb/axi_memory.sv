@@ -196,7 +196,8 @@ module axi_memory
         response.number      = bursts_answered + response_queue.size() + 1;
         response.okay        = !(error_burst != 0 && response.number >= error_burst
                                  && response.number < error_burst + error_count);
-        response.ready_cycle = cycle + b_delay_min + ((b_delay_max == 0) ? 0 : $urandom_range(b_delay_max));
+        response.ready_cycle = cycle + b_delay_min + ((b_delay_max > b_delay_min) ?
+                                                      $urandom_range(b_delay_max - b_delay_min) : 0);
         response_queue.push_back(response);
       end
 
