@@ -180,8 +180,7 @@ puts "CTS $upsized tree drivers upsized under memory buffers"
 # ROOT DELAY
 # The routed SLVT tree reached the flops in 284 to 333 ps at SS, under the floor of 320 ps that
 # keeps the ports' hold and setup against neighbours balanced to 380 ps, so a buffer between the
-# clock port and the root delays the whole tree alike. Three LVT ones gave 55 ps, and one SLVT one
-# is to give about 15.
+# clock port and the root delays the whole tree alike, by about 15 to 25 ps.
 set port_net [[$block findBTerm clk] getNet]
 set port_sinks [$port_net getITerms]
 lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] root_x root_y
@@ -202,8 +201,8 @@ foreach iterm $port_sinks {
 }
 detailed_placement
 
-# The routed tree lay within 2 ps of the placement estimate at its ends, and its spread leaves
-# about 12 ps of the window, so the delay buffer takes the threshold that centres the estimate
+# The routed tree lay within 7 ps of the placement estimate at either end, and its spread leaves
+# about 10 ps of the window, so the delay buffer takes the threshold that centres the estimate
 # without derates in the window.
 unset_timing_derate
 set_propagated_clock [all_clocks]
@@ -230,7 +229,9 @@ puts "CTS [llength $port_sinks] clock root pins behind a [lindex $best 0]"
 # CONFIGURATION CLOCK ROOT DELAY
 # The cfg_clk tree is two levels deep and reached its 90 flops in under 100 ps at SS, so a chain
 # of buffers between its port and its root brings it into the window of clk. Buffers are added
-# until the earliest flop lies at the aim, without the derates, on the placement estimate.
+# until the earliest flop lies at the aim, without the derates, on the placement estimate. A buffer
+# adds about 20 ps and the routed tree came out about 20 ps earlier than the estimate, so the
+# routed tree's earliest flop lies between about 330 and 355 ps.
 proc clock_sinks {net} {
     set sinks {}
     set level [list $net]

@@ -75,23 +75,68 @@ if {[dict size $drivers]} {
         replace_cell $name [$master getName]
         incr resized
     }
-    # Cells within 3 um of a resized driver may move too, because a grown driver between locked
-    # neighbours was once left overlapping one of them.
-    set grown {}
-    dict for {name _} $drivers { lappend grown [[$block findInst $name] getLocation] }
-    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
-    set freed 0
     foreach inst $unchanged {
         if {[dict exists $drivers [$inst getName]]} continue
-        lassign [$inst getLocation] x y
-        set near 0
-        foreach point $grown {
-            if {abs($x - [lindex $point 0]) < $reach && abs($y - [lindex $point 1]) < $reach} { set near 1; break }
-        }
-        if {$near} { incr freed; continue }
         $inst setPlacementStatus LOCKED
     }
-    puts "SLEW $freed cells beside the resized drivers may move"
+
+    # GROWN DRIVERS OUT OF THEIR GAP
+    # The legaliser left a grown driver overlapping a locked neighbour as if it were legal, so a
+    # driver that overlaps anything moves to the nearest free span of its own row that takes it.
+    set first_row [lindex [$block getRows] 0]
+    set row_height [[$first_row getSite] getHeight]
+    set site_width [[$first_row getSite] getWidth]
+    set row_base [[$first_row getBBox] yMin]
+    set row_spans {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict set row_spans [expr {([$box yMin] - $row_base) / $row_height}] [list [$box xMin] [$box xMax]]
+    }
+    set taken {}
+    foreach box [concat [lmap inst [$block getInsts] { list [$inst getName] [$inst getBBox] }] \
+                        [lmap blockage [$block getBlockages] { list blockage [$blockage getBBox] }]] {
+        lassign $box name box
+        set low [expr {max(0, ([$box yMin] - $row_base) / $row_height)}]
+        set high [expr {([$box yMax] - $row_base + $row_height - 1) / $row_height}]
+        for {set index $low} {$index < $high} {incr index} {
+            dict lappend taken $index [list [$box xMin] [$box xMax] $name]
+        }
+    }
+    dict for {name _} $drivers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        set index [expr {([$box yMin] - $row_base) / $row_height}]
+        set spans [lsort -integer -index 0 [lsearch -all -inline -not -index 2 -exact [dict get $taken $index] $name]]
+        set clash 0
+        foreach span $spans {
+            if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} { set clash 1 }
+        }
+        if {!$clash} continue
+        lassign [dict get $row_spans $index] row_low row_high
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set best {}
+        set start $row_low
+        foreach span [concat $spans [list [list $row_high $row_high end]]] {
+            set x [expr {$row_low + (($start - $row_low + $site_width - 1) / $site_width) * $site_width}]
+            set end [lindex $span 0]
+            if {$x + $width <= $end} {
+                set place [expr {min(max([$box xMin], $x), $end - $width)}]
+                set place [expr {$row_low + (($place - $row_low) / $site_width) * $site_width}]
+                if {$place < $x} { set place $x }
+                if {![llength $best] || abs($place - [$box xMin]) < abs([lindex $best 0] - [$box xMin])} {
+                    set best [list $place]
+                }
+            }
+            set start [expr {max($start, [lindex $span 1])}]
+        }
+        if {![llength $best]} { error "no free span in the row of $name" }
+        set old_x [$box xMin]
+        $inst setLocation [lindex $best 0] [$box yMin]
+        dict lappend taken $index [list [lindex $best 0] [expr {[lindex $best 0] + $width}] $name]
+        puts [format "SLEW %s moved %.3f um along its row to a free span" $name \
+            [expr {([lindex $best 0] - $old_x) / double([$block getDbUnitsPerMicron])}]]
+    }
     detailed_placement
     foreach inst $unchanged {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
