@@ -385,6 +385,28 @@ def cap():
                 checks=[lambda result: cap_raised(result, settings, (2, 20))])
 
 
+# START DURING A PASS
+# At most 16 tokens a frame with six arcs each keep a frame under 100 arcs, so
+# the frames after the first window are built while its pass still writes.
+def restart():
+    graph = Graph("restart", 0x1A5F3B7)
+    states = graph.spread(per_bank=8)
+    start = graph.state()
+    graph.random_arcs([start], states, 48, (0, 200))
+    graph.random_arcs(states, states, 6, (0, 200))
+    last = 40
+    graph.random_scores(last, (0, 200))
+    settings = model.Settings(start_state=start, hash_seed=graph.seed, lane_beam=600, frame_beam=0x100,
+                              lattice_beam=0x7FE, token_cap=16, cap_shift=4)
+    return Spec("restart", graph, settings, last, POLICY_BANK, 0x5005,
+                purpose="up to 100 arcs a frame, restarted by START while the first pass writes",
+                checks=[lambda result: arcs_at_most(result, 100)])
+
+
+def arcs_at_most(result, limit):
+    assert max(frame.arcs_sent for frame in result.frames[1:]) <= limit
+
+
 def cap_raised(result, settings, numbers):
     for number in numbers:
         frame = result.frames[number]
@@ -1122,7 +1144,7 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
-    builders = [workload, conflicts, overflow, cap, review_r1, review_pass, review_beams, burst, holds, reuse,
+    builders = [workload, conflicts, overflow, cap, restart, review_r1, review_pass, review_beams, burst, holds, reuse,
                 bypass, hold_lanes, hold_release, late_swap, late_queue]
     for builder in builders:
         if arguments.cases and builder.__name__ not in arguments.cases:
