@@ -42,6 +42,7 @@ module axi_memory
   // SETTINGS
   int unsigned aw_stall_pct  = 0;
   int unsigned w_stall_pct   = 0;
+  int unsigned b_delay_min   = 0;    // cycles from the last beat to the response, before the random part
   int unsigned b_delay_max   = 0;
   int unsigned error_burst   = 0;    // burst number since arm() that gets SLVERR, 0 for none
   int unsigned error_count   = 1;    // bursts in a row from error_burst that get SLVERR
@@ -189,7 +190,7 @@ module axi_memory
         response.number      = bursts_answered + response_queue.size() + 1;
         response.okay        = !(error_burst != 0 && response.number >= error_burst
                                  && response.number < error_burst + error_count);
-        response.ready_cycle = cycle + ((b_delay_max == 0) ? 0 : $urandom_range(b_delay_max));
+        response.ready_cycle = cycle + b_delay_min + ((b_delay_max == 0) ? 0 : $urandom_range(b_delay_max));
         response_queue.push_back(response);
       end
 

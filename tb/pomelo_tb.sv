@@ -301,6 +301,21 @@ module pomelo_tb;
   int unsigned   spilled_records  = 0;
   int unsigned   ring_full_events = 0;
 
+  // RESTART WATCH
+  // From the answer to a START written during a pass until arc_ready rises again, every token
+  // word and every new address is one of the dropped utterance.
+  bit              restart_watch       = 0;
+  bit              restart_answered    = 0;
+  longint unsigned restart_ack_cycle   = 0;
+  longint unsigned restart_ready_cycle = 0;
+  longint unsigned last_response_cycle = 0;
+  int unsigned     dropped_words       = 0;
+  int unsigned     dropped_bursts      = 0;
+  int unsigned     dropped_beats       = 0;    // beats with a record
+  int unsigned     padding_beats       = 0;
+  logic            awvalid_before      = 1'b0;
+  logic            ready_before        = 1'b0;
+
   // MONITOR STATE
   longint unsigned quiet_from         = 6;
   longint unsigned quiet_until        = 64'hFFFF_FFFF_FFFF_FFFF;
@@ -588,7 +603,10 @@ module pomelo_tb;
     for (int j = 0; j < 2; j++)
       if (tok_valid[j] && tok_ready[j] && !in_core_reset) begin
         last_progress = cycle;
-        take_word(j, tok_data[64*j +: 64]);
+        if (restart_answered)
+          dropped_words++;
+        else
+          take_word(j, tok_data[64*j +: 64]);
       end
 
     if (markers_pending && (current_frame != last_frame || finish_acked)) begin
@@ -720,6 +738,31 @@ module pomelo_tb;
 
     if (axi_awvalid && axi_awready || axi_wvalid && axi_wready || axi_bvalid && axi_bready || cfg_ack)
       last_progress = cycle;
+  end
+
+  always @(posedge clk) begin
+    if (axi_bvalid && axi_bready)
+      last_response_cycle = cycle;
+    if (restart_watch && cfg_ack && restart_ack_cycle == 0)
+      restart_ack_cycle = cycle;
+    if (restart_answered) begin
+      if (axi_awvalid && !awvalid_before)
+        dropped_bursts++;
+      if (axi_wvalid && axi_wready) begin
+        if (axi_wdata == '0)
+          padding_beats++;
+        else
+          dropped_beats++;
+      end
+      if (arc_ready != '0 && !ready_before) begin
+        restart_ready_cycle = cycle;
+        restart_answered = 0;
+        restart_watch = 0;
+        tok_hold = 1;
+      end
+    end
+    awvalid_before <= axi_awvalid;
+    ready_before   <= arc_ready != '0;
   end
 
   // WATCHDOG
@@ -1171,24 +1214,27 @@ module pomelo_tb;
   endtask
 
   bit start_case_finish_at_start;
+  bit start_case_started;
   int unsigned start_case_go = 0;
   int unsigned start_case_done = 0;
 
-  task automatic start_case(input bit finish_at_start = 0);
+  task automatic start_case(input bit finish_at_start = 0, input bit started = 0);
     start_case_finish_at_start = finish_at_start;
+    start_case_started = started;
     start_case_go++;
     wait (start_case_done == start_case_go);
   endtask
 
   initial forever begin
     wait (start_case_done != start_case_go);
-    start_case_body(start_case_finish_at_start);
+    start_case_body(start_case_finish_at_start, start_case_started);
     start_case_done = start_case_go;
   end
 
   // Start the loaded case. With finish_at_start the START write carries
-  // FINISH, so frame 1 is the last frame.
-  task automatic start_case_body(input bit finish_at_start = 0);
+  // FINISH, so frame 1 is the last frame. With started the START has been
+  // written already and the case runs on the initialisation that it began.
+  task automatic start_case_body(input bit finish_at_start = 0, input bit started = 0);
     logic [31:0] wptr;
     if (!case_loaded)
       return;
@@ -1207,13 +1253,15 @@ module pomelo_tb;
     memory.arm(ring_base, ring_size, '0);
     utterance_active = 1;
     stability_excused = 1;
-    host.write(REG_CTRL, CTRL_CLEAR_OVERFLOW | CTRL_START | (finish_at_start ? CTRL_FINISH : 32'h0));
-    quiet_reason = "the START write was acknowledged";
-    quiet_origin = cycle;
-    quiet_from = cycle;
-    quiet_until = cycle + INIT_CYCLES - 40;
-    bready_quiet_until = 0;
-    quiet_reported = 0;
+    if (!started) begin
+      host.write(REG_CTRL, CTRL_CLEAR_OVERFLOW | CTRL_START | (finish_at_start ? CTRL_FINISH : 32'h0));
+      quiet_reason = "the START write was acknowledged";
+      quiet_origin = cycle;
+      quiet_from = cycle;
+      quiet_until = cycle + INIT_CYCLES - 40;
+      bready_quiet_until = 0;
+      quiet_reported = 0;
+    end
     start_cycle = cycle;
     stability_excused = 0;
     tok_hold = 0;
@@ -1634,6 +1682,149 @@ module pomelo_tb;
     wait_frame(6);
     quiesce();
     run_case("START in mid-utterance");
+
+    // START during a pass, with a burst open, and while a pass waits for CLEAR_ERR
+    restart_in_pass("tests/cases/restart", 0, 0);
+    restart_in_pass("tests/cases/restart", 0, 75);
+    restart_in_pass("tests/cases/restart", 1, 0);
+  endtask
+
+  // START is written once frame 16 has been emitted and the first pass has a
+  // burst outstanding, or once a failed burst has stopped the pass. With
+  // w_stall the write meets a burst whose beats are still being written. The
+  // restarted utterance is run to its end on the initialisation of that START.
+  task automatic restart_in_pass(input string path, input bit failed_burst, input int unsigned w_stall);
+    logic [31:0]     status;
+    logic [31:0]     value;
+    logic [31:0]     unused;
+    bit              error;
+    longint unsigned limit;
+    longint unsigned reference;
+    longint          after_answer;
+    longint          after_response;
+    longint          after_later;
+    int unsigned     saved_min;
+    int unsigned     saved_max;
+    string           what;
+
+    what = failed_burst ? "START after a failed burst" : (w_stall != 0) ? "START with a burst open" :
+           "START during a pass";
+    load_case(path);
+    saved_min = memory.b_delay_min;
+    saved_max = memory.b_delay_max;
+    memory.b_delay_min = 40;
+    memory.b_delay_max = 0;
+    memory.error_burst = failed_burst ? 2 : 0;
+    memory.w_stall_pct = w_stall;
+    start_case();
+    limit = cycle + 200_000;
+
+    // trigger
+    status = '0;
+    if (failed_burst) begin
+      while (!memory.spill_stopped && utterance_active && cycle < limit)
+        @(posedge clk);
+      do
+        host.read(REG_STATUS, status);
+      while (!status[STATUS_SPILL_ERR] && utterance_active && cycle < limit);
+    end else begin
+      wait_frame(17);
+      do begin
+        while (memory.outstanding == 0 && utterance_active && cycle < limit)
+          @(posedge clk);
+        host.read(REG_STATUS, status);
+      end while (!(status == 32'h06 && memory.outstanding != 0) && utterance_active && cycle < limit);
+    end
+    check(utterance_active && cycle < limit,
+          $sformatf("%s: %s: no point to restart was found, STATUS 0x%02h", path, what, status));
+    note($sformatf("%s: STATUS 0x%02h at frame %0d with %0d bursts outstanding before the START", what, status,
+                   current_frame, memory.outstanding));
+
+    // The host stops graph fetch and the ring reader, then writes START alone. Outside a
+    // failed burst the write follows a new address, so that it meets the burst open.
+    hold_new_arcs = 1;
+    while (arc_valid != '0 && cycle < limit)
+      @(posedge clk);
+    ring_reader_on = 0;
+    wait (!ring_reader_busy);
+    if (!failed_burst) begin
+      int unsigned issued;
+      issued = memory.bursts_issued;
+      while (memory.bursts_issued == issued && cycle < limit)
+        @(posedge clk);
+    end
+    dropped_words = 0;
+    dropped_bursts = 0;
+    dropped_beats = 0;
+    padding_beats = 0;
+    restart_ack_cycle = 0;
+    restart_ready_cycle = 0;
+    stability_excused = 1;
+    restart_watch = 1;
+    host.access(1'b1, REG_CTRL, CTRL_START, unused, error);
+    restart_answered = 1;
+    utterance_active = 0;
+    markers_pending = 0;
+    foreach (lane_queue[i])
+      lane_queue[i].delete();
+    check(!error, $sformatf("%s: %s: the write was answered with cfg_err", path, what));
+
+    // The initialisation ends no sooner than 288 cycles after the START reached the core, which
+    // is at most a few cycles before the answer.
+    repeat (200) @(posedge clk);
+    host.read(REG_STATUS, status);
+    check(restart_ready_cycle == 0 && status[STATUS_INIT],
+          $sformatf("%s: %s: arc_ready 0x%02h and STATUS 0x%02h 200 cycles after the answer", path, what,
+                    arc_ready, status));
+    limit = cycle + 20_000;
+    while (restart_ready_cycle == 0 && cycle < limit)
+      @(posedge clk);
+    if (restart_ready_cycle == 0) begin
+      fail($sformatf("%s: %s: arc_ready never rose again", path, what));
+      restart_answered = 0;
+      restart_watch = 0;
+      return;
+    end
+
+    // bound, from the answer or from the last response, whichever is later
+    reference = (last_response_cycle > restart_ack_cycle) ? last_response_cycle : restart_ack_cycle;
+    after_answer   = longint'(restart_ready_cycle) - longint'(restart_ack_cycle);
+    after_response = longint'(restart_ready_cycle) - longint'(last_response_cycle);
+    after_later    = longint'(restart_ready_cycle) - longint'(reference);
+    note($sformatf("%s: arc_ready rose %0d cycles after the answer and %0d after the last write response", what,
+                   after_answer, after_response));
+    check(after_response >= INIT_CYCLES && after_later <= INIT_CYCLES + RESTART_CYCLES,
+          $sformatf("%s: %s: arc_ready rose %0d cycles after the answer and %0d after the last response, expected %0d to %0d after the later",
+                    path, what, after_answer, after_response, INIT_CYCLES, INIT_CYCLES + RESTART_CYCLES));
+    check(dropped_words == 0, $sformatf("%s: %s: %0d token words after the answer", path, what, dropped_words));
+    check(dropped_bursts == 0, $sformatf("%s: %s: %0d bursts issued after the answer", path, what,
+                                         dropped_bursts));
+    check(dropped_beats == 0, $sformatf("%s: %s: %0d beats with records after the answer", path, what,
+                                        dropped_beats));
+    note($sformatf("%s: %0d empty beats padded the open burst", what, padding_beats));
+    if (w_stall != 0)
+      check(padding_beats != 0, $sformatf("%s: %s: no burst was open at the START", path, what));
+    check(memory.idle() && memory.outstanding == 0,
+          $sformatf("%s: %s: %0d bursts open when the initialisation ended", path, what, memory.outstanding));
+
+    // registers before any arc of the restarted utterance
+    host.read(REG_FRAME, value);
+    check(value == 0, $sformatf("%s: %s: FRAME %0d after the restart", path, what, value));
+    host.read(REG_FREE_LINKS, value);
+    check(value == LINKS_TOTAL, $sformatf("%s: %s: FREE_LINKS %0d after the restart, expected %0d", path, what,
+                                          value, LINKS_TOTAL));
+    host.read(REG_STATUS, status);
+    check(status[STATUS_BUSY] && !status[STATUS_PASS] && !status[STATUS_SPILL_ERR] && !status[STATUS_INIT],
+          $sformatf("%s: %s: STATUS 0x%02h after the restart", path, what, status));
+
+    // the restarted utterance
+    memory.error_burst = 0;
+    memory.w_stall_pct = 0;
+    memory.b_delay_min = saved_min;
+    memory.b_delay_max = saved_max;
+    start_case(0, 1);
+    wait_case_end();
+    check_case({path, " after ", what});
   endtask
 
   // Every lane offers its arcs from the cycle in which the readout of the

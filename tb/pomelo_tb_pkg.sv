@@ -44,6 +44,7 @@ package pomelo_tb_pkg;
 
   localparam int LINKS_TOTAL = 6144;
   localparam int INIT_CYCLES = 288;
+  localparam int RESTART_CYCLES = 8;    // from the later of START and the last response to arc_ready, past INIT_CYCLES
 
   // RESET VALUES
   typedef struct {
