@@ -103,8 +103,8 @@ to = ["u_cfg.cfg_rdata", "u_cfg.cfg_err"]
 reason = "read data and error are held stable from before the acknowledge toggles, and cfg_clk takes them only on the synchronised acknowledge"
 
 # FAULTS
-# Each patch takes one ordering rule of the protocol models out of the RTL; the directed cases of
-# the holds run must catch it.
+# Each patch puts a fault into the RTL, and the bench run that fails names must catch it. The
+# numbered patches take one ordering rule of the protocol models out, for the holds run.
 [[fault]]
 patch = "tests/faults/fault1_no_bypass.patch"
 fails = "bench:run/test=holds,cases=late_queue"
@@ -124,3 +124,7 @@ fails = "bench:run/test=holds,cases=late_queue"
 [[fault]]
 patch = "tests/faults/fault6_swap_at_list_write.patch"
 fails = "bench:run/test=holds,cases=late_queue"
+
+[[fault]]
+patch = "tests/faults/restart.patch"
+fails = "bench:run/test=restart,case=cap,seed=3"
