@@ -312,7 +312,7 @@ module pomelo_tb;
   int unsigned     dropped_words       = 0;
   int unsigned     dropped_bursts      = 0;
   int unsigned     dropped_beats       = 0;    // beats with a record
-  int unsigned     padding_beats       = 0;
+  int unsigned     padding_beats       = 0;    // empty beats from the START write on
   logic            awvalid_before      = 1'b0;
   logic            ready_before        = 1'b0;
 
@@ -745,15 +745,13 @@ module pomelo_tb;
       last_response_cycle = cycle;
     if (restart_watch && cfg_ack && restart_ack_cycle == 0)
       restart_ack_cycle = cycle;
+    if (restart_watch && axi_wvalid && axi_wready && axi_wdata == '0)
+      padding_beats++;
     if (restart_answered) begin
       if (axi_awvalid && !awvalid_before)
         dropped_bursts++;
-      if (axi_wvalid && axi_wready) begin
-        if (axi_wdata == '0)
-          padding_beats++;
-        else
-          dropped_beats++;
-      end
+      if (axi_wvalid && axi_wready && axi_wdata != '0)
+        dropped_beats++;
       if (arc_ready != '0 && !ready_before) begin
         restart_ready_cycle = cycle;
         restart_answered = 0;
@@ -1683,17 +1681,23 @@ module pomelo_tb;
     quiesce();
     run_case("START in mid-utterance");
 
-    // START during a pass, with a burst open, and while a pass waits for CLEAR_ERR
-    restart_in_pass("tests/cases/restart", 0, 0);
-    restart_in_pass("tests/cases/restart", 0, 75);
-    restart_in_pass("tests/cases/restart", 1, 0);
+    // START during a pass
+    restart_in_pass("tests/cases/restart", RESTART_OUTSTANDING);
+    restart_in_pass("tests/cases/restart", RESTART_OPEN);
+    restart_in_pass("tests/cases/restart", RESTART_BETWEEN);
+    restart_in_pass("tests/cases/restart", RESTART_FAILED);
   endtask
 
   // START is written once frame 16 has been emitted and the first pass has a
-  // burst outstanding, or once a failed burst has stopped the pass. With
-  // w_stall the write meets a burst whose beats are still being written. The
-  // restarted utterance is run to its end on the initialisation of that START.
-  task automatic restart_in_pass(input string path, input bit failed_burst, input int unsigned w_stall);
+  // burst outstanding (STATUS 0x06), or once a failed burst has stopped the
+  // pass. The restarted utterance is then run to its end on the
+  // initialisation of that START.
+  localparam int RESTART_OUTSTANDING = 0;   // right after a new address
+  localparam int RESTART_OPEN        = 1;   // the same under W stalls, so that the burst is open
+  localparam int RESTART_BETWEEN     = 2;   // with every response taken, so that the START is later
+  localparam int RESTART_FAILED      = 3;   // the pass waits for CLEAR_ERR, the next burst stalls in W
+
+  task automatic restart_in_pass(input string path, input int mode);
     logic [31:0]     status;
     logic [31:0]     value;
     logic [31:0]     unused;
@@ -1706,16 +1710,22 @@ module pomelo_tb;
     int unsigned     saved_min;
     int unsigned     saved_max;
     string           what;
+    bit              failed_burst;
 
-    what = failed_burst ? "START after a failed burst" : (w_stall != 0) ? "START with a burst open" :
-           "START during a pass";
+    failed_burst = mode == RESTART_FAILED;
+    case (mode)
+      RESTART_OUTSTANDING: what = "START during a pass";
+      RESTART_OPEN:        what = "START with a burst open";
+      RESTART_BETWEEN:     what = "START between bursts";
+      default:             what = "START after a failed burst";
+    endcase
     load_case(path);
     saved_min = memory.b_delay_min;
     saved_max = memory.b_delay_max;
     memory.b_delay_min = 40;
     memory.b_delay_max = 0;
     memory.error_burst = failed_burst ? 2 : 0;
-    memory.w_stall_pct = w_stall;
+    memory.w_stall_pct = (mode == RESTART_OPEN) ? 75 : 0;
     start_case();
     limit = cycle + 200_000;
 
@@ -1740,14 +1750,17 @@ module pomelo_tb;
     note($sformatf("%s: STATUS 0x%02h at frame %0d with %0d bursts outstanding before the START", what, status,
                    current_frame, memory.outstanding));
 
-    // The host stops graph fetch and the ring reader, then writes START alone. Outside a
-    // failed burst the write follows a new address, so that it meets the burst open.
+    // The host stops graph fetch and the ring reader, then writes START alone
     hold_new_arcs = 1;
     while (arc_valid != '0 && cycle < limit)
       @(posedge clk);
     ring_reader_on = 0;
     wait (!ring_reader_busy);
-    if (!failed_burst) begin
+    if (mode == RESTART_FAILED || mode == RESTART_BETWEEN) begin
+      while ((memory.response_queue.size() != 0 || axi_bvalid || axi_awvalid
+              || (mode == RESTART_BETWEEN && !memory.idle())) && cycle < limit)
+        @(posedge clk);
+    end else begin
       int unsigned issued;
       issued = memory.bursts_issued;
       while (memory.bursts_issued == issued && cycle < limit)
@@ -1802,7 +1815,7 @@ module pomelo_tb;
     check(dropped_beats == 0, $sformatf("%s: %s: %0d beats with records after the answer", path, what,
                                         dropped_beats));
     note($sformatf("%s: %0d empty beats padded the open burst", what, padding_beats));
-    if (w_stall != 0)
+    if (mode == RESTART_OPEN)
       check(padding_beats != 0, $sformatf("%s: %s: no burst was open at the START", path, what));
     check(memory.idle() && memory.outstanding == 0,
           $sformatf("%s: %s: %0d bursts open when the initialisation ended", path, what, memory.outstanding));
