@@ -26,7 +26,7 @@ done by reading alone.
      - case ``review_r1`` in run ``test=cases`` (with ``cap``,
        ``review_beams`` and ``reuse``): slots used in frames 4 and 9, empty
        two frames later, hit again four frames later; run ``test=restart``
-       (START after a finished utterance and in mid-utterance)
+       (START after a finished utterance, in mid-utterance and during a pass)
    * - R2
      - Two lanes hit both banks of one cluster in one cycle, and cycle 3 needs
        two link writes from a single link bank.
@@ -118,9 +118,11 @@ done by reading alone.
        14 cycles while arcs to it keep coming, below the 100% target.
      - blocks target
      - Compaction runs only during a pass and counts against the 90% figure.
-     - ``FIGURE backward_throughput_pct`` of run ``test=workload``; run
-       ``test=holds`` fails when a lane whose slots no pipe holds stalls during
-       live compaction
+     - ``FIGURE backward_throughput_pct`` of run ``test=workload`` on the
+       sustained load, whose random costs make about one insert in four lower
+       a token: 70.43%, below 90%, and listed as pending; run ``test=holds``
+       fails when a lane whose slots no pipe holds stalls during live
+       compaction
    * - R13
      - Both clocks of each token bank are tied to ``clk``, so there are 60 SRAM
        clock pins; a check built on 44 misses 16.
@@ -144,12 +146,11 @@ done by reading alone.
        checks, but against neighbours balanced to 380 ps the token outputs miss
        hold by about 70 ps and the arc inputs lose 130 ps of setup.
      - breaks function
-     - Every ``clk`` arrival at SS between 320 and 380 ps, at every flop
-       (the port registers too) and memory clock pin. ``cfg_clk`` has no
-       lower bound, because the register port and chain 8 are timed against
-       its mean arrival.
-     - ``check_clock_tree`` on the final layout: ``clk`` at 323.3 to
-       374.4 ps at SS (skew 38.8 ps)
+     - Every arrival of either clock at SS between 320 and 380 ps, at every
+       flop (the port registers too) and memory clock pin. The ``cfg_clk``
+       tree is delayed into this window by a chain of buffers at its root.
+     - ``check_clock_tree`` on the final layout, which fails on a ``cfg_clk``
+       tree 100 ps early (``make checks-bad``)
    * - S3
      - The ring has no read pointer; after 2,048 beats a late host's unread
        links are overwritten while the block frees them.
