@@ -215,16 +215,28 @@ proc clock_window {clock} {
     list $low $high
 }
 set best {}
-foreach name {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R} {
-    $buffer swapMaster [$db findMaster $name]
+foreach name {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R none} {
+    if {$name eq "none"} {
+        foreach iterm $port_sinks { $iterm disconnect; $iterm connect $port_net }
+    } else {
+        $buffer swapMaster [$db findMaster $name]
+    }
     lassign [clock_window clk] low high
     set distance [expr {abs(($low + $high) / 2.0 - 350.0)}]
     puts [format "CTS clk root delay %s: %.1f to %.1f ps at SS on the placement estimate" $name $low $high]
     if {![llength $best] || $distance < [lindex $best 1]} { set best [list $name $distance] }
 }
-$buffer swapMaster [$db findMaster [lindex $best 0]]
+
+# A tree that came out late enough without the buffer loses it.
+if {[lindex $best 0] eq "none"} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $feed
+} else {
+    foreach iterm $port_sinks { $iterm disconnect; $iterm connect $feed }
+    $buffer swapMaster [$db findMaster [lindex $best 0]]
+}
 detailed_placement
-puts "CTS [llength $port_sinks] clock root pins behind a [lindex $best 0]"
+puts "CTS [llength $port_sinks] clock root pins behind a delay buffer: [lindex $best 0]"
 
 # CONFIGURATION CLOCK ROOT DELAY
 # The cfg_clk tree is two levels deep and reached its 90 flops in under 100 ps at SS, so a chain
