@@ -75,67 +75,11 @@ if {[dict size $drivers]} {
         replace_cell $name [$master getName]
         incr resized
     }
+    # The database escapes the brackets of hierarchical names and the timer's listing does not,
+    # so the names are compared without the escapes.
     foreach inst $unchanged {
-        if {[dict exists $drivers [$inst getName]]} continue
+        if {[dict exists $drivers [string map {\\ {}} [$inst getName]]]} continue
         $inst setPlacementStatus LOCKED
-    }
-
-    # GROWN DRIVERS OUT OF THEIR GAP
-    # The legaliser left a grown driver overlapping a locked neighbour as if it were legal, so a
-    # driver that overlaps anything moves to the nearest free span of its own row that takes it.
-    set first_row [lindex [$block getRows] 0]
-    set row_height [[$first_row getSite] getHeight]
-    set site_width [[$first_row getSite] getWidth]
-    set row_base [[$first_row getBBox] yMin]
-    set row_spans {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        dict set row_spans [expr {([$box yMin] - $row_base) / $row_height}] [list [$box xMin] [$box xMax]]
-    }
-    set taken {}
-    foreach box [concat [lmap inst [$block getInsts] { list [$inst getName] [$inst getBBox] }] \
-                        [lmap blockage [$block getBlockages] { list blockage [$blockage getBBox] }]] {
-        lassign $box name box
-        set low [expr {max(0, ([$box yMin] - $row_base) / $row_height)}]
-        set high [expr {([$box yMax] - $row_base + $row_height - 1) / $row_height}]
-        for {set index $low} {$index < $high} {incr index} {
-            dict lappend taken $index [list [$box xMin] [$box xMax] $name]
-        }
-    }
-    dict for {name _} $drivers {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set box [$inst getBBox]
-        set index [expr {([$box yMin] - $row_base) / $row_height}]
-        set spans [lsort -integer -index 0 [lsearch -all -inline -not -index 2 -exact [dict get $taken $index] $name]]
-        set clash 0
-        foreach span $spans {
-            if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} { set clash 1 }
-        }
-        if {!$clash} continue
-        lassign [dict get $row_spans $index] row_low row_high
-        set width [expr {[$box xMax] - [$box xMin]}]
-        set best {}
-        set start $row_low
-        foreach span [concat $spans [list [list $row_high $row_high end]]] {
-            set x [expr {$row_low + (($start - $row_low + $site_width - 1) / $site_width) * $site_width}]
-            set end [lindex $span 0]
-            if {$x + $width <= $end} {
-                set place [expr {min(max([$box xMin], $x), $end - $width)}]
-                set place [expr {$row_low + (($place - $row_low) / $site_width) * $site_width}]
-                if {$place < $x} { set place $x }
-                if {![llength $best] || abs($place - [$box xMin]) < abs([lindex $best 0] - [$box xMin])} {
-                    set best [list $place]
-                }
-            }
-            set start [expr {max($start, [lindex $span 1])}]
-        }
-        if {![llength $best]} { error "no free span in the row of $name" }
-        set old_x [$box xMin]
-        $inst setLocation [lindex $best 0] [$box yMin]
-        dict lappend taken $index [list [lindex $best 0] [expr {[lindex $best 0] + $width}] $name]
-        puts [format "SLEW %s moved %.3f um along its row to a free span" $name \
-            [expr {([lindex $best 0] - $old_x) / double([$block getDbUnitsPerMicron])}]]
     }
     detailed_placement
     foreach inst $unchanged {
