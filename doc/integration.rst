@@ -121,13 +121,13 @@ the block's SDC puts on each clock port.
      - Sinks
    * - ``clk``
      - 952 ps
-     - 323.3 to 374.4 ps (skew 38.8)
-     - 205.4 to 250.4 ps (skew 36.6)
-     - 31,461 flops and 60 memory clock pins
+     - 323.5 to 371.1 ps (skew 33.3)
+     - 200.4 to 243.2 ps (skew 34.7)
+     - 31,462 flops and 60 memory clock pins
    * - ``cfg_clk``
      - 5,000 ps
-     - 87.0 to 95.7 ps (skew 1.7)
-     - 53.0 to 57.6 ps (skew 1.4)
+     - 354.3 to 371.8 ps (skew 1.8)
+     - 183.9 to 191.5 ps (skew 1.1)
      - 90 flops
 
 The neighbours' registers at the arc, token, AXI and test ports must be

@@ -625,7 +625,10 @@ could not carry out because it was in reset. Reads of write-only fields give 0.
 
 START while ``BUSY`` is set restarts the block: it drops the frames in
 progress, initialises the token table, the link store and the backward store,
-and begins frame 0. START while the ring or beams are being changed takes the
+and begins frame 0. The present RTL falls short of this during a pass: a START
+that meets a pass takes effect only once the pass has ended, and one that
+meets a pass waiting for ``CLEAR_ERR`` only after ``CLEAR_ERR`` and the end of
+the pass. START while the ring or beams are being changed takes the
 values that have been written. START_STATE, HASH_SEED, LANE_BEAM,
 FRAME_BEAM, LATTICE_BEAM and TOKEN_CAP are read as they are used, so the host
 writes them only while BUSY is low, or before a START. START does not reset

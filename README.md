@@ -68,6 +68,66 @@ floorplan check holds.
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply. The sign-off run times the whole block flat.
 
+## Since release 1.0.1
+
+The RTL mends three faults that were seen at the block's ports on legal input,
+each with a test that fails before the mend and a patch in `tests/faults` that
+puts the old code back (`runs/2026-12-26-rtl-mends.rst`):
+
+- The link allocation no longer leaves out the RAM of an operation that is no
+  longer requested, which could give both inserts of a cycle one RAM, or
+  RAM 3. The `workload` run now drives the specification's sustained load,
+  with the lanes in step and random costs, and fails at the link bank's
+  assertion without the mend.
+- Live compaction keeps its side and slot until its last free is taken, so a
+  waiting free can no longer go to the other cluster's port. The cases
+  `compact` and `compact_queue` fail without the mend.
+- `SPILL_ERR_ADDR` holds the last burst answered with an error, with bit 0 set
+  when the burst before it failed too, so the host finds every failed place
+  from the registers. The `errors` run fails without the mend.
+
+The `cfg_clk` tree is delayed into the window of `clk` (320 to 380 ps at SS)
+by a chain of buffers at its root, and the own clock check holds both clocks
+to that window. The `clk` root buffer takes the threshold that centres the
+tree in the window, and the slew stage now leaves every resized driver free
+for the legaliser. The interface and the integration notes were corrected
+where a reader of the ports had to guess.
+
+The layout was rebuilt from this RTL and signed off whole (Status above). The
+ECO stage of the flow is generic, so no script or patch of the release 1.0.1
+layout is left unused.
+
+Open, with the reason:
+
+- A START during a pass is held until the pass ends, where the interface asks
+  it to restart the block. The mend, with its test in the `restart` run, is
+  commit 68bc5f6. On that RTL the `clk` tree came out at 343 to 392 ps at SS on
+  the placement estimate and the detailed route stopped at 197 violations over
+  the crossbar band, so the mend was taken out of this layout (f2631a5). Its
+  test stays in: `make -f tb/bench.mk restart-in-pass` runs the restart run
+  with `+restart_in_pass` and fails on this RTL (`arc_ready 0xff and STATUS
+  0x06 200 cycles after the answer`). It needs a layout in which that RTL
+  routes.
+- During a pass 70.43% of the offered lane-cycles are taken on the sustained
+  load, against 90% (`FIGURE backward_throughput_pct` of the `workload` run).
+  Every cost-lowering insert on a token with links queues a live compaction,
+  and its hold refuses every lane that names the slot until four cycles after
+  the release. The goal is listed in `signoff/pending`; no RTL change was made
+  for it.
+- The tests of the allocation and compaction faults depend on timing: the
+  first was caught by five of 42 variants of the sustained case before the
+  mend, and `compact` by one of 31 lattice beams. A change to the pipes, the
+  write responses or the cases can hide them, so the fault runs are repeated
+  after such a change.
+- A burst that fails between the host's read of `SPILL_ERR_ADDR` and its
+  `CLEAR_ERR` shows only in that register, so the interface asks the host to
+  read it again after `CLEAR_ERR`. The bench does not test that case.
+- DRC windows, the RTL reader's `%` operators, the hold read's tag, the long
+  pin wires, the RTL proof's random points, the memories' typical views and
+  the views check in the shift mode stay open as listed under Release 1.0.1.
+  The DRC seeds and the long pin wires of that list were judged on the release
+  1.0.1 layout, not on this one.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 4d97088 (tag `release-1.0.1`). The RTL and the flow
@@ -223,7 +283,8 @@ KLayout, the ASAP7 platform of the installed flow, and the tools that
 |---|---|
 | `make ci` | the test command: model self-check, sign-off of lock, design, bench, coverage and mutants, the layout flow through routing, the ECO and slew stages, the floorplan and scan check, the early sign-off run on the placed DEF, the routed gate against the pending list, and the equivalence proof of the final netlist |
 | `make -f tb/bench.mk bench` | builds the testbench and runs every bench run |
-| `make -f tb/bench.mk fault-runs` | runs `holds` on a copy of the RTL for each patch in `tests/faults` and passes only when the patch's case fails |
+| `make -f tb/bench.mk fault-runs` | runs the bench run that each patch in `tests/faults` names on a copy of the RTL with the patch, and passes only when every patch is caught |
+| `make -f tb/bench.mk restart-in-pass` | the restart run with its checks of a START during a pass, which fails on the present RTL (Since release 1.0.1, Open) |
 | `make place` | synthesis, floorplan and placement, saving a database after each stage |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks; `make checks-bad` shows each failing on a bad input |
@@ -245,7 +306,7 @@ checks, and `make checks-bad` shows each of them failing on a doctored input.
 | Check | What it holds |
 |---|---|
 | `check_reset_x` | a four-state simulation from an all-unknown start, in which no control output stays unknown after reset |
-| `check_clock_tree` | clock arrival at every flop and memory clock pin at most 380 ps and skew within each of `clk` and `cfg_clk` at most 60 ps, at SS and FF, with `clk` arrivals at SS from 320 ps, on the extracted final layout; all 60 memory clock pins on `clk`, and every flop reached by exactly one of the two clocks |
+| `check_clock_tree` | clock arrival at every flop and memory clock pin at most 380 ps and skew within each of `clk` and `cfg_clk` at most 60 ps, at SS and FF, with arrivals of both clocks at SS from 320 ps, on the extracted final layout; all 60 memory clock pins on `clk`, and every flop reached by exactly one of the two clocks |
 | `check_slvt` | the SLVT share of the final layout's cells at most 35% |
 | `check_stages` | exactly five register stages from each lane's request register to each bank's compare register |
 | `check_scan_shift`, `check_scan_chains` | a pattern shifted through every chain of the final netlist, and the chains' order against the flow's listing |
