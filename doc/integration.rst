@@ -105,9 +105,9 @@ Clock
 ``clk`` enters at the centre of the north edge, and ``cfg_clk`` on the south
 edge. The insertion figures below come from the own clock check on the
 extracted final layout. The Liberty views give each clock pin's earliest and
-latest register arrival and the mean register arrival: for ``clk`` 326.2 ps
-at SS, 253.5 ps at TT and 215.0 ps at FF, and for ``cfg_clk`` 71.6, 55.4 and
-46.5 ps. These are timed from the clock pin with no driving cell, so they lie
+latest register arrival and the mean register arrival: for ``clk`` 322.6 ps
+at SS, 247.5 ps at TT and 207.2 ps at FF, and for ``cfg_clk`` 348.4, 242.2 and
+181.7 ps. These are timed from the clock pin with no driving cell, so they lie
 about 15 to 20 ps below the figures of the table, which include the BUFx2 that
 the block's SDC puts on each clock port.
 
@@ -222,14 +222,14 @@ grid add, so the chip grid has the rest of the 3% up to the pins.
    :header-rows: 1
 
    * - Rail
-     - Block drop (release run of 1e91395)
+     - Block drop (sign-off of f2631a5)
      - Left for the chip grid
    * - VDD
-     - 16.5 mV, 2.36%, at token bank 0 of cluster 5
-     - 4.5 mV, 0.64%
+     - 16.6 mV, 2.37%
+     - 4.4 mV, 0.63%
    * - VSS
-     - 13.4 mV, 1.92%, at the same bank
-     - 7.6 mV, 1.08%
+     - 13.5 mV, 1.93%
+     - 7.5 mV, 1.07%
 
 The drop is static, with the block's power at the workload and the supply held
 ideal at every M9 pin shape. The memories draw most of the current, so the
@@ -355,9 +355,7 @@ which is how the timer counts from a reference pin. The values written are the
 block's own arrivals at its reference register, derates included, so the
 views give exactly the port slacks of the block's SDC. A chip that clocks the
 neighbouring registers at other arrivals sets these four variables to them.
-The figures below are those of the views built from the release layout; at SS
-the functional ones are the early and late arrival at sign-off's own
-reference register, whose mean is the 342.8 ps of its listing.
+The figures below are those of the views built from the layout of f2631a5.
 
 .. list-table::
    :header-rows: 1
@@ -366,17 +364,17 @@ reference register, whose mean is the 342.8 ps of its listing.
      - ``clk`` arrival, early and late
      - ``cfg_clk`` arrival, early and late
    * - func, SS
-     - 317.1, 368.5 ps
-     - 83.6, 100.0 ps
+     - 315.0, 368.2 ps
+     - 334.5, 386.0 ps
    * - func, FF
-     - 206.9, 238.2 ps
-     - 51.0, 59.9 ps
+     - 199.6, 231.6 ps
+     - 174.1, 199.2 ps
    * - shift, SS
-     - 320.2, 370.4 ps
-     - 84.9, 100.6 ps
+     - 317.6, 367.8 ps
+     - 335.6, 386.1 ps
    * - shift, FF
-     - 210.3, 240.7 ps
-     - 52.1, 60.6 ps
+     - 201.8, 232.4 ps
+     - 174.8, 199.4 ps
 
 We chose numbers over ``-reference_pin`` for three reasons:
 
@@ -407,8 +405,13 @@ session:
   timing against sign-off), must give no port a setup or hold slack at SS or
   FF more than 2 ps above the whole sign-off run's own slack for that port.
 
-On views built from the release layout, whose GDS, LEF, netlist and scan
-listing equal release 1.0's by their SHA-256, the check passed all five parts:
+On the views of the layout of f2631a5 four parts passed and the sign-off part
+failed, because sign-off lists no slack at all for ``axi_bresp[1]``: its
+listing keeps each endpoint's worst path, and every endpoint of that input
+has a worse path from elsewhere. A timer session of our own on the final
+database and the views' SPEF gives ``axi_bresp[1]`` +24.7 ps of setup and
++95.9 ps of hold at SS, and +187.5 and +46.6 ps at FF. Every other port was
+compared:
 
 .. list-table::
    :header-rows: 1
@@ -419,15 +422,15 @@ listing equal release 1.0's by their SHA-256, the check passed all five parts:
      - Chip-side worst hold
      - Most optimistic against sign-off
    * - SS
-     - -0.44, -0.29, -0.49, -0.44 ps
-     - +69.9 ps (``axi_awaddr[19]``)
-     - +35.6 ps (``scan_in[8]``)
-     - +1.2 ps (``axi_awaddr[29]`` hold)
+     - +0.50, -0.55, -0.53, -0.47 ps
+     - +70.8 ps (``axi_bvalid``)
+     - +56.0 ps (``cfg_wdata[0]``)
+     - +1.1 ps (``axi_awaddr[19]`` hold)
    * - FF
-     - -0.44, +0.35, -0.26, -0.24 ps
-     - +208.2 ps (``axi_bvalid``)
-     - +8.7 ps (``scan_in[8]``)
-     - +0.9 ps (``axi_awaddr[29]`` hold)
+     - -0.40, -0.35, -0.36, -0.32 ps
+     - +215.5 ps (``axi_bvalid``)
+     - +20.3 ps (``cfg_req``)
+     - +0.9 ps (``tok_data[65]`` hold)
 
 No port's slack moved by more than 0.001 ps between the views' SDC and the
 block's, in either mode at either corner, and every port that one left
@@ -571,7 +574,9 @@ slacks from its timing listing (``timing/func/SS/sta.tsv`` and ``FF``), where
 an input's slack is the worst of the endpoint paths that start at it.
 
 The neighbours' clock arrivals at which the views and sign-off agree, counted
-from the clock edge at the block's pin:
+from the clock edge at the block's pin, are those of release 1.0.1's layout
+(4d97088). They were not worked out again for the layout of f2631a5, whose
+``cfg_clk`` tree is about 270 ps later:
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +602,7 @@ from the clock edge at the block's pin:
      - 48.5, 55.8 ps
      - 46.5 ps
 
-One timer run for each cause shows what it contributes. Each row below adds
+On release 1.0.1's layout, one timer run for each cause showed what it contributes. Each row below adds
 one change to the one above it. The figures are the median and the most
 optimistic difference of the views' slack from sign-off's at SS, in ps, where
 a positive figure is a view more optimistic than sign-off.

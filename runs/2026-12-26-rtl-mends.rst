@@ -132,3 +132,96 @@ All runs at six threads, from the same floorplan and flow settings.
      - 482 gcell edges of overflow, stopped
    * - f2631a5 (three mends, the slew stage's name fix)
      - GDS, the layout signed off below
+
+START during a pass stays out
+-----------------------------
+
+The mend of START during a pass (68bc5f6) holds the pipes in reset and stops
+the spill at a START, finishes issued bursts with empty beats and their
+responses, and begins the initialisation within 8 ``clk`` cycles of the later
+of the START and the last response. Its testbench passed all twelve runs, and
+its fault patch was caught. Its layout did not close: on that netlist the
+tree builder made a ``clk`` tree about 30 ps later than on the others (memory
+taps aimed at 326.1 ps against 295.1), so no root buffer could centre it, and
+the detailed route stopped at 197 violations, 128 of them on M6 and 62 on V5
+and V6, in a band at y = 80 to 100 um over the bank memories of cluster 1,
+between crossbar and bank nets. Global routing with M6 at 85% of its capacity
+overflowed on 482 gcell edges. With no cause that we could mend within the
+session, f2631a5 takes the mend out again and keeps its checks behind
+``+restart_in_pass``, run by ``make -f tb/bench.mk restart-in-pass``, which
+fails on this RTL.
+
+Whole sign-off
+--------------
+
+The layout of f2631a5 was rebuilt with the flow's results removed from
+``build/``, and ``signoff run signoff/pomelo.toml -j 4 --record`` ran on it
+from 02:43 to 06:38 (3 hours 55 minutes, the command's process at up to
+31.3 GB, the machine's memory full and up to 20 GB of a 40 GB swap file in
+use while the RTL reader and the mutants' proof ran together). The views (two
+jobs), the own checks and ``check_views`` ran beside it. It ended::
+
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail bench_backward_throughput_pct: 70.43 (at least 90) [open: ...]
+    PASS  faults       9 of 9 items passed, 744 s
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN pomelo (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1 (4d97088)
+     - This layout (f2631a5)
+   * - worst setup slack, SS
+     - +25.9 ps
+     - +23.7 ps (link RAM read to a backward pipe's walk pointer)
+   * - worst hold slack, FF
+     - +7.2 ps
+     - +8.7 ps
+   * - cells at synthesis (sign-off's count)
+     - 109,563
+     - 109,601
+   * - cell area
+     - 22,703.6 um2
+     - 22,689.7 um2
+   * - ``bench_backward_throughput_pct``
+     - 100 (old workload case)
+     - 70.43 (sustained case), pending
+   * - power at TT on the workload run
+     - 308.1 mW
+     - 308.0 mW
+   * - IR drop, VDD and VSS
+     - 2.36%, 1.92%
+     - 2.37%, 1.93%
+   * - mutants caught
+     - 48 of 50
+     - 47 of 50 (new survivor 97)
+   * - RTL proof points on random cycles
+     - 19 of 99,489
+     - 18 of 99,492
+
+Every other check passed: lock, size, design, structure, placement, equiv,
+crossings, coverage (100% of 1,688 lines, 99.75% of 814 branches), bench (16
+items), lvs, rtl, gatesim (24 of 24), electrical, parasitics, slack,
+corners, power, grid, drc (162 windows), mutants, exceptions, constrained,
+clocks, sdc, ir, macros, routing and faults (9 of 9, the four new patches
+among them).
+
+Beside it, the own checks passed (``make checks`` with the final database):
+reset, clock tree, SLVT share (8.0%), access stages, scan shift and chains,
+and the routed gate. ``check_views`` passed four of five parts. Its sign-off
+part failed because sign-off lists no slack for ``axi_bresp[1]``, whose
+endpoints all have worse paths from elsewhere. A timer session of ours on the
+final database and the views' SPEF gives that input +24.7 ps of setup and
++95.9 ps of hold at SS, and +187.5 and +46.6 ps at FF. Every compared port
+was at most 1.1 ps more optimistic than sign-off.
+
+Mutant 97, ``capture`` held at 1 where the link bank loads ``oldest_valid``,
+is new among the survivors. With ``avoid`` now requiring the recorded
+operation to be requested, the mutant changes only which RAM an insert takes,
+which no case shows at the ports. It needs a better test, which was not
+written in this session.
+
+Not run: the release form (``--release``), further DRC seeds on this layout,
+and gate-level runs of ``restart-in-pass``.

@@ -17,53 +17,49 @@ lanes along the west edge. The placed design is in `doc/images/placed.png`.
 
 ## Status
 
-Release 1.0.1 is commit 4d97088 (tag `release-1.0.1`), with the RTL and the
-layout of release 1.0. From a clean checkout, `make signoff` rebuilt the layout
-to the final DEF, netlist and SPEF of release 1.0, byte for byte, and ran the
-whole sign-off with `--record`, which ended with **SIGNOFF PASS** (29 checks passed, none pending).
-The own checks and the hand-off views' check passed in the same call. The
-record is `runs/2026-12-25-release-1.0.1.rst`, and the figures below come from
-that run unless the row says otherwise. The pending list is empty. The same
-commit then ran once more from a clean checkout on another machine of the same
-kind, in the release form (`SIGNOFF_RECORD=--release`), which compares every
-recorded figure with `runs/signoff.csv`: it rebuilt the same layout and ended
-with **SIGNOFF PASS** (30 checks passed, record 26 of 26), and the own checks
-and the views' check passed in the same call.
+The design is at the RTL and layout of commit f2631a5, which mends three faults
+seen at the ports and puts the `cfg_clk` tree into the window of `clk` (Since
+release 1.0.1, below). From that commit the layout was rebuilt with `build/`
+empty of flow results, and the whole sign-off ran with `--record`: it ended with
+**SIGNOFF OPEN**: 28 checks passed, and the goals check fails only on the backward throughput during a pass, which is on the pending list (the record check writes with `--record` and compares nothing). The own checks passed, and the hand-off
+views' check passed four of its five parts (the sign-off part fails on one
+port that sign-off does not list; Open). The record is
+`runs/2026-12-26-rtl-mends.rst`, and the figures below come from that run
+unless the row says otherwise.
 
-A whole run needs more memory than the machine's 47 GB. In the release run
-the memory was full and about 19 GB of swap were in use while the RTL reader
-and the mutants' proof ran, and the sign-off process alone held up to 31.8 GB.
-The machine had 56 GB of swap files for it, and nothing else ran
-beside the sign-off command.
+A whole run needs more memory than the machine's 47 GB. In this run the RTL
+reader and the mutants' proof each held about 19.5 GB at once, the memory was
+full and up to 20 GB of swap were in use; the machine had a 40 GB swap file.
+The views were built (two jobs) and the own checks and `check_views` ran beside
+the sign-off command, whose time was 3 hours 55 minutes at four jobs, with its own process holding up to 31.3 GB.
 
-RTL freeze was declared at commit 2d955da. Since then one RTL change was made,
-with its reason in the commit message: the crossbar keeps a copy of each lane's
-request word beside each pair of clusters (a0af448), for the setup misses of the
-first whole run. The outline was fixed from that RTL at 56% starting
-utilisation and 1.2 wide to 1 tall: the core is 296.08 x 245.97 um and the die
-300.40 x 250.29 um (75,187 um2), which the floorplan stage sets and the
-floorplan check holds.
+RTL freeze was declared at commit 2d955da. Since then the RTL changed for the
+setup misses of the first whole run (a0af448) and for the three mends of
+5a9e2de, 0515ac5 and 3039942, each with its reason and test in the commit
+message. The outline was fixed at freeze at 56% starting utilisation and 1.2
+wide to 1 tall: the core is 296.08 x 245.97 um and the die 300.40 x 250.29 um
+(75,187 um2), which the floorplan stage sets and the floorplan check holds.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| 109,607 cells (LANES = 8), corrected from the estimate of 80,000 | 109,607 cells, 31,551 registers at synthesis; the eight clusters hold 57,039 of them, since their token banks, link stores and threading do not scale with the lanes, so LANES = 4 would give 98,201 cells for half the arc rate | synthesis in the release run, 4d97088; LANES = 4 from `make synth` at a0af448; the specification, Size |
-| 952 ps setup at SS | met in both modes at every corner; worst clk path +25.9 ps at SS (link RAM read to a backward pipe) | release run, 4d97088 |
-| hold at SS and FF | met in both modes at every corner; worst +7.2 ps at FF | release run, 4d97088 |
-| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) | bench run `workload`, release run, 4d97088 |
-| at least 90% during a pass | 100.00% (`FIGURE backward_throughput_pct`) | same |
-| 5-cycle access, one-cycle hazard check | 128 lane-to-bank paths of exactly 5 register stages; bench assertions hold in every run | `make check_stages` and the bench, release run, 4d97088 |
-| SLVT at most 35% | 9.3% of the final layout's cells | `make check_slvt`, release run, 4d97088 |
-| 1.2 x 1 outline from 56%, die area at most 75,200 um2 | 300.40 x 250.29 um (75,188 um2 in sign-off), 56.00% starting, 61.29% placed | the sign-off goal in the release run, 4d97088; `make check_floorplan` in the release 1.0 checkout, 1e91395 (same layout) |
-| no control output unknown after reset | none in 2,087 clk and 400 cfg_clk cycles after reset | `make check_reset_x`, release run, 4d97088 |
-| clock arrival at most 380 ps (clk from 320 ps at SS), skew 60 ps within each clock | clk 323.3 to 374.4 ps at SS (skew 38.8) and 205.4 to 250.4 ps at FF (skew 36.6), 60 memory clock pins; cfg_clk 87.0 to 95.7 ps at SS and 53.0 to 57.6 ps at FF | `make check_clock_tree`, release run, 4d97088 |
-| IR drop 3% | 2.36% on VDD, 1.92% on VSS | release run, 4d97088 |
-| power (estimate, memories assumed) | 308.1 mW at TT on the workload | release run, 4d97088 |
-| routing M1 to M7, DRC, LVS | global routing ends with no overflow, the router with no violation, LVS passes, DRC passes on the 162 sampled windows; with 25 further samples on the same layout, 682 of 806 windows have been judged | release run, 4d97088; `signoff run --only drc --seed N` for seeds 2 to 5 (65a22a6, the same files), 6, 7, 10 to 13, 17, 19 to 24, 26, 30, 31, 34, 36, 39, 40 and 42 (4d97088) |
-| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | release run, 4d97088 |
-| coverage 90% of lines and branches | 100% of 1,686 lines, 99.75% of 814 branches | release run, 4d97088 |
-| mutants | 48 of 50 caught (29 of 30 and 19 of 20); the two survivors are proved equivalent from a zero start | release run, 4d97088; `make prove-backward` |
-| netlist equal to the RTL | final netlist proved equal to the synthesized one; the RTL proof passes with 19 of 99,489 points on random cycles (multi-operand sums that need more SAT conflicts than the command allows) | release run, 4d97088 |
-| hand-off views | ports alike in every view, arcs within 0.5 ps of the flat block, chip-side instance meets the budgets at SS and FF, SDC views within 1 ps of the block's SDC in both modes, views' SPEF equal to sign-off's and no port more than 1.2 ps more optimistic than sign-off | `check_views`, release run, 4d97088 |
+| 109,607 cells (LANES = 8), corrected from the estimate of 80,000 | 109,601 cells at synthesis in sign-off's count, about 57,100 of them in the eight clusters; 31,552 flops in the final layout | synthesis and sign-off, f2631a5; the specification, Size |
+| 952 ps setup at SS | met in both modes at every corner; worst clk path +23.7 ps at SS (link RAM read to a backward pipe's walk pointer) | sign-off, f2631a5 |
+| hold at SS and FF | met in both modes at every corner; worst +8.7 ps at FF | sign-off, f2631a5 |
+| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) on the sustained load with random costs | bench run `workload` (case `sustained`), f2631a5 |
+| at least 90% during a pass | **70.43%** (`FIGURE backward_throughput_pct`) on the same load; pending (Since release 1.0.1, Open) | same |
+| 5-cycle access, one-cycle hazard check | 128 lane-to-bank paths of exactly 5 register stages; bench assertions hold in every run | `make check_stages` and the bench, f2631a5 |
+| SLVT at most 35% | 8.0% of the final layout's cells (10,832 of 136,015) | `make check_slvt`, f2631a5 |
+| 1.2 x 1 outline from 56%, die area at most 75,200 um2 | 300.40 x 250.29 um, the outline of release 1.0 | floorplan stage and sign-off goal, f2631a5 |
+| no control output unknown after reset | none in 2,087 clk and 400 cfg_clk cycles after reset | `make check_reset_x`, f2631a5 |
+| clock arrival at most 380 ps and from 320 ps at SS, skew 60 ps within each clock | clk 323.5 to 371.1 ps at SS (skew 33.3) and 200.4 to 243.2 ps at FF (skew 34.7), 60 memory clock pins; cfg_clk 354.3 to 371.8 ps at SS (skew 1.8) and 183.9 to 191.5 ps at FF (skew 1.1) | `make check_clock_tree`, f2631a5 |
+| IR drop 3% | 2.37% on VDD, 1.93% on VSS | sign-off, f2631a5 |
+| power (estimate, memories assumed) | 308.0 mW at TT on the sustained load of the `workload` run | sign-off, f2631a5 |
+| routing M1 to M7, DRC, LVS | global routing ends with no overflow, the router with no violation after three calls, LVS passes, DRC passes on the 162 windows that the run drew; the 25 further seeds of release 1.0.1 were judged on that layout, not on this one | sign-off, f2631a5 |
+| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | sign-off, f2631a5 |
+| coverage 90% of lines and branches | 100% of 1,688 lines, 99.75% of 814 branches | sign-off, f2631a5 |
+| mutants | 47 of 50 caught (29 of 30 and 18 of 20); survivors 1 and 92 of the backward pipe are those that `make prove-backward` proves equivalent, and survivor 97 (the link bank's `capture` held at 1 in the load of `oldest_valid`) has no test yet | sign-off, f2631a5 |
+| netlist equal to the RTL | final netlist proved equal to the synthesized one; the RTL proof passes with 18 of 99,492 points on random cycles | sign-off, f2631a5 |
+| hand-off views | ports alike in every view, arcs within 0.6 ps of the flat block, chip-side instance meets the budgets at SS and FF, SDC views within 1 ps of the block's SDC in both modes, views' SPEF equal to sign-off's; no compared port more than 1.1 ps more optimistic than sign-off, but `axi_bresp[1]` is not compared, so that part fails | `check_views`, f2631a5 |
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply. The sign-off run times the whole block flat.
@@ -119,6 +115,16 @@ Open, with the reason:
   mend, and `compact` by one of 31 lattice beams. A change to the pipes, the
   write responses or the cases can hide them, so the fault runs are repeated
   after such a change.
+- The mutant check passed, but mutant 97 survives: `capture` held at 1 where
+  the link bank loads `oldest_valid`. Since the allocation mend, a recorded
+  operation that is no longer requested is ignored, so the mutant changes only
+  which RAM an insert takes, which no case shows at the ports yet. It needs a
+  test that fills one RAM's free list.
+- The sign-off part of `check_views` fails: sign-off lists no slack for
+  `axi_bresp[1]`, because its listing keeps each endpoint's worst path and
+  every endpoint of that input has a worse one. Our own timer session gives
+  it +24.7 ps of setup and +95.9 ps of hold at SS (+187.5 and +46.6 ps at FF);
+  the check does not yet take a figure from anywhere but sign-off's listing.
 - A burst that fails between the host's read of `SPILL_ERR_ADDR` and its
   `CLEAR_ERR` shows only in that register, so the interface asks the host to
   read it again after `CLEAR_ERR`. The bench does not test that case.
