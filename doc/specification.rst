@@ -795,8 +795,9 @@ Budgets and targets
    * - throughput 100% of offered arcs without bank conflicts, at least 90%
        during a pass
      - sign-off goals on the bench figures
-   * - clock arrival at most 380 ps (``clk`` from 320 ps at SS), skew at most
-       60 ps within each clock, at every flop and all 60 SRAM clock pins
+   * - clock arrival at most 380 ps and at least 320 ps at SS for both
+       clocks, skew at most 60 ps within each clock, at every flop and all 60
+       SRAM clock pins
      - our own script
    * - SLVT at most 35% of cells
      - our own script
