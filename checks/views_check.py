@@ -579,8 +579,8 @@ try:
     for corner, path in sorted(compares.items()):
         if corner not in listings:
             raise Failure(f'{corner}: no sign-off listing')
-        signoff, references = views_signoff.signoff_slacks(listings[corner])
-        rows, corner_faults, hidden = views_signoff.compare(views_signoff.chip_slacks(path), signoff)
+        signoff, references, listed = views_signoff.signoff_slacks(listings[corner])
+        rows, corner_faults, hidden = views_signoff.compare(views_signoff.chip_slacks(path), signoff, listed)
         faults += [f'{corner}: {fault}' for fault in corner_faults]
         if not rows:
             raise Failure(f'{corner}: no slack to compare with sign-off')

@@ -45,7 +45,7 @@ def signoff_slacks(path):
     for (port, check), value in slacks.items():
         if port in ports:
             found.setdefault(port, {})[check] = value
-    return found, references
+    return found, references, set(ports)
 
 
 # CHIP-SIDE FIGURES
@@ -68,8 +68,9 @@ def chip_slacks(path):
 # COMPARISON
 # A positive difference is a view more optimistic than sign-off. An input that sign-off lists for
 # one check only starts no endpoint's worst path in the other, where other startpoints hide it. It
-# is named among the hidden and not compared there.
-def compare(chip, signoff):
+# is named among the hidden and not compared there, and so is an input that sign-off lists among its
+# ports but whose paths no endpoint's worst path starts from, in either check.
+def compare(chip, signoff, listed):
     rows, faults, hidden = [], [], []
     for port, figures in sorted(chip.items()):
         for check in ('setup', 'hold'):
@@ -79,7 +80,7 @@ def compare(chip, signoff):
                     faults.append(f'the views time no {check} at {port}, which sign-off times')
                 continue
             if check not in signoff.get(port, {}):
-                if figures['side'] == 'launch' and signoff.get(port):
+                if figures['side'] == 'launch' and (signoff.get(port) or port in listed):
                     hidden.append(f'{port} {check}')
                 else:
                     faults.append(f'sign-off gives no {check} slack for {port}')
@@ -114,8 +115,8 @@ if __name__ == '__main__':
     for item in arguments.chip:
         corner, path = item.split('=', 1)
         try:
-            signoff, references = signoff_slacks(listings[corner])
-            rows, faults, hidden = compare(chip_slacks(path), signoff)
+            signoff, references, listed = signoff_slacks(listings[corner])
+            rows, faults, hidden = compare(chip_slacks(path), signoff, listed)
         except (Failure, KeyError) as failure:
             sys.exit(f'views_signoff: {corner}: {failure}')
         print(f'{corner}: ' + '; '.join(summary(rows)) + (f'; hidden in sign-off: {", ".join(hidden)}' if hidden else ''))
