@@ -625,10 +625,17 @@ could not carry out because it was in reset. Reads of write-only fields give 0.
 
 START while ``BUSY`` is set restarts the block: it drops the frames in
 progress, initialises the token table, the link store and the backward store,
-and begins frame 0. The present RTL falls short of this during a pass: a START
-that meets a pass takes effect only once the pass has ended, and one that
-meets a pass waiting for ``CLEAR_ERR`` only after ``CLEAR_ERR`` and the end of
-the pass. START while the ring or beams are being changed takes the
+and begins frame 0. From the START on, ``arc_ready`` is low and no token word,
+write address or link record of the dropped utterance leaves the block. A pass
+in progress stops, also one that waits for ``CLEAR_ERR``. A burst whose address
+has been issued is completed, with empty beats in place of the records that it
+still lacked, and its write response is taken. The initialisation begins
+within 8 ``clk`` cycles of the START reaching the core or of the last of those
+responses, whichever is later. START also clears a held ``SPILL_ERR``. The
+links of the failed burst are then not counted in ``LOST_LINKS``, and the next
+burst is written at ``RING_WPTR``.
+
+START while the ring or beams are being changed takes the
 values that have been written. START_STATE, HASH_SEED, LANE_BEAM,
 FRAME_BEAM, LATTICE_BEAM and TOKEN_CAP are read as they are used, so the host
 writes them only while BUSY is low, or before a START. START does not reset
@@ -663,10 +670,12 @@ in its own domain by two registers and then acts synchronously.
 
 After the core's reset ends (three ``clk`` cycles after ``rst_n`` rises), and
 after the core takes a START, the core initialises for exactly 288 ``clk``
-cycles (``STATUS.INIT``): it writes every token row with a dead tag, builds the free
-lists of the link store, and clears the backward store. A START command does
-the same. While the core is in reset or initialising, ``arc_ready`` is low,
-and ``tok_valid``, ``axi_awvalid`` and ``axi_wvalid`` are low. ``axi_bready``
+cycles: it writes every token row with a dead tag, builds the free lists of
+the link store, and clears the backward store. After a START that meets a
+pass, the initialisation waits for the bursts already issued (see
+"Registers"). ``STATUS.INIT`` is set from the START to the end of the
+initialisation. While the core is in reset or in those 288 cycles,
+``arc_ready``, ``tok_valid``, ``axi_awvalid`` and ``axi_wvalid`` are low. ``axi_bready``
 is low in reset only; a write response that arrives for a burst issued before
 a reset is not expected, since the host must not reset the block with bursts
 outstanding.

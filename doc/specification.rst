@@ -516,6 +516,15 @@ current at the next swap as the last. Once it has been read out and threaded,
 pass control runs the final pass over the frames after the last full window
 and the block goes idle; lanes take no arcs until the next start.
 
+A start command during a pass stops the pass first. The pipes are held in reset
+until the initialisation ends, and the hub releases their holds. The spill
+issues no further burst, completes the open one with empty beats, takes the
+responses of the bursts already issued, and releases no link. The
+initialisation waits for that before it rebuilds the free lists, so no link
+that a pipe or the spill still held reaches them. It then clears the spill and
+its error flag but keeps the ring pointer, and the next burst is issued at that
+pointer.
+
 Backward unit
 -------------
 
@@ -655,7 +664,8 @@ closes each frame. The last burst of a pass is padded with empty beats.
 A response other than OKAY stops the spill, and no write address is issued in
 the cycle of that response. The pipes then wait, and the pass waits with them,
 until the host clears the error; the failed burst's links are then released
-and counted as lost, and the pass goes on.
+and counted as lost, and the pass goes on. A start command drops the pass
+instead, and the initialisation reclaims those links.
 
 Link budget
 -----------

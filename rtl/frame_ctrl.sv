@@ -10,7 +10,7 @@ module frame_ctrl
   // REGISTERS
   input  logic                         start,
   input  logic                         finish,
-  input  logic                         backward_idle,  // no pass running, spill empty
+  input  logic                         spill_quiet,    // no burst open or waiting for its response
   input  logic [19:0]                  start_state,
   input  logic [25:0]                  hash_seed,
   input  logic [10:0]                  token_cap,
@@ -75,7 +75,6 @@ module frame_ctrl
 
   state_t      state;
   state_t      state_next;
-  logic        start_held;
   logic        start_take;
   logic        utterance;       // the initialisation belongs to a START
   logic        last_current;    // the current frame is the last
@@ -110,18 +109,7 @@ module frame_ctrl
   logic [4:0]       best_floor;
   logic [4:0]       cap_value;
 
-  // START HOLD
-  // A START that meets a pass waits for the pass to end, because the pipes and the
-  // spill still hold links of the store that the initialisation rebuilds.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      start_held <= 1'b0;
-    end else begin
-      start_held <= (start | start_held) & ~backward_idle;
-    end
-  end
-
-  assign start_take = (start | start_held) & backward_idle;
+  assign start_take = start;
 
   // CONDITIONS
   assign row_write = (state == STATE_INIT) & (init_count[8:7] == 2'b00);
@@ -186,13 +174,15 @@ module frame_ctrl
   end
 
   // INITIALISATION
-  // The first eight cycles let accesses already in flight pass their stations before
-  // any row is written and before the free lists are rebuilt. The count then runs on
-  // to a fixed 288 cycles, so the quiet time at the ports does not follow the stores.
+  // The count waits at its first value until the spill has finished the bursts already
+  // issued and taken their responses. The first eight cycles after that let accesses
+  // already in flight pass their stations before any row is written and before the free
+  // lists are rebuilt. The count then runs on to a fixed 288 cycles, so the quiet time
+  // at the ports does not follow the stores.
   always_ff @(posedge clk) begin
     if (rst | start_take) begin
       init_count <= 9'h1f8;
-    end else if ((state == STATE_INIT) & (init_count != 9'd280)) begin
+    end else if ((state == STATE_INIT) & (init_count != 9'd280) & ((init_count != 9'h1f8) | spill_quiet)) begin
       init_count <= init_count + 9'd1;
     end
   end

@@ -224,7 +224,8 @@ module pomelo
   logic                        spill_records_idle;
   logic                        spill_idle;
   logic                        pass_running;
-  logic                        backward_idle;
+  logic                        spill_quiet;
+  logic                        spill_stop;
   logic                        pass_done;
   logic                        final_done;
   logic [31:0]                 ring_wptr;
@@ -321,9 +322,6 @@ module pomelo
     .pass_done         (pass_done)
   );
 
-  // A START waits for the backward unit to go quiet.
-  assign backward_idle = ~pass_running & spill_idle;
-
   // FRAME CONTROL
   frame_ctrl #(
     .LANES (LANES)
@@ -332,7 +330,7 @@ module pomelo
     .rst              (rst),
     .start            (start),
     .finish           (finish),
-    .backward_idle    (backward_idle),
+    .spill_quiet      (spill_quiet),
     .start_state      (start_state),
     .hash_seed        (hash_seed),
     .token_cap        (token_cap),
@@ -419,7 +417,7 @@ module pomelo
     .hold_req_valid   (hold_req_valid),
     .hold_req_slot    (hold_req_slot),
     .hold_grant       (hold_grant),
-    .hold_release     (hold_release),
+    .hold_release     (hold_release | {PIPES{init_busy}}),
     .hold_active      (hold_active),
     .bank_valid       (bank_valid),
     .bank_id          (bank_id),
@@ -548,12 +546,14 @@ module pomelo
   );
 
   // BACKWARD PIPES
+  // The pipes are held in reset while the table is initialised, so a START drops the pass
+  // in progress. Their holds are released at the hub and their late responses are ignored.
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
     backward_pipe #(
       .PIPE (p)
     ) u_pipe (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (rst | init_busy),
       .scan_en        (scan_en),
       .lattice_beam   (lattice_beam),
       .pass_running   (pass_running),
@@ -668,6 +668,11 @@ module pomelo
   );
 
   // SPILL
+  // From a START to the initialisation of the link store the spill issues no burst and frees
+  // no link. It pads the open burst and takes the responses of the bursts already issued, and
+  // the initialisation waits for that. The free lists are then rebuilt and the spill cleared.
+  assign spill_stop = start | init_busy;
+
   spill u_spill (
     .clk           (clk),
     .rst           (rst),
@@ -683,13 +688,16 @@ module pomelo
     .flush         (flush),
     .records_idle  (spill_records_idle),
     .idle          (spill_idle),
+    .stop          (spill_stop),
+    .clear         (link_init),
+    .quiet         (spill_quiet),
     .ring_base     (ring_base),
     .ring_size     (ring_size),
     .ring_rptr     (ring_rptr),
     .ring_wptr     (ring_wptr),
     .error         (spill_error),
     .error_addr    (spill_error_addr),
-    .clear_error   (clear_error),
+    .clear_error   (clear_error | link_init),
     .lost_link     (spill_lost_link),
     .free_valid    (spill_free_valid),
     .free_addr     (spill_free_addr),

@@ -21,6 +21,11 @@ module spill
   output logic                       records_idle,     // every record taken into a beat
   output logic                       idle,             // nothing buffered, every burst answered and released
 
+  // RESTART
+  input  logic                       stop,             // level: no new burst, no release
+  input  logic                       clear,            // pulse: drop what is held, keep the ring pointer
+  output logic                       quiet,            // no burst open or waiting for its response
+
   // RING
   input  logic [31:0]                ring_base,
   input  logic [31:0]                ring_size,
@@ -54,7 +59,7 @@ module spill
   logic gate_enable;
   logic flush_pending;
 
-  assign gate_enable = rst || !axi_bready || !idle || rec_valid != '0 || marker_valid;
+  assign gate_enable = rst || stop || !axi_bready || !idle || rec_valid != '0 || marker_valid;
 
   clock_gate u_gate (
     .clk    (clk),
@@ -63,6 +68,11 @@ module spill
     .gclk   (gclk)
   );
 
+  // A clear resets all but the ring pointer, the error flag and address, and bready.
+  logic reset;
+
+  assign reset = rst || clear;
+
   // INPUT REGISTERS
   logic [PIPES-1:0]       in_valid;
   logic [PIPES-1:0][63:0] in_data;
@@ -70,11 +80,11 @@ module spill
   logic                   pack_take;
   logic                   beat_free;
 
-  assign rec_ready = error ? '0 : ~in_valid | {PIPES{beat_free}};
+  assign rec_ready = (error || stop) ? '0 : ~in_valid | {PIPES{beat_free}};
 
   always_ff @(posedge gclk) begin
     for (int k = 0; k < PIPES; k++) begin
-      if (rst) begin
+      if (reset) begin
         in_valid[k] <= 1'b0;
       end else if (rec_ready[k]) begin
         in_valid[k] <= rec_valid[k];
@@ -126,7 +136,7 @@ module spill
 
   assign can_move = burst_open && w_in_ready;
   assign beat_free = can_move || !waiting_full;
-  assign pack_take = beat_free && !error;
+  assign pack_take = beat_free && !error && !stop;
 
   always_comb begin
     slot_data = '0;
@@ -147,14 +157,15 @@ module spill
     end
   end
 
-  assign pad = flush_pending && emit_count != 4'd0;
+  // A stop pads the open burst with empty beats, so the burst still ends after sixteen.
+  assign pad = (flush_pending && emit_count != 4'd0) || (stop && burst_open);
   assign beat_want = waiting_full || marker_valid || pad;
   assign beat_move = can_move && (total[2] || marker_valid || pad);
   assign marker_ready = can_move && marker_valid && fill == 2'd0;
   assign marker_record = {2'b11, marker_frame, link_count, marker_offset, 17'd0};
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (reset) begin
       fill <= '0;
     end else if (total[2]) begin
       fill <= total[1:0];
@@ -174,7 +185,7 @@ module spill
   end
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (reset) begin
       waiting_full <= 1'b0;
     end else begin
       waiting_full <= waiting_next[2];
@@ -191,7 +202,7 @@ module spill
   end
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (reset) begin
       link_count <= '0;
     end else if (marker_ready) begin
       link_count <= '0;
@@ -201,7 +212,7 @@ module spill
   end
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (reset) begin
       emit_count <= '0;
     end else if (beat_move) begin
       emit_count <= emit_count + 4'd1;
@@ -209,7 +220,7 @@ module spill
   end
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (reset) begin
       flush_pending <= 1'b0;
     end else if (flush) begin
       flush_pending <= 1'b1;
@@ -232,7 +243,7 @@ module spill
   assign ring_need = {2'b00, issue_offset} - {2'b00, ring_rptr[31:9]} + 25'd2;
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (reset) begin
       ring_room <= 1'b0;
     end else if (issue_offset >= ring_rptr[31:9]) begin
       ring_room <= ring_need <= {2'b00, ring_size[31:9]};
@@ -260,11 +271,13 @@ module spill
 
   // A failed response stops the next address in its own cycle too, so no address follows it.
   assign aw_push = beat_want && !burst_open && !slot_held[burst_slot] && ring_room && aw_in_ready && !error &&
-                   !b_fail;
+                   !b_fail && !stop;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       issue_offset <= '0;
+    end else if (clear) begin
+      issue_offset <= wptr_offset;
     end else if (aw_push) begin
       issue_offset <= next_offset;
     end
@@ -278,7 +291,7 @@ module spill
   end
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (reset) begin
       burst_open <= 1'b0;
       burst_slot <= 1'b0;
     end else if (aw_push) begin
@@ -289,7 +302,11 @@ module spill
     end
   end
 
-  logic [22:0] aw_offset;
+  logic [22:0]  aw_offset;
+  logic [255:0] beat_data;
+
+  assign beat_data = stop ? '0 : {slot_data[3], slot_data[2], slot_data[1],
+                                  marker_ready ? marker_record : slot_data[0]};
 
   out_buffer #(
     .WIDTH(23)
@@ -313,8 +330,7 @@ module spill
     .rst      (rst),
     .in_valid (beat_move),
     .in_ready (w_in_ready),
-    .in_data  ({emit_count == 4'd15, slot_data[3], slot_data[2], slot_data[1],
-                marker_ready ? marker_record : slot_data[0]}),
+    .in_data  ({emit_count == 4'd15, beat_data}),
     .out_valid(axi_wvalid),
     .out_ready(axi_wready),
     .out_data ({axi_wlast, axi_wdata})
@@ -337,7 +353,7 @@ module spill
   logic [3:0][12:0]      write_ptr;
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (reset) begin
       write_shift <= 1'b0;
     end else begin
       write_shift <= beat_move;
@@ -352,7 +368,7 @@ module spill
   end
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (reset) begin
       release_shift <= 1'b0;
     end else begin
       release_shift <= row_load;
@@ -393,14 +409,18 @@ module spill
   end
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (reset) begin
       answer_slot <= 1'b0;
-      wptr_offset <= '0;
     end else if (b_take) begin
       answer_slot <= !answer_slot;
-      if (!b_fail) begin
-        wptr_offset <= slot_end[answer_slot];
-      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      wptr_offset <= '0;
+    end else if (b_take && !b_fail) begin
+      wptr_offset <= slot_end[answer_slot];
     end
   end
 
@@ -447,7 +467,7 @@ module spill
           first_of_cluster[i] = 1'b0;
         end
       end
-      freed[i] = first_of_cluster[i] && free_ready[release_ptr[i][12:10]];
+      freed[i] = first_of_cluster[i] && free_ready[release_ptr[i][12:10]] && !stop;
     end
   end
 
@@ -455,7 +475,7 @@ module spill
     free_valid = '0;
     free_addr = '0;
     for (int i = 0; i < 4; i++) begin
-      if (first_of_cluster[i]) begin
+      if (first_of_cluster[i] && !stop) begin
         free_valid[release_ptr[i][12:10]] = 1'b1;
         free_addr[release_ptr[i][12:10]] = release_ptr[i][9:0];
       end
@@ -463,12 +483,12 @@ module spill
   end
 
   assign lost_link = release_lost && freed != '0;
-  assign row_ready = slot_answered[release_slot] && !(slot_failed[release_slot] && error);
+  assign row_ready = slot_answered[release_slot] && !(slot_failed[release_slot] && error) && !stop;
   assign row_load = row_ready && (release_mask & ~freed) == '0;
   assign slot_done = row_load && release_row == 4'd15;
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (reset) begin
       release_mask <= '0;
       release_row <= '0;
       release_slot <= 1'b0;
@@ -492,7 +512,7 @@ module spill
 
   always_ff @(posedge gclk) begin
     for (int s = 0; s < 2; s++) begin
-      if (rst) begin
+      if (reset) begin
         slot_held[s] <= 1'b0;
         slot_answered[s] <= 1'b0;
       end else begin
@@ -517,6 +537,7 @@ module spill
   end
 
   assign idle = in_valid == '0 && fill == 2'd0 && slot_held == '0 && release_mask == '0;
+  assign quiet = !burst_open && !axi_awvalid && !axi_wvalid && (slot_held & ~slot_answered) == '0;
 
   // RULES
   assert property (@(posedge gclk) disable iff (rst) waiting_full == waiting[2]);

@@ -103,9 +103,8 @@ to = ["u_cfg.cfg_rdata", "u_cfg.cfg_err"]
 reason = "read data and error are held stable from before the acknowledge toggles, and cfg_clk takes them only on the synchronised acknowledge"
 
 # FAULTS
-# The first five patches each take one ordering rule of the protocol models out of the RTL, and the
-# directed cases of the holds run must catch them. The last one makes SPILL_ERR_ADDR keep the
-# first of two failed bursts, which the errors run must catch.
+# Each patch puts a fault into the RTL, and the bench run that fails names must catch it. The
+# numbered patches take one ordering rule of the protocol models out, for the holds run.
 [[fault]]
 patch = "tests/faults/fault1_no_bypass.patch"
 fails = "bench:run/test=holds,cases=late_queue"
@@ -144,3 +143,7 @@ fails = "bench:run/test=cases,cases=compact"
 [[fault]]
 patch = "tests/faults/compact_free_side_queue.patch"
 fails = "bench:run/test=cases,cases=compact_queue,ring_size=150528"
+
+[[fault]]
+patch = "tests/faults/start_held_by_pass.patch"
+fails = "bench:run/test=restart,case=cap,seed=3"

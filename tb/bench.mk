@@ -73,16 +73,3 @@ $(addprefix fault-,$(FAULT_NAMES)): fault-%: tests/faults/%.patch $(BENCH_FILES)
 	else \
 	  printf '%-28s NOT CAUGHT (last line "%s", nothing matches "%s")\n' "$*" "$$last" "$$expect"; exit 1; \
 	fi
-
-# START DURING A PASS
-# The restart run's checks of a START that meets a pass, which the RTL does not meet yet. The
-# target passes only when the run passes.
-.PHONY: restart-in-pass
-
-restart-in-pass: $(BENCH_BIN)
-	@$(BENCH_BIN) +test=restart +case=tests/cases/cap +seed=3 +restart_in_pass +period_ns=$(BENCH_PERIOD) \
-	    > $(BENCH_DIR)/run_restart_in_pass.log 2>&1; \
-	grep '^FAIL' $(BENCH_DIR)/run_restart_in_pass.log | head -5; \
-	last=$$(grep -v "^- " $(BENCH_DIR)/run_restart_in_pass.log | tail -1); echo "$$last"; \
-	[ "$$last" = "BENCH PASS" ]
-

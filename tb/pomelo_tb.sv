@@ -1726,14 +1726,10 @@ module pomelo_tb;
     run_case("START in mid-utterance");
 
     // START during a pass
-    // The RTL holds a START until the pass has ended, so these checks fail and run only with
-    // +restart_in_pass (make -f tb/bench.mk restart-in-pass), outside the run list.
-    if ($test$plusargs("restart_in_pass")) begin
-      restart_in_pass("tests/cases/restart", RESTART_OUTSTANDING);
-      restart_in_pass("tests/cases/restart", RESTART_OPEN);
-      restart_in_pass("tests/cases/restart", RESTART_BETWEEN);
-      restart_in_pass("tests/cases/restart", RESTART_FAILED);
-    end
+    restart_in_pass("tests/cases/restart", RESTART_OUTSTANDING);
+    restart_in_pass("tests/cases/restart", RESTART_OPEN);
+    restart_in_pass("tests/cases/restart", RESTART_BETWEEN);
+    restart_in_pass("tests/cases/restart", RESTART_FAILED);
   endtask
 
   // START is written once frame 16 has been emitted and the first pass has a
