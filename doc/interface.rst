@@ -487,11 +487,23 @@ failed places are therefore the recorded one and, when bit 0 is set, the
 place before it in the ring. A burst that fails between the host's read of
 ``SPILL_ERR_ADDR`` and its ``CLEAR_ERR`` shows only in that register, so the
 host reads it again after ``CLEAR_ERR`` and skips a place that has changed
-too. The links of a failed burst are not freed until
-the host writes ``CTRL.CLEAR_ERR``. They are then freed and counted in
-``LOST_LINKS``, and the spill goes on at the next ring position. The place of
-a failed burst is skipped, and after ``CLEAR_ERR`` the host moves
-``RING_RPTR`` past it.
+too. The links of a failed burst are held until the host writes
+``CTRL.CLEAR_ERR`` or ``CTRL.START``. ``CLEAR_ERR`` frees them, counts them in
+``LOST_LINKS`` and lets the pass go on. START drops the pass, and the links
+go back to the free lists with the initialisation without being counted.
+START also clears ``SPILL_ERR`` as the initialisation begins, and
+``SPILL_ERR_ADDR`` keeps the failed places. ``CLEAR_ERR`` with no error set
+has no effect, so a host may write ``CLEAR_ERR``, START, or both in one
+write.
+
+A failed place is never written again. The spill goes on at the ring
+position after the last burst issued, with or without a START in between,
+and the host moves ``RING_RPTR`` past the failed places in every case. A
+START does not move the ring position back. The bursts that it completes
+with empty beats take their places like any other, so the first burst after
+the START goes to ``RING_WPTR``, or to the place after the failed places when
+the last burst issued failed. A burst that the START completes can fail
+too, so the host reads ``SPILL_ERR_ADDR`` again once ``STATUS.INIT`` is low.
 
 Registers
 ---------
@@ -631,9 +643,8 @@ in progress stops, also one that waits for ``CLEAR_ERR``. A burst whose address
 has been issued is completed, with empty beats in place of the records that it
 still lacked, and its write response is taken. The initialisation begins
 within 8 ``clk`` cycles of the START reaching the core or of the last of those
-responses, whichever is later. START also clears a held ``SPILL_ERR``. The
-links of the failed burst are then not counted in ``LOST_LINKS``, and the next
-burst is written at ``RING_WPTR``.
+responses, whichever is later. How START leaves a failed burst and where the
+next burst goes is given under "Ring".
 
 START while the ring or beams are being changed takes the
 values that have been written. START_STATE, HASH_SEED, LANE_BEAM,
@@ -642,11 +653,10 @@ writes them only while BUSY is low, or before a START. START does not reset
 the registers; a host that wants the reset values of the beams writes them.
 RING_BASE, RING_RPTR and RING_SIZE are read when a burst is issued, except
 that its offset wraps to 0 by the RING_SIZE held when the burst before it
-was issued. The ring offset carries on across START, so the host takes the
-first position from ``RING_WPTR``. ``CTRL`` bits written together act in the
-order CLEAR_ERR, CLEAR_OVERFLOW, START, FINISH. CLEAR_OVERFLOW clears
-``STATUS.OVERFLOW`` and leaves ``LOST_LINKS`` as it is. The counters are
-cleared by a core reset only.
+was issued. The ring offset carries on across START (see "Ring"). ``CTRL``
+bits written together act in the order CLEAR_ERR, CLEAR_OVERFLOW, START,
+FINISH. CLEAR_OVERFLOW clears ``STATUS.OVERFLOW`` and leaves ``LOST_LINKS``
+as it is. The counters are cleared by a core reset only.
 
 Resets
 ------

@@ -522,8 +522,8 @@ issues no further burst, completes the open one with empty beats, takes the
 responses of the bursts already issued, and releases no link. The
 initialisation waits for that before it rebuilds the free lists, so no link
 that a pipe or the spill still held reaches them. It then clears the spill and
-its error flag but keeps the ring pointer, and the next burst is issued at that
-pointer.
+its error flag but keeps the issue offset, so the next burst goes to the ring
+position after the last one issued and a failed place is not written again.
 
 Backward unit
 -------------

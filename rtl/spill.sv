@@ -276,8 +276,6 @@ module spill
   always_ff @(posedge gclk) begin
     if (rst) begin
       issue_offset <= '0;
-    end else if (clear) begin
-      issue_offset <= wptr_offset;
     end else if (aw_push) begin
       issue_offset <= next_offset;
     end

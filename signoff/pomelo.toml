@@ -147,3 +147,7 @@ fails = "bench:run/test=cases,cases=compact_queue,ring_size=150528"
 [[fault]]
 patch = "tests/faults/start_held_by_pass.patch"
 fails = "bench:run/test=restart,case=cap,seed=3"
+
+[[fault]]
+patch = "tests/faults/start_back_to_wptr.patch"
+fails = "bench:run/test=restart,case=cap,seed=3"

@@ -1300,10 +1300,13 @@ module pomelo_tb;
     tok_hold = 0;
     hold_new_arcs = 0;
 
-    // The ring position after START is taken from RING_WPTR, because the
-    // interface does not say whether START returns it to 0.
+    // The ring position after START is RING_WPTR, or the place after failed
+    // bursts that the host has moved RING_RPTR past.
     host.read(REG_RING_WPTR, wptr);
     check(wptr < ring_size && wptr[8:0] == 0, $sformatf("RING_WPTR 0x%08h after START", wptr));
+    if (ring_resume_set)
+      wptr = ring_resume;
+    ring_resume_set = 0;
     memory.arm(ring_base, ring_size, wptr % ring_size);
     host_rptr = wptr % ring_size;
     if (wptr != 0)
@@ -1730,6 +1733,8 @@ module pomelo_tb;
     restart_in_pass("tests/cases/restart", RESTART_OPEN);
     restart_in_pass("tests/cases/restart", RESTART_BETWEEN);
     restart_in_pass("tests/cases/restart", RESTART_FAILED);
+    restart_in_pass("tests/cases/restart", RESTART_CLEAR_WITH);
+    restart_in_pass("tests/cases/restart", RESTART_CLEAR_AFTER);
   endtask
 
   // START is written once frame 16 has been emitted and the first pass has a
@@ -1740,6 +1745,12 @@ module pomelo_tb;
   localparam int RESTART_OPEN        = 1;   // the same under W stalls, so that the burst is open
   localparam int RESTART_BETWEEN     = 2;   // with every response taken, so that the START is later
   localparam int RESTART_FAILED      = 3;   // the pass waits for CLEAR_ERR, the next burst stalls in W
+  localparam int RESTART_CLEAR_WITH  = 4;   // both outstanding bursts fail, CLEAR_ERR and START in one write
+  localparam int RESTART_CLEAR_AFTER = 5;   // both outstanding bursts fail, START and then CLEAR_ERR
+
+  // ring position for the next case after a START, past the failed places
+  bit          ring_resume_set = 0;
+  logic [31:0] ring_resume     = '0;
 
   task automatic restart_in_pass(input string path, input int mode);
     logic [31:0]     status;
@@ -1755,13 +1766,20 @@ module pomelo_tb;
     int unsigned     saved_max;
     string           what;
     bit              failed_burst;
+    bit              failed_pair;
+    logic [31:0]     lost_before;
+    logic [31:0]     error_address;
+    logic [31:0]     skip_offset;
 
-    failed_burst = mode == RESTART_FAILED;
+    failed_burst = mode >= RESTART_FAILED;
+    failed_pair = mode >= RESTART_CLEAR_WITH;
     case (mode)
       RESTART_OUTSTANDING: what = "START during a pass";
       RESTART_OPEN:        what = "START with a burst open";
       RESTART_BETWEEN:     what = "START between bursts";
-      default:             what = "START after a failed burst";
+      RESTART_FAILED:      what = "START after a failed burst";
+      RESTART_CLEAR_WITH:  what = "CLEAR_ERR and START after two failed bursts";
+      default:             what = "START and then CLEAR_ERR after two failed bursts";
     endcase
     load_case(path);
     saved_min = memory.b_delay_min;
@@ -1769,6 +1787,7 @@ module pomelo_tb;
     memory.b_delay_min = 40;
     memory.b_delay_max = 0;
     memory.error_burst = failed_burst ? 2 : 0;
+    memory.error_count = failed_pair ? 2 : 1;
     memory.w_stall_pct = (mode == RESTART_OPEN) ? 75 : 0;
     start_case();
     limit = cycle + 200_000;
@@ -1800,7 +1819,7 @@ module pomelo_tb;
       @(posedge clk);
     ring_reader_on = 0;
     wait (!ring_reader_busy);
-    if (mode == RESTART_FAILED || mode == RESTART_BETWEEN) begin
+    if (failed_burst || mode == RESTART_BETWEEN) begin
       while ((memory.response_queue.size() != 0 || axi_bvalid || axi_awvalid
               || (mode == RESTART_BETWEEN && !memory.idle())) && cycle < limit)
         @(posedge clk);
@@ -1810,6 +1829,23 @@ module pomelo_tb;
       while (memory.bursts_issued == issued && cycle < limit)
         @(posedge clk);
     end
+
+    // The failed places are the last two issued, and the host moves RING_RPTR past them.
+    if (failed_pair) begin
+      host.read(REG_SPILL_ERR_ADDR, error_address);
+      skip_offset = (((error_address & 32'hFFFF_FE00) - ring_base) + 512) % ring_size;
+      check(memory.errors_sent == 2 && error_address[0] && skip_offset == memory.next_offset,
+            $sformatf("%s: %s: SPILL_ERR_ADDR 0x%08h after %0d failed bursts, the next ring offset 0x%0h",
+                      path, what, error_address, memory.errors_sent, memory.next_offset));
+      note($sformatf("%s: failed places up to SPILL_ERR_ADDR 0x%08h, the host moves RING_RPTR to 0x%0h", what,
+                     error_address, skip_offset));
+      host_rptr = skip_offset;
+      memory.rptr = skip_offset;
+      host.write(REG_RING_RPTR, skip_offset);
+    end
+    if (failed_burst)
+      host.read(REG_LOST_LINKS, lost_before);
+
     dropped_words = 0;
     dropped_bursts = 0;
     dropped_beats = 0;
@@ -1818,7 +1854,8 @@ module pomelo_tb;
     restart_ready_cycle = 0;
     stability_excused = 1;
     restart_watch = 1;
-    host.access(1'b1, REG_CTRL, CTRL_START, unused, error);
+    host.access(1'b1, REG_CTRL, (mode == RESTART_CLEAR_WITH) ? (CTRL_CLEAR_ERR | CTRL_START) : CTRL_START, unused,
+                error);
     restart_answered = 1;
     utterance_active = 0;
     markers_pending = 0;
@@ -1833,6 +1870,8 @@ module pomelo_tb;
     check(restart_ready_cycle == 0 && status[STATUS_INIT],
           $sformatf("%s: %s: arc_ready 0x%02h and STATUS 0x%02h 200 cycles after the answer", path, what,
                     arc_ready, status));
+    if (mode == RESTART_CLEAR_AFTER)
+      host.write(REG_CTRL, CTRL_CLEAR_ERR);
     limit = cycle + 20_000;
     while (restart_ready_cycle == 0 && cycle < limit)
       @(posedge clk);
@@ -1874,8 +1913,23 @@ module pomelo_tb;
     check(status[STATUS_BUSY] && !status[STATUS_PASS] && !status[STATUS_SPILL_ERR] && !status[STATUS_INIT],
           $sformatf("%s: %s: STATUS 0x%02h after the restart", path, what, status));
 
+    // The failed links go with the initialisation, and the record of the failed places stays.
+    if (failed_burst) begin
+      host.read(REG_LOST_LINKS, value);
+      check(value == lost_before, $sformatf("%s: %s: LOST_LINKS %0d after the restart, %0d before it", path, what,
+                                            value, lost_before));
+    end
+    if (failed_pair) begin
+      host.read(REG_SPILL_ERR_ADDR, value);
+      check(value == error_address, $sformatf("%s: %s: SPILL_ERR_ADDR 0x%08h after the restart, 0x%08h before it",
+                                              path, what, value, error_address));
+      ring_resume_set = 1;
+      ring_resume = skip_offset;
+    end
+
     // the restarted utterance
     memory.error_burst = 0;
+    memory.error_count = 1;
     memory.w_stall_pct = 0;
     memory.b_delay_min = saved_min;
     memory.b_delay_max = saved_max;
