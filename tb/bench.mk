@@ -3,6 +3,11 @@ BENCH_TOP   := pomelo_tb
 BENCH_FILES := tb/pomelo_tb_pkg.sv tb/cfg_host.sv tb/axi_memory.sv tb/pomelo_tb.sv
 BENCH_BIN   := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
+# The testbench and the top are built for 8 lanes unless BENCH_LANES is given. Such a build
+# belongs in a BENCH_DIR of its own.
+BENCH_LANES :=
+BENCH_DEFINES := $(if $(BENCH_LANES),+define+BENCH_LANES=$(BENCH_LANES))
+
 # RTL FILES
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 BENCH_INC := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
@@ -24,7 +29,7 @@ bench-build: $(BENCH_BIN)
 $(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --assert -j 2 -Wno-fatal --timescale 1ns/1ps \
-	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) $(BENCH_DEFINES) \
 	  $(addprefix +incdir+,$(BENCH_INC)) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 

@@ -48,7 +48,9 @@ module pomelo_tb;
   logic [15:0]          scan_in;
   logic [15:0]          scan_out;
 
-  pomelo dut (
+  pomelo #(
+    .LANES (LANES)
+  ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .cfg_clk     (cfg_clk),

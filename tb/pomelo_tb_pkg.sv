@@ -2,7 +2,11 @@
 
 package pomelo_tb_pkg;
 
-  localparam int LANES = 8;
+`ifndef BENCH_LANES
+`define BENCH_LANES 8
+`endif
+
+  localparam int LANES = `BENCH_LANES;
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID             = 12'h000;
