@@ -493,17 +493,17 @@ too. The links of a failed burst are held until the host writes
 go back to the free lists with the initialisation without being counted.
 START also clears ``SPILL_ERR`` as the initialisation begins, and
 ``SPILL_ERR_ADDR`` keeps the failed places. ``CLEAR_ERR`` with no error set
-has no effect, so a host may write ``CLEAR_ERR``, START, or both in one
-write.
+has no effect, so a host may write ``CLEAR_ERR``, START, or both, in one
+write or in either order.
 
-A failed place is never written again. The spill goes on at the ring
-position after the last burst issued, with or without a START in between,
-and the host moves ``RING_RPTR`` past the failed places in every case. A
-START does not move the ring position back. The bursts that it completes
-with empty beats take their places like any other, so the first burst after
-the START goes to ``RING_WPTR``, or to the place after the failed places when
-the last burst issued failed. A burst that the START completes can fail
-too, so the host reads ``SPILL_ERR_ADDR`` again once ``STATUS.INIT`` is low.
+A failed place is skipped. The spill goes on at the ring position after the
+last burst issued, with or without a START in between, and the host moves
+``RING_RPTR`` past the failed places in every case. A START does not move the
+ring position back. The bursts that it completes with empty beats take their
+places like any other, so the first burst after the START goes to
+``RING_WPTR``, or to the place after the failed places when the last burst
+issued failed. A burst that the START completes can fail too, so the host
+reads ``SPILL_ERR_ADDR`` again once ``STATUS.INIT`` is low.
 
 Registers
 ---------

@@ -523,7 +523,7 @@ responses of the bursts already issued, and releases no link. The
 initialisation waits for that before it rebuilds the free lists, so no link
 that a pipe or the spill still held reaches them. It then clears the spill and
 its error flag but keeps the issue offset, so the next burst goes to the ring
-position after the last one issued and a failed place is not written again.
+position after the last one issued and a failed place is skipped.
 
 Backward unit
 -------------
