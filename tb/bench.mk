@@ -3,11 +3,6 @@ BENCH_TOP   := pomelo_tb
 BENCH_FILES := tb/pomelo_tb_pkg.sv tb/cfg_host.sv tb/axi_memory.sv tb/pomelo_tb.sv
 BENCH_BIN   := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-# The testbench and the top are built for 8 lanes unless BENCH_LANES is given. Such a build
-# belongs in a BENCH_DIR of its own.
-BENCH_LANES :=
-BENCH_DEFINES := $(if $(BENCH_LANES),+define+BENCH_LANES=$(BENCH_LANES))
-
 # RTL FILES
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 BENCH_INC := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
@@ -15,6 +10,23 @@ ifeq ($(strip $(BENCH_RTL)),)
 BENCH_RTL := rtl/pomelo_pkg.sv $(filter-out rtl/pomelo_pkg.sv,$(wildcard rtl/*.sv))
 endif
 BENCH_RTL += $(filter-out $(BENCH_RTL),$(wildcard models/*.v))
+
+# OTHER LANE COUNTS
+# BENCH_LANES builds the testbench and a copy of the top for that many lanes, in a BENCH_DIR of
+# its own. The testbench instantiates the top without parameters, so the copy takes the count
+# as its default.
+BENCH_LANES   :=
+BENCH_DEFINES :=
+
+ifneq ($(BENCH_LANES),)
+BENCH_DEFINES := +define+BENCH_LANES=$(BENCH_LANES)
+BENCH_RTL     := $(patsubst rtl/pomelo.sv,$(BENCH_DIR)/lanes/pomelo.sv,$(BENCH_RTL))
+
+$(BENCH_DIR)/lanes/pomelo.sv: rtl/pomelo.sv
+	mkdir -p $(dir $@)
+	sed 's/^  parameter int LANES = 8$$/  parameter int LANES = $(BENCH_LANES)/' $< > $@
+	grep -q '^  parameter int LANES = $(BENCH_LANES)$$' $@
+endif
 
 # RUNS
 # The run list is the one in design.json that sign-off reads; each run gets +period_ns last.
