@@ -17,6 +17,12 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(chr(34) + run + ch
 
 BENCH_PERIOD := 0.952
 
+# LANE COUNT
+# Empty builds the bench at the RTL's own LANES of 8. Any other count is for figures only, with
+# its own BENCH_DIR, and the run list stays at 8 lanes.
+BENCH_LANES :=
+BENCH_DEFINES := $(if $(BENCH_LANES),+define+BENCH_LANES=$(BENCH_LANES))
+
 .PHONY: bench bench-build
 
 bench-build: $(BENCH_BIN)
@@ -24,7 +30,7 @@ bench-build: $(BENCH_BIN)
 $(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --assert -j 2 -Wno-fatal --timescale 1ns/1ps \
-	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) $(BENCH_DEFINES) \
 	  $(addprefix +incdir+,$(BENCH_INC)) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 

@@ -48,7 +48,9 @@ module pomelo_tb;
   logic [15:0]          scan_in;
   logic [15:0]          scan_out;
 
-  pomelo dut (
+  pomelo #(
+    .LANES (LANES)
+  ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .cfg_clk     (cfg_clk),
@@ -806,10 +808,14 @@ module pomelo_tb;
                      last_frame));
       note($sformatf("ports: arc_valid %b arc_ready %b tok_valid %b tok_ready %b awvalid %b wvalid %b bvalid %b bready %b",
                      arc_valid, arc_ready, tok_valid, tok_ready, axi_awvalid, axi_wvalid, axi_bvalid, axi_bready));
-      note($sformatf("lane queues %0d %0d %0d %0d %0d %0d %0d %0d, last STATUS 0x%02h, markers pending %0b",
-                     lane_queue[0].size(), lane_queue[1].size(), lane_queue[2].size(), lane_queue[3].size(),
-                     lane_queue[4].size(), lane_queue[5].size(), lane_queue[6].size(), lane_queue[7].size(),
-                     last_status, markers_pending));
+      begin
+        string sizes;
+        sizes = "";
+        for (int i = 0; i < LANES; i++)
+          sizes = $sformatf("%s %0d", sizes, lane_queue[i].size());
+        note($sformatf("lane queues%s, last STATUS 0x%02h, markers pending %0b", sizes, last_status,
+                       markers_pending));
+      end
       finish_bench();
     end
   end

@@ -2,7 +2,11 @@
 
 package pomelo_tb_pkg;
 
+`ifdef BENCH_LANES
+  localparam int LANES = `BENCH_LANES;
+`else
   localparam int LANES = 8;
+`endif
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID             = 12'h000;

@@ -321,10 +321,11 @@ def workload():
 SUSTAINED_STATES = 4     # a bank, in every frame
 SUSTAINED_DEGREE = 4
 SUSTAINED_LAST = 40
+SUSTAINED_SEED = 19
 
 
-def sustained():
-    graph = Graph("sustained19", 0x1A3C1B2)
+def sustained(seed=SUSTAINED_SEED):
+    graph = Graph(f"sustained{seed}", 0x1A3C1B2)
     layers = {0: [graph.state([0])]}
     for frame in range(1, SUSTAINED_LAST + 1):
         layers[frame] = [graph.state([frame], bank=bank) for bank in range(model.BANKS)
@@ -1253,6 +1254,8 @@ def late_queue():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
+    parser.add_argument("--sustained-seed", type=int, default=SUSTAINED_SEED,
+                        help="seed of the sustained graph, for spreads of its figures outside tests/cases")
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
     builders = [workload, sustained, conflicts, overflow, cap, restart, review_r1, review_pass, review_beams, burst,
@@ -1260,7 +1263,7 @@ def main():
     for builder in builders:
         if arguments.cases and builder.__name__ not in arguments.cases:
             continue
-        spec = builder()
+        spec = builder(arguments.sustained_seed) if builder is sustained else builder()
         numbers = write_case(spec, arguments.out)
         print(spec.name, " ".join(f"{key} {value:.3g}" if isinstance(value, float) else f"{key} {value}"
                                   for key, value in numbers.items()))
