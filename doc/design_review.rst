@@ -118,11 +118,12 @@ done by reading alone.
        14 cycles while arcs to it keep coming, below the 100% target.
      - blocks target
      - Compaction runs only during a pass and counts against the 90% figure.
+       A pipe first scans the queued list without a hold and holds the token
+       only if a link lies beyond the lattice beam.
      - ``FIGURE backward_throughput_pct`` of run ``test=workload`` on the
        sustained load, whose random costs make about one insert in four lower
-       a token: 70.43%, below 90%, and listed as pending; run ``test=holds``
-       fails when a lane whose slots no pipe holds stalls during live
-       compaction
+       a token: 99.22%; run ``test=holds`` fails when a lane whose slots no
+       pipe holds stalls during live compaction
    * - R13
      - Both clocks of each token bank are tied to ``clk``, so there are 60 SRAM
        clock pins; a check built on 44 misses 16.

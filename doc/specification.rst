@@ -497,7 +497,7 @@ Frame control moves to frame ``f + 1`` when:
   or waiting for re-issue;
 - the streamer has read out every row of the current half, every thread
   request has been carried out, and the marker words are queued;
-- no pipe holds a token;
+- no pipe holds a token or scans a list;
 - the frame directory has room for frame ``f``.
 
 It then writes frame ``f``'s chain heads and offset into the frame directory,
@@ -586,18 +586,34 @@ Live compaction
 Live compaction runs only while a pass runs, when the link store is fullest.
 When an insert lowers the cost of a next-frame token whose list already held a
 link, the station queues its slot in the cluster's compaction queue (four
-entries), once, with a queued bit in the token entry. A full queue
-drops the request. The pair's pipe takes a queued slot and:
+entries), once, with a queued bit in the token entry. The entry also keeps the
+head of the list after the insert. That head is the insert's own link, whose
+cost is the token's new cost. A full queue drops the request. The pair's pipe
+takes a queued slot and:
 
-1. asks the hub to hold the slot;
-2. reads the token with a hold read through the hub;
-3. walks its list, unlinks every link whose cost exceeds the token's cost by
+1. scans the list from the queued head, reading only the link store, and
+   drops the slot if no link costs more than the head link plus
+   ``LATTICE_BEAM``;
+2. asks the hub to hold the slot;
+3. reads the token with a hold read through the hub;
+4. walks its list, unlinks every link whose cost exceeds the token's cost by
    more than ``LATTICE_BEAM``, and frees it;
-4. writes back head and tail with a list write through the hub, then releases
+5. writes back head and tail with a list write through the hub, then releases
    the hold.
 
-A freed link goes to the free port of its own cluster. The pipe asks no new
-hold, and keeps the side and slot of the compaction, until the last free of
+Most lowering inserts move a token by less than the lattice beam, so most
+lists hold no link to free, and the scan keeps those slots from being held.
+The scan makes no token access, so no lane waits on it. Within a frame a
+token's cost can only fall, and only its own compaction takes links out of
+its list, so the link that the scan found is still beyond the beam when the
+token is read, and every hold frees at least one link. An insert that finds no
+free link queues the old head, whose cost is not below the token's, so its
+scan can miss a link but never leads to a hold that frees nothing. The half
+swap waits for a scan as for a hold, because the list is threaded into a chain
+after the swap.
+
+A freed link goes to the free port of its own cluster. The pipe starts no new
+scan, and keeps the side and slot of the compaction, until the last free of
 the compaction has been taken, since the two clusters of the pair share its
 free path.
 

@@ -113,13 +113,20 @@ cycle to a cluster, and issues only while ``thread_room`` is high.
 Compaction queue
 ----------------
 
-``compact_valid`` and ``compact_slot`` show the head of the cluster's
-compaction queue; ``compact_pop`` removes it. The station pushes
-``compact_valid`` and ``compact_row`` in cycle 3 of an insert that lowered the
-cost of a live token whose head was not null and whose queued bit is clear,
-while ``pass_running`` is high. The cluster drops the push if the queue is full
-and otherwise returns ``compact_taken`` in the same cycle, so the station sets
-the queued bit in the row that it writes. ``swap_clear`` empties the queue.
+``compact_valid``, ``compact_slot`` and ``compact_list`` show the head of the
+cluster's compaction queue; ``compact_pop`` removes it. The station pushes
+``compact_valid``, ``compact_row`` and ``compact_head`` in cycle 3 of an insert
+that lowered the cost of a live token whose head was not null and whose queued
+bit is clear, while ``pass_running`` is high. ``compact_head`` is the link
+address that the insert took, or the old head when it found no free link. The
+cluster drops the push if the queue is full and otherwise returns
+``compact_taken`` in the same cycle, so the station sets the queued bit in the
+row that it writes. ``swap_clear`` empties the queue.
+
+A pipe pops a slot as it starts to scan the slot's list, and raises
+``list_scan`` from that cycle until the scan ends or asks for the hold. Frame
+control sees ``list_scan`` together with ``hold_active``, so the swap waits for
+both.
 
 Pass control and pipes
 ----------------------

@@ -46,6 +46,7 @@ module backward_pipe
   output logic [9:0]          hold_req_slot,
   input  logic                hold_grant,
   output logic                hold_release,
+  output logic                list_scan,       // a queued list is scanned, or the scan starts
   output logic                tok_req_valid,
   output logic [9:0]          tok_req_slot,
   output logic [1:0]          tok_req_kind,
@@ -67,6 +68,7 @@ module backward_pipe
   input  logic [1:0]          free_ready,
   input  logic [1:0]          compact_valid,
   input  logic [1:0][9:0]     compact_slot,
+  input  logic [1:0][9:0]     compact_list,
   output logic [1:0]          compact_pop
 );
 
@@ -90,8 +92,9 @@ module backward_pipe
   } group_end_t;
 
   // COMPACTION STATES
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     COMPACT_IDLE,
+    COMPACT_HOLD,
     COMPACT_TOKEN,
     COMPACT_TOKEN_WAIT,
     COMPACT_READ,
@@ -203,6 +206,10 @@ module backward_pipe
   logic        compact_side;
   logic        compact_turn;
   logic        compact_pick;
+  logic        compact_start;
+  logic        compact_scan;
+  logic        compact_first;
+  logic        compact_over;
   logic [9:0]  compact_token;
   logic [16:0] compact_limit;
   logic [12:0] compact_cur;
@@ -612,15 +619,21 @@ module backward_pipe
   assign busy = !work_idle || (compact_state != COMPACT_IDLE) || compact_skip || compact_free_valid;
 
   // LIVE COMPACTION
-  // The hold is asked for the head of a queue and the slot is popped with the grant, so no
-  // slot leaves a queue without being held. The last free of a compaction can still wait in
-  // idle, and compact_side steers it, so idle loads nothing and asks no hold until it is taken.
+  // A queued slot is popped as its list is scanned without a hold, from the head it was queued
+  // with. That head is the link of the lowering insert, so its cost is the token's cost then, and
+  // the hold is asked only at a link beyond it by more than the lattice beam. Such a link stays in
+  // the list while the token's cost can only fall, so every hold frees a link. The last free of a
+  // compaction can still wait in idle, and compact_side steers it, so idle starts no scan until
+  // it is taken.
   assign compact_pick = compact_valid[compact_turn] ? compact_turn : !compact_turn;
-  assign hold_req_valid = (compact_state == COMPACT_IDLE) && !compact_free_valid && pass_running &&
-                          (|compact_valid);
-  assign hold_req_slot = compact_slot[compact_pick];
-  assign compact_pop[0] = hold_req_valid && hold_grant && !compact_pick;
-  assign compact_pop[1] = hold_req_valid && hold_grant && compact_pick;
+  assign compact_start = (compact_state == COMPACT_IDLE) && !compact_free_valid && pass_running &&
+                         (|compact_valid);
+  assign compact_pop[0] = compact_start && !compact_pick;
+  assign compact_pop[1] = compact_start && compact_pick;
+  assign compact_over = {2'b0, link_cost(link_rdata[compact_side])} > compact_limit;
+  assign list_scan = compact_start || compact_scan;
+  assign hold_req_valid = compact_state == COMPACT_HOLD;
+  assign hold_req_slot = compact_token;
   assign hold_release = compact_state == COMPACT_RELEASE;
 
   assign tok_req_valid = ((compact_state == COMPACT_TOKEN) && !compact_skip) ||
@@ -645,14 +658,21 @@ module backward_pipe
     if (rst) begin
       compact_state <= COMPACT_IDLE;
       compact_turn <= 1'b0;
+      compact_scan <= 1'b0;
       compact_skip <= 1'b0;
       compact_free_valid <= 1'b0;
     end else begin
       case (compact_state)
         COMPACT_IDLE: begin
-          if (hold_req_valid && hold_grant) begin
-            compact_state <= COMPACT_TOKEN;
+          if (compact_start) begin
+            compact_state <= COMPACT_READ;
+            compact_scan <= 1'b1;
             compact_turn <= !compact_pick;
+          end
+        end
+        COMPACT_HOLD: begin
+          if (hold_grant) begin
+            compact_state <= COMPACT_TOKEN;
           end
         end
         COMPACT_TOKEN: begin
@@ -671,7 +691,17 @@ module backward_pipe
           end
         end
         COMPACT_WAIT: begin
-          if ({2'b0, link_cost(link_rdata[compact_side])} > compact_limit) begin
+          if (compact_scan) begin
+            if (compact_over && !compact_first) begin
+              compact_state <= COMPACT_HOLD;
+              compact_scan <= 1'b0;
+            end else if (compact_next == NULL_PTR) begin
+              compact_state <= COMPACT_IDLE;
+              compact_scan <= 1'b0;
+            end else begin
+              compact_state <= COMPACT_READ;
+            end
+          end else if (compact_over) begin
             compact_free_valid <= 1'b1;
             compact_state <= compact_prev_valid ? COMPACT_FIX :
                              ((compact_next == NULL_PTR) ? COMPACT_LIST : COMPACT_READ);
@@ -707,8 +737,10 @@ module backward_pipe
     case (compact_state)
       COMPACT_IDLE: begin
         if (!compact_free_valid) begin
-          compact_token <= hold_req_slot;
+          compact_token <= compact_slot[compact_pick];
           compact_side <= compact_pick;
+          compact_cur <= {FIRST_CLUSTER + 3'(compact_pick), compact_list[compact_pick]};
+          compact_first <= 1'b1;
         end
       end
       COMPACT_TOKEN_WAIT: begin
@@ -720,7 +752,12 @@ module backward_pipe
       end
       COMPACT_WAIT: begin
         compact_cur <= compact_next;
-        if ({2'b0, link_cost(link_rdata[compact_side])} > compact_limit) begin
+        compact_first <= 1'b0;
+        if (compact_scan) begin
+          if (compact_first) begin
+            compact_limit <= {2'b0, link_cost(link_rdata[compact_side])} + {6'd0, lattice_beam};
+          end
+        end else if (compact_over) begin
           compact_free_addr <= compact_cur[9:0];
           compact_removed <= 1'b1;
           compact_prev_word[43:31] <= compact_next;
@@ -743,5 +780,9 @@ module backward_pipe
   assert property (@(posedge gclk) disable iff (rst) (link_rvalid[1] == $past(link_valid[1] && link_grant[1] && !link_write[1])));
   assert property (@(posedge gclk) disable iff (rst) !(start) || (work_idle));
   assert property (@(posedge gclk) disable iff (rst) !(g_read_rvalid) || ((g_wait != 2'b00)));
+  hold_frees_link: assert property (@(posedge gclk) disable iff (rst)
+    !(compact_state == COMPACT_LIST) || compact_removed);
+  compact_own_list: assert property (@(posedge gclk) disable iff (rst)
+    !(compact_state == COMPACT_WAIT) || (link_destination(link_rdata[compact_side]) == compact_token));
 
 endmodule

@@ -59,6 +59,7 @@ module cluster
   output logic                pipe_free_ready,
   output logic                compact_valid,
   output logic [9:0]          compact_slot,
+  output logic [9:0]          compact_list,    // head of the queued slot's list as it was queued
   input  logic                compact_pop,
 
   // SPILL RELEASE
@@ -100,6 +101,7 @@ module cluster
   logic [1:0]       push_emit;
   logic [1:0]       push_compact;
   logic [1:0][5:0]  push_row;
+  logic [1:0][9:0]  push_list;
   logic [1:0]       bin_add;
   logic [1:0][3:0]  bin_add_index;
   logic [1:0]       bin_remove;
@@ -138,7 +140,7 @@ module cluster
   logic [12:0]       dead_chain;
 
   // COMPACTION QUEUE
-  logic [3:0][6:0]   compact_queue;         // {bank of the pair, row}
+  logic [3:0][16:0]  compact_queue;         // {list head, bank of the pair, row}
   logic [2:0]        compact_count;
   logic [1:0]        compact_take;
   logic [2:0]        compact_count_next;
@@ -204,6 +206,7 @@ module cluster
       .thread_emit   (push_emit[b]),
       .compact_valid (push_compact[b]),
       .compact_row   (push_row[b]),
+      .compact_head  (push_list[b]),
       .compact_taken (compact_take[b]),
       .bin_add          (bin_add[b]),
       .bin_add_index    (bin_add_index[b]),
@@ -425,16 +428,17 @@ module cluster
     end
     for (int i = 0; i < 4; i++) begin
       if (compact_take[0] && (3'(i) == compact_count - {2'd0, compact_pop})) begin
-        compact_queue[i] <= {1'b0, push_row[0]};
+        compact_queue[i] <= {push_list[0], 1'b0, push_row[0]};
       end
       if (compact_take[1] && (3'(i) == compact_count - {2'd0, compact_pop} + {2'd0, compact_take[0]})) begin
-        compact_queue[i] <= {1'b1, push_row[1]};
+        compact_queue[i] <= {push_list[1], 1'b1, push_row[1]};
       end
     end
   end
 
   assign compact_valid = compact_count != 3'd0;
-  assign compact_slot = {CLUSTER_ID, compact_queue[0]};
+  assign compact_slot = {CLUSTER_ID, compact_queue[0][6:0]};
+  assign compact_list = compact_queue[0][16:7];
 
   // CHECKS
   assert property (@(posedge gclk) disable iff (rst) thread_count_next <= 3'(THREAD_DEPTH));

@@ -140,6 +140,8 @@ module pomelo
   logic [PIPES-1:0]            hold_grant;
   logic [PIPES-1:0]            hold_release;
   logic [PIPES-1:0]            hold_active;
+  logic [PIPES-1:0]            list_scan;
+  logic [PIPES-1:0]            compact_active;   // a hold, or a list scan that can end in one
   logic [BANKS-1:0]            bank_valid;
   logic [BANKS-1:0][3:0]       bank_id;
   logic [BANKS-1:0][LANES-1:0] bank_lane;
@@ -183,6 +185,7 @@ module pomelo
   logic [PIPES-1:0][1:0]       pipe_free_ready;
   logic [PIPES-1:0][1:0]       compact_valid;
   logic [PIPES-1:0][1:0][9:0]  compact_slot;
+  logic [PIPES-1:0][1:0][9:0]  compact_list;
   logic [PIPES-1:0][1:0]       compact_pop;
   logic [PIPES-1:0]            rec_valid;
   logic [PIPES-1:0][63:0]      rec_data;
@@ -324,6 +327,9 @@ module pomelo
   // A START waits for the backward unit to go quiet.
   assign backward_idle = ~pass_running & spill_idle;
 
+  // The swap waits for a list scan as for a hold, because the list is threaded after it.
+  assign compact_active = hold_active | list_scan;
+
   // FRAME CONTROL
   frame_ctrl #(
     .LANES (LANES)
@@ -361,7 +367,7 @@ module pomelo
     .beta_clear       (frame_beta_clear),
     .beta_clearing    (beta_clearing),
     .thread_idle      (thread_idle),
-    .hold_active      (hold_active),
+    .hold_active      (compact_active),
     .readout_start    (readout_start),
     .readout_frame    (readout_frame),
     .readout_last     (readout_last),
@@ -514,6 +520,7 @@ module pomelo
       .pipe_free_ready  (pipe_free_ready[c / 2][c % 2]),
       .compact_valid    (compact_valid[c / 2][c % 2]),
       .compact_slot     (compact_slot[c / 2][c % 2]),
+      .compact_list     (compact_list[c / 2][c % 2]),
       .compact_pop      (compact_pop[c / 2][c % 2]),
       .spill_free_valid (spill_free_valid[c]),
       .spill_free_addr  (spill_free_addr[c]),
@@ -586,6 +593,7 @@ module pomelo
       .hold_req_slot  (hold_req_slot[p]),
       .hold_grant     (hold_grant[p]),
       .hold_release   (hold_release[p]),
+      .list_scan      (list_scan[p]),
       .tok_req_valid  (pipe_req_valid[p]),
       .tok_req_slot   (pipe_req_slot[p]),
       .tok_req_kind   (pipe_req_kind[p]),
@@ -605,6 +613,7 @@ module pomelo
       .free_ready     (pipe_free_ready[p]),
       .compact_valid  (compact_valid[p]),
       .compact_slot   (compact_slot[p]),
+      .compact_list   (compact_list[p]),
       .compact_pop    (compact_pop[p])
     );
   end

@@ -59,6 +59,7 @@ module token_station
   output logic            thread_emit,
   output logic            compact_valid,   // the slot is live, lowered, not yet queued
   output logic [5:0]      compact_row,
+  output logic [9:0]      compact_head,    // head of the list after the insert
   input  logic            compact_taken,   // the cluster queues it in this cycle
 
   // HISTOGRAM EVENTS AND BEST COST OF THE NEXT HALF
@@ -247,6 +248,7 @@ module token_station
   assign thread_emit = emit;
   assign compact_valid = pass_running & lower & ~head_empty & row[25];
   assign compact_row = stage_row;
+  assign compact_head = alloc_valid ? alloc_addr : row[22:13];
 
   // RESULT REGISTER
   logic [1:0]  status;
