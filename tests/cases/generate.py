@@ -973,7 +973,7 @@ COMPACT_LAST = 47
 COMPACT_DELAY = (30, 200)
 
 
-def compact(name="compact", banks=range(4), per_bank=3, lattice_beam=7):
+def compact(name="compact", banks=range(4), per_bank=3, lattice_beam=16):
     graph = Graph(name, 0x2C0A700)
     start = graph.state()
     layers = {0: [start]}
@@ -1013,7 +1013,7 @@ def compact(name="compact", banks=range(4), per_bank=3, lattice_beam=7):
 
 # Eight tokens a cluster, twice what the compaction queue holds
 def compact_queue():
-    return compact("compact_queue", banks=range(4, 8), per_bank=4, lattice_beam=9)
+    return compact("compact_queue", banks=range(4, 8), per_bank=4, lattice_beam=1)
 
 
 # DIRECTED CASES
