@@ -398,6 +398,7 @@ module link_bank
   assert property (@(posedge clk) disable iff (rst) !(link_we[1]) || (alloc_valid[1]));
   assert property (@(posedge clk) disable iff (rst)
                    !((reserve_valid == 2'b11)) || ((reserve_ram[0] != reserve_ram[1])));
+  assert property (@(posedge clk) disable iff (rst) !(|alloc_want) || (left_out != 2'd3));
   assert property (@(posedge clk) disable iff (rst) !(pipe_valid) || (pipe_ram != 2'd3));
   assert property (@(posedge clk) disable iff (rst) !(thread_valid) || (thread_ram != 2'd3));
   assert property (@(posedge clk) disable iff (rst) !(pipe_free_valid) || (pipe_free_addr[9:8] != 2'd3));
