@@ -144,3 +144,13 @@ fails = "bench:run/test=cases,cases=compact"
 [[fault]]
 patch = "tests/faults/compact_free_side_queue.patch"
 fails = "bench:run/test=cases,cases=compact_queue,ring_size=150528"
+
+# A list scan of the live compaction that holds a slot with nothing to free, and a swap that does not
+# wait for a scan
+[[fault]]
+patch = "tests/faults/compact_scan_every.patch"
+fails = "bench:run/test=workload,case=sustained"
+
+[[fault]]
+patch = "tests/faults/compact_scan_swap.patch"
+fails = "bench:run/test=burst,case=burst"
