@@ -19,19 +19,27 @@ BENCH_PERIOD := 0.952
 
 # LANE COUNT
 # Empty builds the bench at the RTL's own LANES of 8. Any other count is for figures only, with
-# its own BENCH_DIR, and the run list stays at 8 lanes.
+# its own BENCH_DIR, and the run list stays at 8 lanes. The testbench must not override a
+# parameter of the design, so the build takes a copy of the top with its default changed.
 BENCH_LANES :=
 BENCH_DEFINES := $(if $(BENCH_LANES),+define+BENCH_LANES=$(BENCH_LANES))
+BENCH_TOP_RTL := $(if $(BENCH_LANES),$(BENCH_DIR)/pomelo_lanes.sv,rtl/pomelo.sv)
+BENCH_BUILD_RTL := $(patsubst rtl/pomelo.sv,$(BENCH_TOP_RTL),$(BENCH_RTL))
+
+$(BENCH_DIR)/pomelo_lanes.sv: rtl/pomelo.sv
+	mkdir -p $(BENCH_DIR)
+	sed 's/parameter int LANES = 8$$/parameter int LANES = $(BENCH_LANES)/' $< > $@
+	grep -q 'parameter int LANES = $(BENCH_LANES)$$' $@
 
 .PHONY: bench bench-build
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL)
+$(BENCH_BIN): $(BENCH_FILES) $(BENCH_BUILD_RTL)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --assert -j 2 -Wno-fatal --timescale 1ns/1ps \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) $(BENCH_DEFINES) \
-	  $(addprefix +incdir+,$(BENCH_INC)) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(addprefix +incdir+,$(BENCH_INC)) $(BENCH_BUILD_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 bench: $(BENCH_BIN)

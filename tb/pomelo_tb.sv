@@ -48,9 +48,7 @@ module pomelo_tb;
   logic [15:0]          scan_in;
   logic [15:0]          scan_out;
 
-  pomelo #(
-    .LANES (LANES)
-  ) dut (
+  pomelo dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .cfg_clk     (cfg_clk),
