@@ -601,16 +601,15 @@ takes a queued slot and:
 5. writes back head and tail with a list write through the hub, then releases
    the hold.
 
-Most lowering inserts move a token by less than the lattice beam, so most
-lists hold no link to free, and the scan keeps those slots from being held.
-The scan makes no token access, so no lane waits on it. Within a frame a
-token's cost can only fall, and only its own compaction takes links out of
-its list, so the link that the scan found is still beyond the beam when the
-token is read, and every hold frees at least one link. An insert that finds no
-free link queues the old head, whose cost is not below the token's, so its
-scan can miss a link but never leads to a hold that frees nothing. The half
-swap waits for a scan as for a hold, because the list is threaded into a chain
-after the swap.
+Most queued lists hold no link beyond the beam, and the scan keeps their slots
+from being held. It makes no token access, so no lane waits on it. Within a
+frame a token's cost can only fall, and only its own compaction takes links
+out of its list, so the link that the scan found is still beyond the beam when
+the token is read, and every hold frees at least one link. An insert that
+finds no free link queues the old head, whose cost is not below the token's,
+so its scan can miss a link but never leads to a hold that frees nothing. The
+half swap waits for a scan as for a hold, because the list is threaded into a
+chain after the swap.
 
 A freed link goes to the free port of its own cluster. The pipe starts no new
 scan, and keeps the side and slot of the compaction, until the last free of
