@@ -151,3 +151,13 @@ fails = "bench:run/test=restart,case=cap,seed=3"
 [[fault]]
 patch = "tests/faults/start_back_to_wptr.patch"
 fails = "bench:run/test=restart,case=cap,seed=3"
+
+# A list scan of the live compaction that holds a slot with nothing to free, and a swap that does not
+# wait for a scan
+[[fault]]
+patch = "tests/faults/compact_scan_every.patch"
+fails = "bench:run/test=workload,case=sustained"
+
+[[fault]]
+patch = "tests/faults/compact_scan_swap.patch"
+fails = "bench:run/test=burst,case=burst"
