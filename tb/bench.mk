@@ -86,3 +86,14 @@ restart-in-pass: $(BENCH_BIN)
 	last=$$(grep -v "^- " $(BENCH_DIR)/run_restart_in_pass.log | tail -1); echo "$$last"; \
 	[ "$$last" = "BENCH PASS" ]
 
+# CHECKS INSIDE THE LINK BANK
+# The run list's testbench stays at the ports, so the checks bound into the link bank get a
+# testbench build of their own, which runs the run list and prints the first failed assertion.
+CHECKS_DIR   := $(BENCH_DIR)/checks
+CHECKS_FILES := $(BENCH_FILES) tb/link_bank_checks.sv
+
+.PHONY: link-bank-checks
+
+link-bank-checks:
+	@$(MAKE) -s -f tb/bench.mk bench BENCH_DIR=$(CHECKS_DIR) BENCH_FILES="$(CHECKS_FILES)"; status=$$?; \
+	grep -h -m 1 'Assertion failed' $(CHECKS_DIR)/run_*.log | head -1; exit $$status
