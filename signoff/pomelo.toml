@@ -132,6 +132,13 @@ fails = "bench:run/test=holds,cases=late_queue"
 patch = "tests/faults/allocation_stale_oldest.patch"
 fails = "bench:run/test=workload,case=sustained"
 
+# The record of the oldest waiting operation shows at no port, so the link bank's own checks,
+# which the run list leaves out, must catch a record that stays set.
+[[fault]]
+patch = "tests/faults/checks/oldest_record_stale.patch"
+command = "make -f tb/bench.mk link-bank-checks"
+says = "Assertion failed in pomelo_tb.dut.g_cluster[2].u_cluster.u_links.u_checks"
+
 [[fault]]
 patch = "tests/faults/spill_error_first.patch"
 fails = "bench:run/test=errors,case=review_r1"
