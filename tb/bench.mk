@@ -90,3 +90,15 @@ $(addprefix fault-,$(FAULT_NAMES)): fault-%: tests/faults/%.patch $(BENCH_FILES)
 	else \
 	  printf '%-28s NOT CAUGHT (last line "%s", nothing matches "%s")\n' "$*" "$$last" "$$expect"; exit 1; \
 	fi
+
+# CHECKS INSIDE THE LINK BANK
+# The run list's testbench stays at the ports, so the checks bound into the link bank get a
+# testbench build of their own, which runs the run list and prints the first failed assertion.
+CHECKS_DIR   := $(BENCH_DIR)/checks
+CHECKS_FILES := $(BENCH_FILES) tb/link_bank_checks.sv
+
+.PHONY: link-bank-checks
+
+link-bank-checks:
+	@$(MAKE) -s -f tb/bench.mk bench BENCH_DIR=$(CHECKS_DIR) BENCH_FILES="$(CHECKS_FILES)"; status=$$?; \
+	grep -h -m 1 'Assertion failed' $(CHECKS_DIR)/run_*.log | head -1; exit $$status
