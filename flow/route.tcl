@@ -7,9 +7,26 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
+# M6 MARGIN OVER THE TOKEN BANKS
+# Only M6 runs east-west over a memory, and the crossbar band crosses the token banks. At full
+# capacity the detailed router stalled at about 200 spacing violations on M6, V5 and V6 over the
+# banks of clusters 1 and 2, so global routing keeps a tenth of M6 free over each token bank and
+# 1 um beside it. Overflow against that margin alone is allowed below.
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set bank_margin 0.1
+set bank_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] / double($unit) - 1.0}] [expr {[$box yMin] / double($unit)}] \
+        [expr {[$box xMax] / double($unit) + 1.0}] [expr {[$box yMax] / double($unit)}]]
+    set_global_routing_region_adjustment $area -layer M6 -adjustment $bank_margin
+    lappend bank_boxes $area
+}
+
 # GLOBAL ROUTING
-# Global routing keeps its full capacity over the memories. The supply straps and the memories'
-# obstructions on M1 to M4 are already counted as blockages.
+# Elsewhere global routing keeps its full capacity over the memories. The supply straps and the
+# memories' obstructions on M1 to M4 are already counted as blockages.
 # The first route serves the repair below and may end with overflow. The route that the detailed
 # router follows must not.
 set congestion $reports/route_congestion.rpt
@@ -37,13 +54,29 @@ report_tns -max -digits 1 >> $reports/groute_slack.rpt
 report_worst_slack -min -digits 1 >> $reports/groute_slack.rpt
 report_tns -min -digits 1 >> $reports/groute_slack.rpt
 
+# An edge over a token bank counts as overflow only beyond the capacity that the margin took off.
 set overflow 0
+set within_margin 0
 if {[file exists $congestion]} {
     set listing [open $congestion]
-    set overflow [regexp -all {violation type} [read $listing]]
+    set text [read $listing]
     close $listing
+    foreach {-> capacity usage x0 y0 x1 y1} [regexp -all -inline \
+            {capacity:(\d+) usage:(\d+)[^\n]*\n\s*bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)} $text] {
+        set full $capacity
+        foreach area $bank_boxes {
+            lassign $area left bottom right top
+            if {$x0 >= $left && $x1 <= $right && $y0 >= $bottom && $y1 <= $top} {
+                set full [expr {int(ceil($capacity / (1.0 - $bank_margin)))}]
+                break
+            }
+        }
+        if {$usage > $full} { incr overflow } else { incr within_margin }
+    }
+    set listed [regexp -all {violation type} $text]
+    if {$listed != $overflow + $within_margin} { error "congestion report: $listed edges listed, [expr {$overflow + $within_margin}] read" }
 }
-puts "ROUTE global route overflow on $overflow gcell edges"
+puts "ROUTE global route overflow on $overflow gcell edges, $within_margin more within the token banks' margin"
 if {$overflow && $::env(FLOW_ROUTE_OVERFLOW) != 1} { error "global route ends with overflow" }
 
 # DETAILED ROUTING
