@@ -30,7 +30,8 @@ module backward_pipe_proof
   input  logic [1:0][63:0]    link_rdata,
   input  logic [1:0]          free_ready,
   input  logic [1:0]          compact_valid,
-  input  logic [1:0][9:0]     compact_slot
+  input  logic [1:0][9:0]     compact_slot,
+  input  logic [1:0][9:0]     compact_list
 );
 
   typedef struct packed {
@@ -60,6 +61,7 @@ module backward_pipe_proof
     logic [1:0]          free_valid;
     logic [1:0][9:0]     free_addr;
     logic [1:0]          compact_pop;
+    logic                list_scan;
   } pipe_out_t;
 
   pipe_out_t gold_out;
@@ -98,7 +100,8 @@ module backward_pipe_proof
     .link_word      (gold_out.link_word),
     .free_valid     (gold_out.free_valid),
     .free_addr      (gold_out.free_addr),
-    .compact_pop    (gold_out.compact_pop)
+    .compact_pop    (gold_out.compact_pop),
+    .list_scan      (gold_out.list_scan)
   );
 
   backward_pipe_mutant mutant (
@@ -128,7 +131,8 @@ module backward_pipe_proof
     .link_word      (mutant_out.link_word),
     .free_valid     (mutant_out.free_valid),
     .free_addr      (mutant_out.free_addr),
-    .compact_pop    (mutant_out.compact_pop)
+    .compact_pop    (mutant_out.compact_pop),
+    .list_scan      (mutant_out.list_scan)
   );
 
   // STATE OUTSIDE THE WALK REGISTERS
@@ -161,7 +165,8 @@ module backward_pipe_proof
       gold.compact_head == mutant.compact_head && gold.compact_prev_valid == mutant.compact_prev_valid &&
       gold.compact_prev_addr == mutant.compact_prev_addr && gold.compact_prev_word == mutant.compact_prev_word &&
       gold.compact_removed == mutant.compact_removed && gold.compact_skip == mutant.compact_skip &&
-      gold.compact_free_valid == mutant.compact_free_valid && gold.compact_free_addr == mutant.compact_free_addr;
+      gold.compact_free_valid == mutant.compact_free_valid && gold.compact_free_addr == mutant.compact_free_addr &&
+      gold.compact_scan == mutant.compact_scan && gold.compact_first == mutant.compact_first;
 
   // PROPERTIES
   // Both copies start from zeros. Besides the outputs, the state is asserted equal and an
