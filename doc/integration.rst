@@ -222,7 +222,7 @@ grid add, so the chip grid has the rest of the 3% up to the pins.
    :header-rows: 1
 
    * - Rail
-     - Block drop (sign-off of f2631a5)
+     - Block drop (sign-off of e7ab3b8)
      - Left for the chip grid
    * - VDD
      - 16.6 mV, 2.37%
@@ -355,7 +355,7 @@ which is how the timer counts from a reference pin. The values written are the
 block's own arrivals at its reference register, derates included, so the
 views give exactly the port slacks of the block's SDC. A chip that clocks the
 neighbouring registers at other arrivals sets these four variables to them.
-The figures below are those of the views built from the layout of f2631a5.
+The figures below are those of the views built from the layout of e7ab3b8.
 
 .. list-table::
    :header-rows: 1
@@ -364,17 +364,17 @@ The figures below are those of the views built from the layout of f2631a5.
      - ``clk`` arrival, early and late
      - ``cfg_clk`` arrival, early and late
    * - func, SS
-     - 315.0, 368.2 ps
-     - 334.5, 386.0 ps
+     - 317.9, 370.4 ps
+     - 321.9, 371.8 ps
    * - func, FF
-     - 199.6, 231.6 ps
-     - 174.1, 199.2 ps
+     - 206.4, 238.1 ps
+     - 167.8, 192.3 ps
    * - shift, SS
-     - 317.6, 367.8 ps
-     - 335.6, 386.1 ps
+     - 321.6, 371.7 ps
+     - 323.3, 371.9 ps
    * - shift, FF
-     - 201.8, 232.4 ps
-     - 174.8, 199.4 ps
+     - 212.0, 242.9 ps
+     - 168.9, 192.8 ps
 
 We chose numbers over ``-reference_pin`` for three reasons:
 
@@ -405,13 +405,13 @@ session:
   timing against sign-off), must give no port a setup or hold slack at SS or
   FF more than 2 ps above the whole sign-off run's own slack for that port.
 
-On the views of the layout of f2631a5 four parts passed and the sign-off part
-failed, because sign-off lists no slack at all for ``axi_bresp[1]``: its
-listing keeps each endpoint's worst path, and every endpoint of that input
-has a worse path from elsewhere. A timer session of our own on the final
-database and the views' SPEF gives ``axi_bresp[1]`` +24.7 ps of setup and
-+95.9 ps of hold at SS, and +187.5 and +46.6 ps at FF. Every other port was
-compared:
+On the views of the layout of e7ab3b8 four parts passed and the sign-off part
+failed on one port: the chip-side instance gives ``axi_awready`` +70.5 ps of
+hold at SS, 3.2 ps above sign-off's +67.3 ps (the path into the AW buffer's
+``out_valid``), where the bound is 2 ps. The next port is 1.2 ps above
+sign-off. The cause was not found. Sign-off lists no setup slack for
+``axi_bresp[0]`` and ``axi_bresp[1]``, since every endpoint of theirs has a
+worse path from elsewhere, so their setup is not compared.
 
 .. list-table::
    :header-rows: 1
@@ -422,15 +422,15 @@ compared:
      - Chip-side worst hold
      - Most optimistic against sign-off
    * - SS
-     - +0.50, -0.55, -0.53, -0.47 ps
-     - +70.8 ps (``axi_bvalid``)
-     - +56.0 ps (``cfg_wdata[0]``)
-     - +1.1 ps (``axi_awaddr[19]`` hold)
+     - -0.44, -0.42, -0.48, -0.43 ps
+     - +71.4 ps (``axi_awaddr[25]``)
+     - +27.1 ps (``cfg_wdata[22]``)
+     - +3.2 ps (``axi_awready`` hold)
    * - FF
-     - -0.40, -0.35, -0.36, -0.32 ps
-     - +215.5 ps (``axi_bvalid``)
-     - +20.3 ps (``cfg_req``)
-     - +0.9 ps (``tok_data[65]`` hold)
+     - -0.40, +0.31, -0.36, -0.33 ps
+     - +219.9 ps (``axi_bvalid``)
+     - +9.6 ps (``cfg_wdata[22]``)
+     - +1.1 ps (``axi_wlast`` hold)
 
 No port's slack moved by more than 0.001 ps between the views' SDC and the
 block's, in either mode at either corner, and every port that one left
@@ -574,9 +574,7 @@ slacks from its timing listing (``timing/func/SS/sta.tsv`` and ``FF``), where
 an input's slack is the worst of the endpoint paths that start at it.
 
 The neighbours' clock arrivals at which the views and sign-off agree, counted
-from the clock edge at the block's pin, are those of release 1.0.1's layout
-(4d97088). They were not worked out again for the layout of f2631a5, whose
-``cfg_clk`` tree is about 270 ps later:
+from the clock edge at the block's pin, are these on the layout of e7ab3b8:
 
 .. list-table::
    :header-rows: 1
@@ -586,21 +584,21 @@ from the clock edge at the block's pin, are those of release 1.0.1's layout
      - Capturing neighbour (hold, setup)
      - Liberty's mean arrival
    * - ``clk``, SS
-     - 305.0, 359.6 ps
-     - 308.3, 356.3 ps
-     - 326.2 ps
+     - 307.9, 368.2 ps
+     - 311.7, 364.3 ps
+     - 329.7 ps
    * - ``clk``, FF
-     - 202.6, 235.1 ps
-     - 203.8, 234.0 ps
-     - 215.0 ps
+     - 204.4, 237.7 ps
+     - 205.8, 236.2 ps
+     - 215.4 ps
    * - ``cfg_clk``, SS
-     - 69.7, 90.3 ps
-     - 73.9, 86.0 ps
-     - 71.6 ps
+     - 319.7, 370.6 ps
+     - 320.7, 369.6 ps
+     - 334.3 ps
    * - ``cfg_clk``, FF
-     - 46.9, 57.4 ps
-     - 48.5, 55.8 ps
-     - 46.5 ps
+     - 170.4, 194.9 ps
+     - 170.4, 194.9 ps
+     - 174.8 ps
 
 On release 1.0.1's layout, one timer run for each cause showed what it contributes. Each row below adds
 one change to the one above it. The figures are the median and the most

@@ -11,3 +11,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-25-release-1.0.1,rebuild+signoff,0.0090,0.000,0.0072,0,0,45836
 2026-12-25-release-1.0.1-form,rebuild+signoff,0.0090,0.000,0.0072,0,0,45836
 2026-12-26-rtl-mends,rebuild+signoff,0.0237,0.000,0.0087,0,0,
+2026-12-26-restart-throughput,rebuild+signoff,0.0415,0.000,0.0070,0,0,

@@ -17,122 +17,131 @@ lanes along the west edge. The placed design is in `doc/images/placed.png`.
 
 ## Status
 
-The design is at the RTL and layout of commit f2631a5, which mends three faults
-seen at the ports and puts the `cfg_clk` tree into the window of `clk` (Since
-release 1.0.1, below). From that commit the layout was rebuilt with `build/`
-empty of flow results, and the whole sign-off ran with `--record`: it ended with
-**SIGNOFF OPEN**: 28 checks passed, and the goals check fails only on the backward throughput during a pass, which is on the pending list (the record check writes with `--record` and compares nothing). The own checks passed, and the hand-off
+The design is at the RTL and layout of commit e7ab3b8, which mends the last
+two faults seen at the ports: a START during a pass now restarts the block, and
+during a pass the lanes take at least 90% of the offered arcs on the sustained
+load (Since release 1.0.1, below). From that commit the layout was rebuilt
+with `build/` empty of flow results, and the whole sign-off ran with
+`--record`: it ended with **SIGNOFF PASS**: 29 checks passed, and frozen, antenna, rebuilt, levels and record do not apply (the record check writes with `--record` and compares nothing). The own checks passed, and the hand-off
 views' check passed four of its five parts (the sign-off part fails on one
-port that sign-off does not list; Open). The record is
-`runs/2026-12-26-rtl-mends.rst`, and the figures below come from that run
-unless the row says otherwise.
+port, 3.2 ps more optimistic than sign-off against a bound of 2 ps; Open). The record is `runs/2026-12-26-restart-throughput.rst`,
+and the figures below come from that run unless the row says otherwise.
 
-A whole run needs more memory than the machine's 47 GB. In this run the RTL
-reader and the mutants' proof each held about 19.5 GB at once, the memory was
-full and up to 20 GB of swap were in use; the machine had a 40 GB swap file.
-The views were built (two jobs) and the own checks and `check_views` ran beside
-the sign-off command, whose time was 3 hours 55 minutes at four jobs, with its own process holding up to 31.3 GB.
+A whole run needs more memory than the machine's 47 GB. In this run the
+command's own process held up to 26.0 GB, the memory was full and up to
+about 24 GB of a 40 GB swap file were in use. The views were built (two jobs),
+and the own checks, `check_views`, the backward pipe's proof and six DRC seeds
+ran beside the sign-off command, whose time was 2 hours 54 minutes at six jobs.
 
 RTL freeze was declared at commit 2d955da. Since then the RTL changed for the
-setup misses of the first whole run (a0af448) and for the three mends of
-5a9e2de, 0515ac5 and 3039942, each with its reason and test in the commit
-message. The outline was fixed at freeze at 56% starting utilisation and 1.2
-wide to 1 tall: the core is 296.08 x 245.97 um and the die 300.40 x 250.29 um
-(75,187 um2), which the floorplan stage sets and the floorplan check holds.
+setup misses of the first whole run (a0af448), for the three mends of
+5a9e2de, 0515ac5 and 3039942, and for the two of ceef617 and f8f2bf0, each
+with its reason and test in the commit message. The outline was fixed at
+freeze at 56% starting utilisation and 1.2 wide to 1 tall: the core is
+296.08 x 245.97 um and the die 300.40 x 250.29 um (75,187 um2), which the
+floorplan stage sets and the floorplan check holds.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| 109,607 cells (LANES = 8), corrected from the estimate of 80,000 | 109,601 cells at synthesis in sign-off's count, about 57,100 of them in the eight clusters; 31,552 flops in the final layout | synthesis and sign-off, f2631a5; the specification, Size |
-| 952 ps setup at SS | met in both modes at every corner; worst clk path +23.7 ps at SS (link RAM read to a backward pipe's walk pointer) | sign-off, f2631a5 |
-| hold at SS and FF | met in both modes at every corner; worst +8.7 ps at FF | sign-off, f2631a5 |
-| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) on the sustained load with random costs | bench run `workload` (case `sustained`), f2631a5 |
-| at least 90% during a pass | **70.43%** (`FIGURE backward_throughput_pct`) on the same load; pending (Since release 1.0.1, Open) | same |
-| 5-cycle access, one-cycle hazard check | 128 lane-to-bank paths of exactly 5 register stages; bench assertions hold in every run | `make check_stages` and the bench, f2631a5 |
-| SLVT at most 35% | 8.0% of the final layout's cells (10,832 of 136,015) | `make check_slvt`, f2631a5 |
-| 1.2 x 1 outline from 56%, die area at most 75,200 um2 | 300.40 x 250.29 um, the outline of release 1.0 | floorplan stage and sign-off goal, f2631a5 |
-| no control output unknown after reset | none in 2,087 clk and 400 cfg_clk cycles after reset | `make check_reset_x`, f2631a5 |
-| clock arrival at most 380 ps and from 320 ps at SS, skew 60 ps within each clock | clk 323.5 to 371.1 ps at SS (skew 33.3) and 200.4 to 243.2 ps at FF (skew 34.7), 60 memory clock pins; cfg_clk 354.3 to 371.8 ps at SS (skew 1.8) and 183.9 to 191.5 ps at FF (skew 1.1) | `make check_clock_tree`, f2631a5 |
-| IR drop 3% | 2.37% on VDD, 1.93% on VSS | sign-off, f2631a5 |
-| power (estimate, memories assumed) | 308.0 mW at TT on the sustained load of the `workload` run | sign-off, f2631a5 |
-| routing M1 to M7, DRC, LVS | global routing ends with no overflow, the router with no violation after three calls, LVS passes, DRC passes on the 162 windows that the run drew; the 25 further seeds of release 1.0.1 were judged on that layout, not on this one | sign-off, f2631a5 |
-| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | sign-off, f2631a5 |
-| coverage 90% of lines and branches | 100% of 1,688 lines, 99.75% of 814 branches | sign-off, f2631a5 |
-| mutants | 47 of 50 caught (29 of 30 and 18 of 20); survivors 1 and 92 of the backward pipe are those that `make prove-backward` proves equivalent, and survivor 97 (the link bank's `capture` held at 1 in the load of `oldest_valid`) has no test yet | sign-off, f2631a5 |
-| netlist equal to the RTL | final netlist proved equal to the synthesized one; the RTL proof passes with 18 of 99,492 points on random cycles | sign-off, f2631a5 |
-| hand-off views | ports alike in every view, arcs within 0.6 ps of the flat block, chip-side instance meets the budgets at SS and FF, SDC views within 1 ps of the block's SDC in both modes, views' SPEF equal to sign-off's; no compared port more than 1.1 ps more optimistic than sign-off, but `axi_bresp[1]` is not compared, so that part fails | `check_views`, f2631a5 |
+| 109,607 cells (LANES = 8), corrected from the estimate of 80,000 | 111,050 cells at synthesis in sign-off's count; 31,891 flops in the final layout | synthesis and sign-off, e7ab3b8; the specification, Size |
+| 952 ps setup at SS | met in both modes at every corner; worst clk path +41.5 ps (a backward pipe's frame offset to its base register) at SS | sign-off, e7ab3b8 |
+| hold at SS and FF | met in both modes at every corner; worst +7.0 ps (a scan shift path in the pass control); +20.5 ps at SS at FF | sign-off, e7ab3b8 |
+| throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) on the sustained load with random costs | bench run `workload` (case `sustained`), e7ab3b8 |
+| at least 90% during a pass | 99.22% (`FIGURE backward_throughput_pct`) on the same load; 98.7 to 100% at eight lanes and 99.1 to 100% at four over four graphs of the sustained case | same, and `make -f tb/bench.mk bench BENCH_LANES=4` with `tests/cases/generate.py --sustained-seed` 19 to 22 |
+| 5-cycle access, one-cycle hazard check | 128 lane-to-bank paths of exactly 5 register stages; bench assertions hold in every run | `make check_stages` and the bench, e7ab3b8 |
+| SLVT at most 35% | 9.7% of the final layout's cells (13,346 of 138,162) | `make check_slvt`, e7ab3b8 |
+| 1.2 x 1 outline from 56%, die area at most 75,200 um2 | 300.40 x 250.29 um, the outline of release 1.0 | floorplan stage and sign-off goal, e7ab3b8 |
+| no control output unknown after reset | none in 2,087 clk and 400 cfg_clk cycles after reset | `make check_reset_x`, e7ab3b8 |
+| clock arrival at most 380 ps and from 320 ps at SS, skew 60 ps within each clock | clk 323.1 to 375.8 ps at SS (skew 38.8) and 202.6 to 243.2 ps at FF (skew 32.4), 60 memory clock pins; cfg_clk 339.3 to 355.8 ps at SS (skew 1.8) and 175.8 to 184.5 ps at FF (skew 2.2) | `make check_clock_tree`, e7ab3b8 |
+| IR drop 3% | 2.37% on VDD, 1.93% on VSS | sign-off, e7ab3b8 |
+| power (estimate, memories assumed) | 308.2 mW at TT on the sustained load of the `workload` run | sign-off, e7ab3b8 |
+| routing M1 to M7, DRC, LVS | global routing ends with no overflow (16 gcell edges within the 10% margin on M6 over the token banks), the router with no violation after one call, LVS passes, DRC passes on the 162 windows that the run drew; the further seeds 6, 7 and 10 to 13 pass on this layout too | sign-off, e7ab3b8 |
+| gate-level bench | passes on the synthesized and the final netlist (24 of 24) | sign-off, e7ab3b8 |
+| coverage 90% of lines and branches | 100% of 1,708 lines, 99.64% of 827 branches | sign-off, e7ab3b8 |
+| mutants | 47 of 50 caught (29 of 30 and 18 of 20); survivors 1 and 92 of the backward pipe are those that `make prove-backward` proves equivalent, and survivor 98 (the link bank's `capture` held at 1 in the load of `oldest_valid`) is caught only by `make -f tb/bench.mk link-bank-checks` | sign-off, e7ab3b8 |
+| netlist equal to the RTL | final netlist proved equal to the synthesized one; the RTL proof passes with 19 of 100,509 points on random cycles | sign-off, e7ab3b8 |
+| hand-off views | ports alike in every view, arcs within 0.5 ps of the flat block, chip-side instance meets the budgets at SS and FF, SDC views within 1 ps of the block's SDC in both modes, views' SPEF equal to sign-off's; `axi_awready` hold 3.2 ps more optimistic than sign-off at SS against a bound of 2 ps, so that part fails; every other port within 1.2 ps | `check_views`, e7ab3b8 |
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply. The sign-off run times the whole block flat.
 
 ## Since release 1.0.1
 
-The RTL mends three faults that were seen at the block's ports on legal input,
+The RTL mends five faults that were seen at the block's ports on legal input,
 each with a test that fails before the mend and a patch in `tests/faults` that
-puts the old code back (`runs/2026-12-26-rtl-mends.rst`):
+puts the old code back (`runs/2026-12-26-rtl-mends.rst` and
+`runs/2026-12-26-restart-throughput.rst`):
 
 - The link allocation no longer leaves out the RAM of an operation that is no
   longer requested, which could give both inserts of a cycle one RAM, or
-  RAM 3. The `workload` run now drives the specification's sustained load,
-  with the lanes in step and random costs, and fails at the link bank's
-  assertion without the mend.
+  RAM 3. The `workload` run drives the specification's sustained load, with
+  the lanes in step and random costs, and an assertion of the link bank
+  catches the fault whatever the lanes' order.
 - Live compaction keeps its side and slot until its last free is taken, so a
   waiting free can no longer go to the other cluster's port. The cases
   `compact` and `compact_queue` fail without the mend.
 - `SPILL_ERR_ADDR` holds the last burst answered with an error, with bit 0 set
   when the burst before it failed too, so the host finds every failed place
   from the registers. The `errors` run fails without the mend.
+- A START during a pass restarts the block: the pipes and the spill stop,
+  issued bursts are finished with empty beats and answered, and the
+  initialisation begins within 8 `clk` cycles of the START or of the last
+  response. The spill keeps its ring position across a START, so a failed
+  place is skipped whether the host writes CLEAR_ERR, START or both. The
+  `restart` run makes six STARTs during a pass and fails without the mend.
+- During a pass the lanes took 70.43% of the offered arcs on the sustained
+  load, because every cost-lowering insert held its token for about 15 cycles
+  and 97% of those holds freed nothing. A pipe now scans the queued list in
+  the link store first and holds the token only when a link lies beyond the
+  lattice beam, which gives 98.7 to 100% at eight lanes and 99.1 to 100% at
+  four. The record gives the two other attempts and their figures.
 
 The `cfg_clk` tree is delayed into the window of `clk` (320 to 380 ps at SS)
 by a chain of buffers at its root, and the own clock check holds both clocks
 to that window. The `clk` root buffer takes the threshold that centres the
-tree in the window, and the slew stage now leaves every resized driver free
-for the legaliser. The interface and the integration notes were corrected
-where a reader of the ports had to guess.
+tree in the window, and the slew stage leaves every resized driver free for
+the legaliser. Global routing keeps a tenth of M6 free over each token bank,
+where the crossbar band crosses the banks and the detailed router had
+stalled at 197 violations on the RTL with the START mend.
 
 The layout was rebuilt from this RTL and signed off whole (Status above). The
-ECO stage of the flow is generic, so no script or patch of the release 1.0.1
-layout is left unused.
+ECO stage of the flow is generic, so no script or patch of an earlier layout
+is left unused.
 
 Open, with the reason:
 
-- A START during a pass is held until the pass ends, where the interface asks
-  it to restart the block. The mend, with its test in the `restart` run, is
-  commit 68bc5f6. On that RTL the `clk` tree came out at 343 to 392 ps at SS on
-  the placement estimate and the detailed route stopped at 197 violations over
-  the crossbar band, so the mend was taken out of this layout (f2631a5). Its
-  test stays in: `make -f tb/bench.mk restart-in-pass` runs the restart run
-  with `+restart_in_pass` and fails on this RTL (`arc_ready 0xff and STATUS
-  0x06 200 cycles after the answer`). It needs a layout in which that RTL
-  routes.
-- During a pass 70.43% of the offered lane-cycles are taken on the sustained
-  load, against 90% (`FIGURE backward_throughput_pct` of the `workload` run).
-  Every cost-lowering insert on a token with links queues a live compaction,
-  and its hold refuses every lane that names the slot until four cycles after
-  the release. The goal is listed in `signoff/pending`; no RTL change was made
-  for it.
-- The tests of the allocation and compaction faults depend on timing: the
-  first was caught by five of 42 variants of the sustained case before the
-  mend, and `compact` by one of 31 lattice beams. A change to the pipes, the
-  write responses or the cases can hide them, so the fault runs are repeated
-  after such a change.
-- The mutant check passed, but mutant 97 survives: `capture` held at 1 where
-  the link bank loads `oldest_valid`. Since the allocation mend, a recorded
-  operation that is no longer requested is ignored, so the mutant changes only
-  which RAM an insert takes, which no case shows at the ports yet. It needs a
-  test that fills one RAM's free list.
-- The sign-off part of `check_views` fails: sign-off lists no slack for
-  `axi_bresp[1]`, because its listing keeps each endpoint's worst path and
-  every endpoint of that input has a worse one. Our own timer session gives
-  it +24.7 ps of setup and +95.9 ps of hold at SS (+187.5 and +46.6 ps at FF);
-  the check does not yet take a figure from anywhere but sign-off's listing.
+- The sign-off part of `check_views` fails on one port: the chip-side
+  instance gives `axi_awready` +70.5 ps of hold at SS, 3.2 ps above
+  sign-off's +67.3 ps, where the bound is 2 ps. The next port is 1.2 ps
+  above. The cause was not found. Sign-off lists no setup slack for
+  `axi_bresp[0]` and `[1]`, so their setup is not compared.
+- Mutant 98 (`capture` held at 1 where the link bank loads `oldest_valid`)
+  survives the sign-off mutant check. It moves only which RAMs the two inserts
+  of a cycle take, and no case at the ports separates it from the RTL. The
+  checks bound into every link bank (`make -f tb/bench.mk link-bank-checks`,
+  a testbench build of its own, since the run list's testbench stays at the
+  ports) stop every run under it, and the patch
+  `tests/faults/checks/oldest_record_stale.patch` holds them to it.
+- With both stations of a cluster inserting, the allocation can lose links
+  while other RAMs of the cluster still hold free ones: in a case filled to 32
+  links below the cluster's size, 4 of 12 variants lost 5 to 24 links, one of
+  them with 66 links free. The allocation balances the RAMs' queues, not their
+  free lists. No run of the list fills a cluster so.
+- The compaction fault tests depend on timing: the lattice beams of
+  `compact` (16) and `compact_queue` (1) were chosen so that the waiting-free
+  patches are caught, and a change to the pipes or the write responses can
+  hide them again, so the fault runs are repeated after such a change.
+- The `holds` run fails in the four-lane build, whose directed cases are laid
+  out for eight lanes; the other eleven runs pass there.
 - A burst that fails between the host's read of `SPILL_ERR_ADDR` and its
-  `CLEAR_ERR` shows only in that register, so the interface asks the host to
-  read it again after `CLEAR_ERR`. The bench does not test that case.
+  `CLEAR_ERR` shows only in that register, and a burst that a START finishes
+  can fail too; the interface asks the host to read the register again. The
+  bench does not test either case.
 - DRC windows, the RTL reader's `%` operators, the hold read's tag, the long
   pin wires, the RTL proof's random points, the memories' typical views and
   the views check in the shift mode stay open as listed under Release 1.0.1.
-  The DRC seeds and the long pin wires of that list were judged on the release
-  1.0.1 layout, not on this one.
+  The long pin wires of that list were judged on the release 1.0.1 layout,
+  not on this one.
 
 ## Release 1.0.1
 
@@ -290,7 +299,8 @@ KLayout, the ASAP7 platform of the installed flow, and the tools that
 | `make ci` | the test command: model self-check, sign-off of lock, design, bench, coverage and mutants, the layout flow through routing, the ECO and slew stages, the floorplan and scan check, the early sign-off run on the placed DEF, the routed gate against the pending list, and the equivalence proof of the final netlist |
 | `make -f tb/bench.mk bench` | builds the testbench and runs every bench run |
 | `make -f tb/bench.mk fault-runs` | runs the bench run that each patch in `tests/faults` names on a copy of the RTL with the patch, and passes only when every patch is caught |
-| `make -f tb/bench.mk restart-in-pass` | the restart run with its checks of a START during a pass, which fails on the present RTL (Since release 1.0.1, Open) |
+| `make -f tb/bench.mk link-bank-checks` | the run list on a testbench build with checks bound into every link bank (the record of the oldest waiting operation), which the port testbench cannot hold |
+| `make -f tb/bench.mk bench BENCH_LANES=4 BENCH_DIR=build/bench4` | the testbench and a copy of the top at another lane count, for the throughput figures (the `holds` run's directed cases are laid out for eight lanes) |
 | `make place` | synthesis, floorplan and placement, saving a database after each stage |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks; `make checks-bad` shows each failing on a bad input |
