@@ -105,10 +105,10 @@ Clock
 ``clk`` enters at the centre of the north edge, and ``cfg_clk`` on the south
 edge. The insertion figures below come from the own clock check on the
 extracted final layout. The Liberty views give each clock pin's earliest and
-latest register arrival and the mean register arrival: for ``clk`` 322.6 ps
-at SS, 247.5 ps at TT and 207.2 ps at FF, and for ``cfg_clk`` 348.4, 242.2 and
-181.7 ps. These are timed from the clock pin with no driving cell, so they lie
-about 15 to 20 ps below the figures of the table, which include the BUFx2 that
+latest register arrival and the mean register arrival: for ``clk`` 329.7 ps
+at SS, 255.3 ps at TT and 215.4 ps at FF, and for ``cfg_clk`` 334.3, 232.8 and
+174.8 ps (layout of e7ab3b8). These are timed from the clock pin with no driving cell, so they lie
+about 10 to 20 ps below the figures of the table, which include the BUFx2 that
 the block's SDC puts on each clock port.
 
 .. list-table::
@@ -121,13 +121,13 @@ the block's SDC puts on each clock port.
      - Sinks
    * - ``clk``
      - 952 ps
-     - 323.5 to 371.1 ps (skew 33.3)
-     - 200.4 to 243.2 ps (skew 34.7)
-     - 31,462 flops and 60 memory clock pins
+     - 323.1 to 375.8 ps (skew 38.8)
+     - 202.6 to 243.2 ps (skew 32.4)
+     - 31,801 flops and 60 memory clock pins
    * - ``cfg_clk``
      - 5,000 ps
-     - 354.3 to 371.8 ps (skew 1.8)
-     - 183.9 to 191.5 ps (skew 1.1)
+     - 339.3 to 355.8 ps (skew 1.8)
+     - 175.8 to 184.5 ps (skew 2.2)
      - 90 flops
 
 The neighbours' registers at the arc, token, AXI and test ports must be
