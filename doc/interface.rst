@@ -490,7 +490,8 @@ host reads it again after ``CLEAR_ERR`` and skips a place that has changed
 too. The links of a failed burst are held until the host writes
 ``CTRL.CLEAR_ERR`` or ``CTRL.START``. ``CLEAR_ERR`` frees them, counts them in
 ``LOST_LINKS`` and lets the pass go on. START drops the pass, and the links
-go back to the free lists with the initialisation without being counted.
+that CLEAR_ERR has not yet released, also when both come in one write, go
+back to the free lists with the initialisation without being counted.
 START also clears ``SPILL_ERR`` as the initialisation begins, and
 ``SPILL_ERR_ADDR`` keeps the failed places. ``CLEAR_ERR`` with no error set
 has no effect, so a host may write ``CLEAR_ERR``, START, or both, in one
