@@ -221,7 +221,8 @@ cell.simple['cell_leakage_power'] = f'{leakage * 1e12:.1f}'
 # wire in place, so its pin carries none, or the chip would load the block's wire twice. An
 # input's lumped wire would time the chip's driver slower than the block's resistive wire lets
 # it, which is optimistic for hold, so the early end of its range is the capacitance of the
-# input pins of the cells on its net alone.
+# input pins of the cells on its net alone, each at the early end of the kit's own range for that
+# edge, which is what the timer takes for those pins in the block's early analysis.
 def cell_pin_capacitance():
     wanted = {}
     text = open(arguments.netlist).read()
@@ -242,14 +243,21 @@ def cell_pin_capacitance():
             if at < 0:
                 continue
             body = text[at:text.find('\n  cell (', at + 1) if text.find('\n  cell (', at + 1) > 0 else len(text)]
-            for pin, value in re.findall(r'pin \((\w+)\) \{[^{}]*?\n\s*capacitance : ([\d.]+);', body):
-                values[master, pin] = float(value)
+            # A pin's own attributes stand ahead of its groups.
+            for pin, pin_body in re.findall(r'pin \((\w+)\) \{([^{}]*)', body):
+                nominal = re.search(r'\n\s*capacitance : ([\d.]+);', pin_body)
+                if not nominal:
+                    continue
+                for edge in ('rise', 'fall'):
+                    early = re.search(edge + r'_capacitance_range \(([\d.]+), ([\d.]+)\)', pin_body)
+                    plain = re.search(r'\n\s*' + edge + r'_capacitance : ([\d.]+);', pin_body)
+                    values[master, pin, edge] = float((early or plain or nominal).group(1))
     found = {}
     for net, ends in wanted.items():
-        missing = [end for end in ends if end not in values]
+        missing = [end for end in ends if (*end, 'rise') not in values]
         if missing:
             fail(f'no capacitance of {missing[0][0]} pin {missing[0][1]} at {net} in the kit of {arguments.corner}')
-        found[net] = sum(values[end] for end in ends)
+        found[net] = {edge: sum(values[(*end, edge)] for end in ends) for edge in ('rise', 'fall')}
     return found
 
 
@@ -267,7 +275,8 @@ for name, (pin, bus) in pins.items():
             if total is None:
                 fail(f'{name} has no capacitance in {arguments.skeleton}')
             pin.complex = [(key, value) for key, value in pin.complex if key != f'{edge}_capacitance_range']
-            pin.complex.append((f'{edge}_capacitance_range', [f'{min(lower[name], float(total)):.6f}', f'{float(total):.6f}']))
+            pin.complex.append((f'{edge}_capacitance_range', [f'{min(lower[name][edge], float(total)):.6f}',
+                                                               f'{float(total):.6f}']))
         trimmed += 1
 if not trimmed:
     fail(f'no input of {arguments.netlist} reaches a cell pin of the kit')
