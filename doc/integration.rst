@@ -327,9 +327,11 @@ the models is leakage only.
 An output pin carries no capacitance, since its arcs were measured with the
 block's own wire on it. An input pin gives its whole net's capacitance for
 the late analysis and only that of the input pins on its net for the early
-one (``rise_capacitance_range``). A long pin wire is resistive, and a driver
-into the lumped capacitance would be timed slower than on the wire itself,
-which is optimistic for hold.
+one (``rise_capacitance_range`` and ``fall_capacitance_range``), each of those
+pins at the early end of the kit's own range for that edge, as the block's
+early analysis loads them. A long pin wire is resistive, and a driver into the
+lumped capacitance would be timed slower than on the wire itself, which is
+optimistic for hold.
 
 The block's own SDC counts each port budget from the clock arrival at one
 register, which sign-off's SDC procedures pick once the tree is built: the
@@ -405,13 +407,19 @@ session:
   timing against sign-off), must give no port a setup or hold slack at SS or
   FF more than 2 ps above the whole sign-off run's own slack for that port.
 
-On the views of the layout of e7ab3b8 four parts passed and the sign-off part
-failed on one port: the chip-side instance gives ``axi_awready`` +70.5 ps of
-hold at SS, 3.2 ps above sign-off's +67.3 ps (the path into the AW buffer's
-``out_valid``), where the bound is 2 ps. The next port is 1.2 ps above
-sign-off. The cause was not found. Sign-off lists no setup slack for
-``axi_bresp[0]`` and ``axi_bresp[1]``, since every endpoint of theirs has a
-worse path from elsewhere, so their setup is not compared.
+The views of commit 5c1226d, made by ``make views`` on the layout rebuilt from
+d445e44 (the RTL, constraints and flow of e7ab3b8) and checked against the
+timing listings of the release form's run on that layout, passed all five
+parts. ``axi_awready`` has +67.28 ps of hold at SS in the chip-side instance
+against sign-off's +67.33 ps. With the views of e7ab3b8 it had +70.5 ps, 3.2 ps
+over sign-off and the 2 ps bound, because the early end of each input's
+capacitance range then summed the nominal capacitance of the cells' input
+pins (2.33 fF for the port buffer of ``axi_awready``), while the block's early
+analysis takes the low end of those pins' own ranges (1.73 fF): the chip's
+driver was timed 1.8 ps slower, with a larger slew into the hold table.
+Sign-off lists no setup slack for ``axi_bresp[0]`` and ``axi_bresp[1]``, since
+every endpoint of theirs has a worse path from elsewhere, so their setup is not
+compared.
 
 .. list-table::
    :header-rows: 1
@@ -424,12 +432,12 @@ worse path from elsewhere, so their setup is not compared.
    * - SS
      - -0.44, -0.42, -0.48, -0.43 ps
      - +71.4 ps (``axi_awaddr[25]``)
-     - +27.1 ps (``cfg_wdata[22]``)
-     - +3.2 ps (``axi_awready`` hold)
+     - +26.5 ps (``cfg_wdata[22]``)
+     - +1.2 ps (``tok_data[93]`` hold)
    * - FF
      - -0.40, +0.31, -0.36, -0.33 ps
      - +219.9 ps (``axi_bvalid``)
-     - +9.6 ps (``cfg_wdata[22]``)
+     - +9.3 ps (``cfg_wdata[22]``)
      - +1.1 ps (``axi_wlast`` hold)
 
 No port's slack moved by more than 0.001 ps between the views' SDC and the

@@ -216,7 +216,7 @@ prove-backward`` and six further DRC seeds.
      - 18,950
    * - cells at synthesis
      - 109,601
-     - 111,050
+     - 111,046
    * - power at TT
      - 308.0 mW
      - 308.2 mW

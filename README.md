@@ -22,10 +22,16 @@ two faults seen at the ports: a START during a pass now restarts the block, and
 during a pass the lanes take at least 90% of the offered arcs on the sustained
 load (Since release 1.0.1, below). From that commit the layout was rebuilt
 with `build/` empty of flow results, and the whole sign-off ran with
-`--record`: it ended with **SIGNOFF PASS**: 29 checks passed, and frozen, antenna, rebuilt, levels and record do not apply (the record check writes with `--record` and compares nothing). The own checks passed, and the hand-off
-views' check passed four of its five parts (the sign-off part fails on one
-port, 3.2 ps more optimistic than sign-off against a bound of 2 ps; Open). The record is `runs/2026-12-26-restart-throughput.rst`,
+`--record`: it ended with **SIGNOFF PASS**: 29 checks passed, and frozen, antenna, rebuilt, levels and record do not apply (the record check writes with `--record` and compares nothing). The record is `runs/2026-12-26-restart-throughput.rst`,
 and the figures below come from that run unless the row says otherwise.
+
+The release form (`--release`) then ran on commit d445e44, which keeps the
+RTL, constraints and flow of e7ab3b8, with the layout rebuilt in an empty
+checkout: **SIGNOFF PASS**, 30 checks passed (the record check compared 26
+figures with `runs/signoff.csv`), and every own check passed. The hand-off
+views of 5c1226d, whose inputs now take the low end of the kit pins' own
+capacitance ranges in the early analysis, passed all five parts of their
+check on that layout (`runs/2026-12-26-release-form-views.rst`).
 
 A whole run needs more memory than the machine's 47 GB. In this run the
 command's own process held up to 26.0 GB, the memory was full and up to
@@ -43,7 +49,7 @@ floorplan stage sets and the floorplan check holds.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| 109,607 cells (LANES = 8), corrected from the estimate of 80,000 | 111,050 cells at synthesis in sign-off's count; 31,891 flops in the final layout | synthesis and sign-off, e7ab3b8; the specification, Size |
+| 109,607 cells (LANES = 8), corrected from the estimate of 80,000 | 111,046 cells at synthesis in sign-off's count; 31,891 flops in the final layout | synthesis and sign-off, e7ab3b8; the specification, Size |
 | 952 ps setup at SS | met in both modes at every corner; worst clk path +41.5 ps (a backward pipe's frame offset to its base register) at SS | sign-off, e7ab3b8 |
 | hold at SS and FF | met in both modes at every corner; worst +7.0 ps (a scan shift path in the pass control); +20.5 ps at SS at FF | sign-off, e7ab3b8 |
 | throughput 100% without bank conflicts | 100.00% (`FIGURE throughput_pct`) on the sustained load with random costs | bench run `workload` (case `sustained`), e7ab3b8 |
@@ -60,7 +66,7 @@ floorplan stage sets and the floorplan check holds.
 | coverage 90% of lines and branches | 100% of 1,708 lines, 99.64% of 827 branches | sign-off, e7ab3b8 |
 | mutants | 47 of 50 caught (29 of 30 and 18 of 20); survivors 1 and 92 of the backward pipe are those that `make prove-backward` proves equivalent, and survivor 98 (the link bank's `capture` held at 1 in the load of `oldest_valid`) is caught only by `make -f tb/bench.mk link-bank-checks` | sign-off, e7ab3b8 |
 | netlist equal to the RTL | final netlist proved equal to the synthesized one; the RTL proof passes with 19 of 100,509 points on random cycles | sign-off, e7ab3b8 |
-| hand-off views | ports alike in every view, arcs within 0.5 ps of the flat block, chip-side instance meets the budgets at SS and FF, SDC views within 1 ps of the block's SDC in both modes, views' SPEF equal to sign-off's; `axi_awready` hold 3.2 ps more optimistic than sign-off at SS against a bound of 2 ps, so that part fails; every other port within 1.2 ps | `check_views`, e7ab3b8 |
+| hand-off views | ports alike in every view, arcs within 0.5 ps of the flat block, chip-side instance meets the budgets at SS and FF, SDC views within 1 ps of the block's SDC in both modes, views' SPEF equal to sign-off's, no port more than 1.2 ps more optimistic than sign-off (`axi_awready` hold +67.28 ps against sign-off's +67.33) | `make views` and `check_views` on 5c1226d, the layout rebuilt from d445e44, against the release form's timing |
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply. The sign-off run times the whole block flat.
@@ -104,17 +110,19 @@ the legaliser. Global routing keeps a tenth of M6 free over each token bank,
 where the crossbar band crosses the banks and the detailed router had
 stalled at 197 violations on the RTL with the START mend.
 
+The Liberty views give each input's early capacitance as the low end of the
+kit's own ranges for the cells' input pins, which the block's early analysis
+takes; with their nominal capacitance the chip's driver was timed slower, and
+`axi_awready` read 3.2 ps more hold than sign-off (integration notes, Views).
+
 The layout was rebuilt from this RTL and signed off whole (Status above). The
 ECO stage of the flow is generic, so no script or patch of an earlier layout
 is left unused.
 
 Open, with the reason:
 
-- The sign-off part of `check_views` fails on one port: the chip-side
-  instance gives `axi_awready` +70.5 ps of hold at SS, 3.2 ps above
-  sign-off's +67.3 ps, where the bound is 2 ps. The next port is 1.2 ps
-  above. The cause was not found. Sign-off lists no setup slack for
-  `axi_bresp[0]` and `[1]`, so their setup is not compared.
+- Sign-off lists no setup slack for `axi_bresp[0]` and `[1]`, so the views
+  check does not compare their setup.
 - Mutant 98 (`capture` held at 1 where the link bank loads `oldest_valid`)
   survives the sign-off mutant check. It moves only which RAMs the two inserts
   of a cycle take, and no case at the ports separates it from the RTL. The
@@ -311,7 +319,7 @@ KLayout, the ASAP7 platform of the installed flow, and the tools that
 | `make model` | runs the two protocol models (outside CI, about 3 minutes) |
 | `make prove-backward` | proves the two surviving mutants of the backward pipe equivalent to it (outside CI, about 2 minutes at `-j 4`) |
 | `make cases` | regenerates the test cases |
-| `make signoff` | rebuilds the layout and runs the whole sign-off (two jobs unless `SIGNOFF_JOBS` is given; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, and `SIGNOFF_RECORD=--release` runs the release form, which compares the figures with that file; the command takes the two only in separate runs), the own checks, the routed gate among them, and then `make views` and `check_views`; at four jobs the sign-off command took 1 hour 56 minutes in release 1.0.1 (2 hours 54 in release 1.0), and 3 hours 27 minutes in the release form on a machine about 1.4 times slower, where the whole call took 4 hours 29 minutes; it filled the machine's 47 GB with up to about 20 GB of swap, so a machine for it needs about 70 GB of memory and swap; `patience = 4` in `signoff/pomelo.toml` gives every step four times the command's own time-out, which left the slowest step, the mutants' proof reader at 23.8 minutes, 2.5 times its time |
+| `make signoff` | rebuilds the layout and runs the whole sign-off (two jobs unless `SIGNOFF_JOBS` is given; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, and `SIGNOFF_RECORD=--release` runs the release form, which compares the figures with that file; the command takes the two only in separate runs), the own checks, the routed gate among them, and then `make views` and `check_views`; at four jobs the sign-off command took 1 hour 56 minutes in release 1.0.1 (2 hours 54 in release 1.0), and 3 hours 27 minutes in the release form on a machine about 1.4 times slower, where the whole call took 4 hours 29 minutes; at six jobs the release form of d445e44 took 3 hours 41 minutes with the views built beside it; it filled the machine's 47 GB with up to about 20 GB of swap, so a machine for it needs about 70 GB of memory and swap; `patience = 4` in `signoff/pomelo.toml` gives every step four times the command's own time-out, which left the slowest step, the mutants' proof reader at 23.8 minutes, 2.5 times its time |
 | `make congestion_maps` | repeats the first global route with the old M6 cut and with full capacity, and draws both maps of M6 demand |
 
 ## Own checks
