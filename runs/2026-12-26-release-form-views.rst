@@ -104,8 +104,10 @@ against the release form's timing listings passed all five parts:
 The other four parts gave the figures of e7ab3b8's views: arcs within 0.5 ps of
 the flat block, budgets met, SDC views within 0.001 ps of the block's SDC. The
 Liberty files differ from those of d445e44 only in the capacitance ranges of
-the inputs. ``make check_views_bad`` was not run on these views; the views
-check's sign-off part was seen to fail on the views of d445e44 above.
+the inputs. ``make check_views_bad`` on these views, from 18:19:50 to
+19:43:49, saw each of its eight bad inputs fail its part, the SS Liberty with
+every input 10 ps more optimistic among them (``arc_data[0]`` hold 9.6 ps
+above sign-off).
 
 Not run: further DRC seeds on this layout, the holds run in the four-lane
 build.
